@@ -1,0 +1,552 @@
+Aplite-HSE interface
+====================
+
+Aplite-HSE takes TCP segment data of 256 offloaded connections on a 512-bit
+AXI4-Stream, finds every RPC record boundary in each connection's byte
+stream, and sends each record's header, key and metadata as one 64-byte
+line to the stash port. The segment data leave unchanged, with their stream
+offset, on the payload stream. This page gives what is seen at the ports
+and registers, fully enough to build a testbench from. The plan gives the
+pipeline and the physical design.
+
+All data ports are on ``clk_core`` (1.0 GHz). The register port is on
+``hclk`` (500 MHz), asynchronous to ``clk_core``. Byte *i* of a bus is bits
+``[8i+7:8i]``, and byte 0 comes first in the stream.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - use
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - data path clock
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - register clock
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - clock of every flop in scan shift
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - reset of the clk_core domain, active low
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - reset of the hclk domain, active low
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - selects scan_clk for every flop and holds both internal resets off
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - scan_clk
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan_clk
+     - chain outputs (low in the RTL; driven once the chains are stitched)
+   * - ``ing_tvalid``, ``ing_tready`` (out)
+     - in
+     - 1
+     - clk_core
+     - ingress handshake
+   * - ``ing_tdata``
+     - in
+     - 512
+     - clk_core
+     - segment bytes
+   * - ``ing_tkeep``
+     - in
+     - 64
+     - clk_core
+     - byte valid
+   * - ``ing_tlast``
+     - in
+     - 1
+     - clk_core
+     - last beat of a segment
+   * - ``ing_tfirst``
+     - in
+     - 1
+     - clk_core
+     - first beat of a segment
+   * - ``ing_conn``
+     - in
+     - 8
+     - clk_core
+     - connection index
+   * - ``ing_seq``
+     - in
+     - 32
+     - clk_core
+     - sequence number of the segment's byte 0
+   * - ``ing_len``
+     - in
+     - 16
+     - clk_core
+     - segment length in bytes
+   * - ``stash_tvalid``, ``stash_tready`` (in)
+     - out
+     - 1
+     - clk_core
+     - stash handshake
+   * - ``stash_tdata``
+     - out
+     - 1024
+     - clk_core
+     - two lines, line 0 in bits 511 to 0
+   * - ``stash_tkeep``
+     - out
+     - 128
+     - clk_core
+     - all ones for each line present
+   * - ``stash_tuser``
+     - out
+     - 16
+     - clk_core
+     - stash target of line 0 in [7:0], of line 1 in [15:8]
+   * - ``pay_tvalid``, ``pay_tready`` (in)
+     - out
+     - 1
+     - clk_core
+     - payload handshake
+   * - ``pay_tdata``, ``pay_tkeep``, ``pay_tlast``
+     - out
+     - 512, 64, 1
+     - clk_core
+     - the ingress beat, unchanged
+   * - ``pay_conn``
+     - out
+     - 8
+     - clk_core
+     - connection index
+   * - ``pay_offset``
+     - out
+     - 32
+     - clk_core
+     - sequence number of the beat's byte 0
+   * - ``pay_unparsed``
+     - out
+     - 1
+     - clk_core
+     - the beat's segment was placed but not parsed
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs
+
+The parameter ``RECORD_LANES`` (1 or 2) sets how many record boundaries
+one beat resolves in one pass.
+
+Ingress
+-------
+
+A segment is one or more beats with constant ``ing_conn``, ``ing_seq`` and
+``ing_len``. Its first beat has ``ing_tfirst`` set and its last beat
+``ing_tlast``; a one-beat segment has both. ``ing_len`` is 1 to 65,535, the
+segment has ``ceil(ing_len / 64)`` beats, every beat but the last is full,
+and the last one's keep bits are contiguous from bit 0. Segments are not
+interleaved. The engine relies on these rules and does not check them,
+except for the first-beat flag below.
+
+A beat is transferred at a rising edge of clk_core with ``ing_tvalid`` and
+``ing_tready`` both high. ``ing_tready`` can fall at any edge. It is low
+while the core domain is in reset, and falls at the next edge once
+``rst_core_n`` is low, so no beat is taken at the edge where a reset
+begins.
+
+After a core reset the engine is outside any segment. Outside a segment a
+beat without ``ing_tfirst`` is discarded: it is taken, counted as
+DISCARDED, and has no other effect (no payload beat, no line). This drops
+the tail of a segment that a core reset cut. Inside a segment
+``ing_tfirst`` is not read.
+
+Record framing
+--------------
+
+Each connection's byte stream is a sequence of records. A record starts
+with a 16-byte header. Header bytes 0 to 3 hold the record length L in
+bytes, header included, most significant byte first. Byte 4 holds the key
+length K. The key follows the header. The engine copies the other header
+bytes without reading them. A record is malformed if L is 2^24 or more, if
+K is above 32, or if L is below 16 + K. A record is judged when all 16 of
+its header bytes are present.
+
+Sequence tracking
+-----------------
+
+Each connection has an entry (below) and a valid bit. Sequence numbers
+are compared modulo 2^32: *a* is ahead of *b* when ``(a - b) mod 2^32`` is
+1 to 2^31 - 1. For a segment with first byte S and end E = S + ing_len, and
+expected sequence X, the segment is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - condition
+     - outcome
+   * - unknown
+     - connection not valid
+     - placed, unparsed, counted NO_CONN, no state change
+   * - resync
+     - connection in resync
+     - placed, unparsed; X becomes E if E is ahead of X, and any range is dropped
+   * - in order
+     - S = X
+     - parsed; X becomes E, then the range rule below
+   * - ahead
+     - S ahead of X
+     - placed, unparsed, counted AHEAD; starts, extends or breaks the range
+   * - duplicate
+     - E equal to or behind X
+     - placed, unparsed, counted DUPLICATES, no state change
+   * - overlapping
+     - S behind X and E ahead of X
+     - placed, unparsed; enters resync with X = E
+
+Out-of-order range. A connection holds one range [R0, R1) of bytes placed
+ahead of X. An ahead segment with no range makes [S, E) the range. One that
+overlaps or touches the range (S not ahead of R1 and R0 not ahead of E)
+widens it to the union. One that is disjoint from it cannot be held: the
+connection enters resync, with X the furthest of X, E and R1.
+
+When an in-order segment ends at or beyond R0, the range is joined:
+
+- if E is at or ahead of R1, the range is dropped and nothing else changes;
+- otherwise the bytes [E, R1) were placed unparsed. If no header is held
+  split and the current record's remaining length covers them (bytes left
+  at least R1 - E), parsing goes on with X = R1 and bytes left reduced by
+  R1 - E;
+- otherwise a record starts inside the skipped bytes. A notice line is sent
+  with the sequence number of that record's header byte 0 (E + bytes left,
+  or for a header held split, the sequence of its byte 0), the held bytes
+  are dropped, and the connection enters resync with X = R1.
+
+Entering resync also happens at a malformed record (X is then E at the
+segment's end). A connection in resync parses nothing until RESYNC is
+accepted.
+
+Within a parsed segment, records are found from the entry's bytes left:
+the next record starts that many bytes after X. Each record found makes one
+line, in stream order. A record whose header is not complete at the
+segment's end keeps the header bytes present (1 to 15) in the entry. The
+next in-order segment of the connection adds its bytes, and the line is
+made when the header completes, with flag HEADER_SPLIT. A record whose
+header is complete but whose key runs past the segment's end makes its line
+at once, with the key bytes present and flag KEY_SPLIT. The rest of the key
+is not stored.
+
+A malformed record makes a line with flag MALFORMED, its header as
+received, key length as received, no key bytes, and the connection enters
+resync. No later record of the connection is parsed until RESYNC.
+
+Stash lines
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - field
+   * - 0 to 31
+     - key, K bytes, zero after the bytes present
+   * - 32 to 47
+     - header, as received
+   * - 48 to 51
+     - sequence number of header byte 0, least significant byte first
+   * - 52
+     - connection index
+   * - 53
+     - key length K, as received
+   * - 54
+     - flags: bit 0 NOTICE, bit 1 KEY_SPLIT, bit 2 MALFORMED, bit 3 HEADER_SPLIT
+   * - 55
+     - key bytes present (K, or fewer with KEY_SPLIT, 0 with MALFORMED or NOTICE)
+   * - 56 to 63
+     - zero
+
+A notice line has flag NOTICE, the connection, the sequence field as
+given above, and zero in every other byte.
+
+A stash beat carries one or two lines, from any connections. Line 0 is in
+``stash_tdata[511:0]`` with its target in ``stash_tuser[7:0]`` and
+``stash_tkeep[63:0]`` all ones; a second line goes in the upper half. A
+beat with one line has the upper keep, data and target bits zero. Line 0
+precedes line 1. Lines leave in the order of the beats that made them, and
+in stream order within a beat.
+
+Payload
+-------
+
+Every ingress beat that is not discarded leaves once on the payload
+stream, in order, with ``pay_tdata``, ``pay_tkeep`` and ``pay_tlast`` as
+received, ``pay_conn`` from ``ing_conn``, and ``pay_offset`` the sequence
+number of the beat's byte 0 (``ing_seq`` + 64 x beat index, modulo 2^32).
+``pay_unparsed`` is constant over a segment and is set when the segment is
+not parsed (unknown, resync, ahead, duplicate or overlapping). The payload
+beat that holds a record's header byte 0 leaves no later than the record's
+line.
+
+Throughput and latency
+----------------------
+
+With both outputs ready, one ingress beat is taken every cycle as long as
+no beat holds more record starts than ``RECORD_LANES`` can take in one
+pass. With two lanes this holds for records of 32 bytes and longer, in any
+mix of segment sizes, including the line for a header held split. Such a
+beat otherwise passes the tracker again, and ``ing_tready`` falls for each
+extra pass.
+
+A record's line leaves the stash port at most 11 cycles after the edge at
+which the beat holding its header byte 0 was taken (for a header held
+split, the first beat of the segment that completes it), when the
+segment's beats arrive back to back, no beat needs a second pass, and both
+outputs are ready.
+
+Back-pressure on either output holds both. Lines and payload beats are
+never lost or repeated.
+
+Connection entry
+----------------
+
+READ returns the entry in ENTRY0 to ENTRY7, bit *32i + j* of the entry in
+bit *j* of ENTRY\ *i*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - expected sequence X
+   * - 55:32
+     - bytes left in the current record (meaningless while a header is held split)
+   * - 87:56
+     - range start R0
+   * - 119:88
+     - range end R1
+   * - 127:120
+     - stash target
+   * - 128
+     - resync
+   * - 129
+     - range valid
+   * - 131:130
+     - zero
+   * - 135:132
+     - header bytes held split (0 to 15)
+   * - 255:136
+     - header bytes held, byte 0 in bits 143:136
+
+Registers
+---------
+
+The registers are 32 bits wide at word addresses (``ahb_haddr[1:0]`` and
+``ahb_hsize`` are not read; every access is a word access). Transfers take
+no wait state, except an ERROR response, which takes the usual two cycles.
+An unmapped address reads zero; writes to it and to read-only registers
+are ignored with an OKAY response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x000
+     - ID
+     - RO
+     - 0x4853_4501
+   * - 0x004
+     - CONFIG
+     - RO
+     - [1:0] RECORD_LANES
+   * - 0x008
+     - CONTROL
+     - WO
+     - writing bit 0 set starts a counter snapshot; reads zero
+   * - 0x00C
+     - STATUS
+     - RO
+     - bit 0 core domain in reset, bit 1 command busy, bit 2 snapshot busy, bit 3 snapshot valid
+   * - 0x010
+     - CMD_CONN
+     - RW
+     - [7:0] connection
+   * - 0x014
+     - CMD_SEQ
+     - RW
+     - expected sequence for INIT, boundary for RESYNC
+   * - 0x018
+     - CMD_TARGET
+     - RW
+     - [7:0] stash target for INIT
+   * - 0x01C
+     - CMD_OP
+     - WO
+     - writing starts command [1:0]: 0 INIT, 1 RESYNC, 2 DISABLE, 3 READ
+   * - 0x020
+     - CMD_STATUS
+     - RO
+     - bit 0 busy, [6:4] result of the last command
+   * - 0x024
+     - CMD_EXPECTED
+     - RO
+     - expected sequence returned by RESYNC and READ
+   * - 0x028
+     - ENTRY_VALID
+     - RO
+     - bit 0: the connection was valid at READ
+   * - 0x040 to 0x05C
+     - ENTRY0 to ENTRY7
+     - RO
+     - the entry at READ
+   * - 0x100 + 8 n
+     - COUNT\ *n*\ _LO
+     - RO
+     - snapshot of counter *n*, bits 31:0
+   * - 0x104 + 8 n
+     - COUNT\ *n*\ _HI
+     - RO
+     - snapshot of counter *n*, bits 47:32 in [15:0]
+
+Commands
+~~~~~~~~
+
+A write to CMD_OP starts a command with the current CMD_CONN, CMD_SEQ and
+CMD_TARGET. It gets an ERROR response, and starts nothing, while the core
+domain is in reset or while a command is busy. CMD_CONN, CMD_SEQ and
+CMD_TARGET writes while busy are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - effect
+   * - INIT
+     - connection valid, X = CMD_SEQ, bytes left 0, no range, no resync, nothing held, target = CMD_TARGET
+   * - RESYNC
+     - on a valid connection: accepted if CMD_SEQ is X or ahead of X by less than 2^24; then bytes left = CMD_SEQ - X, resync, range and held bytes cleared. Otherwise refused, with X in CMD_EXPECTED
+   * - DISABLE
+     - connection not valid
+   * - READ
+     - ENTRY0 to ENTRY7, ENTRY_VALID and CMD_EXPECTED take the entry
+
+Results: 0 DONE, 1 REFUSED (RESYNC outside its window), 2 NO_CONN (RESYNC
+or READ of a connection that is not valid; READ still returns the entry),
+3 ABORTED (the core domain was reset before the command was applied).
+
+A command is applied between segments. Once it is pending, ingress stops
+taking beats after the next segment end, and a segment whose first beat
+was already taken waits for the command. Every segment is thus processed
+wholly with the entry before the command or wholly with the entry after
+it; which segments fall on each side is free. ``ing_tready`` is low from
+the cycle after that segment end until the command is applied.
+
+Counters and snapshot
+~~~~~~~~~~~~~~~~~~~~~
+
+Nine 48-bit counters run on clk_core and are cleared by the core reset
+only. They wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - n
+     - name
+     - counts
+   * - 0
+     - SEGMENTS
+     - segments taken (first beats not discarded)
+   * - 1
+     - RECORDS
+     - record lines made, notices aside
+   * - 2
+     - AHEAD
+     - ahead segments
+   * - 3
+     - DUPLICATES
+     - duplicate segments
+   * - 4
+     - RESYNCS
+     - entries into resync
+   * - 5
+     - MALFORMED
+     - malformed records
+   * - 6
+     - NOTICES
+     - notice lines
+   * - 7
+     - DISCARDED
+     - beats discarded outside a segment
+   * - 8
+     - NO_CONN
+     - segments of connections that are not valid
+
+A write of CONTROL bit 0 takes a snapshot of all nine at one clk_core edge
+and sets STATUS snapshot busy until the copy is readable, then snapshot
+valid. The write gets an ERROR response while the core domain is in reset
+or a snapshot is busy. A core reset during a snapshot ends it with snapshot
+valid clear.
+
+Resets
+------
+
+``rst_core_n`` and ``hresetn`` each assert asynchronously and release
+through a synchronizer in their own domain. Each must be held low for at
+least 16 ns (16 clk_core cycles and 8 hclk cycles), which covers the
+synchronizers and both ends of every handshake between the clocks.
+
+A core reset alone clears the data path, the output streams (``stash_tvalid``
+and ``pay_tvalid`` low), every connection's valid bit and the counters. The
+table contents are kept but unreachable until INIT. A line or payload beat
+not yet transferred is lost. The hclk side sees STATUS bit 0 set, refuses
+command and snapshot writes with ERROR, and ends a busy command with
+ABORTED. ``ing_tready`` rises within 4 cycles of the release, and a beat
+offered at the first edge after it rises is taken.
+
+A register reset alone clears the register file and the hclk ends of the
+handshakes. The data path goes on. A command whose write had not been
+applied in the core domain is dropped; whether a command in flight was
+applied is free, and READ shows it. A transfer in the first cycle after
+the release is answered normally.
+
+Scan
+----
+
+With ``scan_mode`` high every flop is clocked from ``scan_clk`` and both
+internal resets are held inactive. With ``scan_en`` high the 16 chains
+shift from ``scan_in`` to ``scan_out``. Flops of the hclk domain are on
+their own chains. Reset synchronizer flops are not on any chain.
