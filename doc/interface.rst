@@ -181,9 +181,8 @@ except for the first-beat flag below.
 
 A beat is transferred at a rising edge of clk_core with ``ing_tvalid`` and
 ``ing_tready`` both high. ``ing_tready`` can fall at any edge. It is low
-while the core domain is in reset, and falls at the next edge once
-``rst_core_n`` is low, so no beat is taken at the edge where a reset
-begins.
+whenever ``rst_core_n`` is low and until the core domain leaves reset, so
+no beat is taken at an edge while the reset is asserted.
 
 After a core reset the engine is outside any segment. Outside a segment a
 beat without ``ing_tfirst`` is discarded: it is taken, counted as
@@ -297,7 +296,8 @@ Stash lines
      - zero
 
 A notice line has flag NOTICE, the connection, the sequence field as
-given above, and zero in every other byte.
+given above, and zero in every other byte. Its target in ``stash_tuser``
+is the connection's stash target, as for every other line.
 
 A stash beat carries one or two lines, from any connections. Line 0 is in
 ``stash_tdata[511:0]`` with its target in ``stash_tuser[7:0]`` and
@@ -458,7 +458,7 @@ CMD_TARGET writes while busy are ignored.
    * - INIT
      - connection valid, X = CMD_SEQ, bytes left 0, no range, no resync, nothing held, target = CMD_TARGET
    * - RESYNC
-     - on a valid connection: accepted if CMD_SEQ is X or ahead of X by less than 2^24; then bytes left = CMD_SEQ - X, resync, range and held bytes cleared. Otherwise refused, with X in CMD_EXPECTED
+     - on a valid connection: accepted if CMD_SEQ is X or ahead of X by less than 2^24; then bytes left = CMD_SEQ - X, and the resync flag, the range and the held bytes are cleared. Otherwise refused, with X in CMD_EXPECTED
    * - DISABLE
      - connection not valid
    * - READ

@@ -1,0 +1,170 @@
+Aplite-HSE design review
+========================
+
+The plan was reviewed against the requirements before design work began
+(R1 to R12), and a second reading of the plan found six more cases (S1 to
+S6). Each finding held on its failing case, and the plan carries the fix.
+No requirement was eased. Bench runs are named as in the testbench, and
+the two protocol models are the segment protocol model and the pipeline
+model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One-beat segments of connections 5, 9, 12 and 5 back to back. The
+       first write to row 5 lands at the edge where the fourth segment's
+       read is taken, so with an early rclk the read returns the old entry
+       and the connection stops parsing.
+     - serious
+     - Each write is forwarded until a read issued after it can see it,
+       three entries deep, compared in S0 with a registered result.
+     - pipeline model, and sameconn run (0 to 4 other segments between)
+   * - R2
+     - One-beat segments of connections 5 and 9 back to back, with the
+       enable low at the edge after the read for 9. Its data land in S1
+       while 5 still sits in S2, and row 5 is written with connection 9's
+       state.
+     - serious
+     - A one-entry holding register takes the read data and enters S1
+       only when the pipeline moves.
+     - pipeline model with holds, and backpressure run (each ready
+       dropped in each cycle around a segment start)
+   * - R3
+     - 32-byte records in 1448-byte segments leave 8 header bytes at each
+       edge, and the next first beat needs three lines. Two lanes cannot
+       give them, and a second pass costs about 4% of line rate.
+     - serious
+     - Split-record extract path, four-line buffer ahead of the stash
+       slice, and a stash target per line in ``stash_tuser``.
+     - workload and mixed runs at 512 Gb/s with each line checked
+   * - R4
+     - A record at offset 61 of a first beat, with ``ing_tvalid`` low for
+       a cycle after it. S1 builds the length from an empty S0, and all
+       later boundaries of the connection are wrong.
+     - serious
+     - A beat that is not its segment's last leaves S1 only when S0 holds
+       the next beat.
+     - gaps run (records at offsets 40 to 63)
+   * - R5
+     - ``stash_tready`` high, low, high. A slice driven from a registered
+       ready sends the first line pair twice and overflows when ready
+       falls.
+     - serious
+     - Both ready inputs drive their slice load selects directly through
+       a buffer tree. All other logic uses a registered copy.
+     - backpressure run and placed timing of the two ready paths
+   * - R6
+     - RESYNC names a boundary at 5,000 while the expected sequence is at
+       70,000. The 24-bit bytes left wraps, 16.7 MB are skipped and an
+       arbitrary byte is parsed as a header.
+     - serious
+     - RESYNC is accepted only at or ahead of the expected sequence by
+       less than 2^24, and refused otherwise with the expected sequence
+       returned.
+     - ooo run (behind, at, ahead and across the 2^32 wrap)
+   * - R7
+     - INIT written while only the core domain is in reset is answered
+       OKAY and lost. A core reset at 10.3 ns leaves the registered
+       ``ing_tready`` high at 11 ns, and the beat taken there is cleared.
+     - serious
+     - Command writes get ERROR while the core is in reset, a cut command
+       reads back ABORTED, and ``ing_tready`` is ANDed with the raw reset.
+     - reset_core, reset_ahb and reset_both runs at 16 ns
+   * - R8
+     - A plain LVT tree (about 300 ps), a kit-cell clock mux (45 ps) and a
+       stage gate (63 ps) come to about 408 ps, over the 350 ps cap. A
+       gate on the output side only also skews the port registers by
+       63 ps.
+     - serious
+     - The mux is the root driver, gates are cloned as leaf drivers, SLVT
+       clock cells are allowed, each port group sits behind one gate, and
+       the tree is budgeted stage by stage for 320 ps.
+     - first clock-tree run, with insertion and port register skew
+       measured at SS and FF
+   * - R9
+     - The loop has about 830 ps, and its muxes and two 64-way selects
+       take about 745 ps in LVT. A split length built inside it and the
+       re-pass stop add some 200 ps more.
+     - serious
+     - The split length is prepared in S1, the re-pass decision leaves
+       the loop as one gate enable, and the loop is timed alone with SLVT
+       before ``RECORD_LANES`` is fixed.
+     - first synthesis and placement runs (loop path at SS)
+   * - R10
+     - About 36 mA drawn up to 84 um from north and south feeds through
+       1.6 um M9 straps every 20 um drops about 34 mV, 4.8% of the
+       supply.
+     - serious
+     - The grid is fed at its M8 and M9 strap ends on all four edges, and
+       the straps are as dense as the 2% budget needs (derived in the
+       plan).
+     - sign-off static IR check with the four-edge sources
+   * - R11
+     - Another connection's segment can come between the two parts of a
+       split header, so the 11-cycle bound cannot hold from the first
+       part.
+     - minor
+     - For such a record the count starts at the first beat of the
+       segment that completes it.
+     - latency assertion in the testbench
+   * - R12
+     - Four macros with 6 um channels need 57.4 um, more than the west
+       half, and the clock pins at the south centre collide with bank 1.
+     - minor
+     - 5.6 um channels, and clock pins just east of the bank 1 row.
+     - floorplan check in CI
+   * - S1
+     - A header is held split when the expected sequence jumps over the
+       out-of-order range. Its real remaining bytes lie in the unparsed
+       range, so completing it from the next segment gives a wrong line.
+     - serious
+     - A notice with that record's start sequence, the held bytes
+       dropped, and resync.
+     - ooo run
+   * - S2
+     - In resync the expected sequence stood still, so once the stream had
+       moved 2^24 bytes on no RESYNC could be accepted.
+     - serious
+     - In resync the expected sequence follows the furthest segment end
+       seen, including the one that caused it, and the range is dropped.
+     - ooo run and segment protocol model
+   * - S3
+     - A length field split at a segment edge was completed in S1 from the
+       previous beat, which is wrong when a duplicate or ahead segment of
+       the same connection comes between.
+     - serious
+     - Completed only from the bytes held in the entry, with the part
+       that needs the new beat prepared in S1.
+     - ooo run (split length field with a duplicate or ahead segment
+       between)
+   * - S4
+     - A first beat taken in the cycle after ``ing_tready`` falls for a
+       pending command either waits in S1 for a second beat that never
+       comes, or has its read overtaken by the command's write.
+     - serious
+     - Such a first beat waits in S0 without issuing its read until the
+       command is applied.
+     - regs run and pipeline model
+   * - S5
+     - On a busy connection with short records, the boundary that the
+       core computes is always behind the expected sequence by the time
+       RESYNC arrives, so it is refused for good.
+     - serious
+     - No logic change. The serving core follows the recovery sequence of
+       the integration notes (close the window, READ until steady, walk
+       to the next boundary, RESYNC, reopen).
+     - segment protocol model and regs run
+   * - S6
+     - After a core reset inside a segment, the sender's remaining beats
+       were taken as a new segment at the wrong offset.
+     - serious
+     - The ingress sideband gains a first-beat flag (``ing_tfirst``).
+       Outside a segment a beat without it is discarded and counted.
+     - reset_core run

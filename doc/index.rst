@@ -1,0 +1,11 @@
+Aplite-HSE
+==========
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   integration
+   design_review
+   models

@@ -1,0 +1,256 @@
+Aplite-HSE integration notes
+============================
+
+Aplite-HSE is delivered to the DPU top level as one hard block, about
+112 um wide and 168 um tall until the first synthesis sets the outline.
+Ingress enters on the west edge, stash and payload leave on the east edge,
+and the register port, clocks, resets and scan ports are on the south
+edge. The ports, registers, framing and commands are specified in the
+Aplite-HSE interface. These notes give what the top level and the
+neighbouring blocks must provide, and what they receive.
+
+Ports and budgets
+-----------------
+
+Each output is driven by a register and each input is registered before
+any logic, except the two ready inputs, which drive the load selects of
+the output slices directly. The only path from an input to an output is
+``rst_core_n`` to ``ing_tready``. Budgets are the time taken outside the
+block, counted from the mean clock arrival at the block's registers. The
+minimum input delay is 0, so a neighbour's data may change at the mean
+arrival and no earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 15 15
+
+   * - interface
+     - edge
+     - ports
+     - in
+     - out
+   * - ingress, AXI4-Stream slave
+     - west, middle
+     - ``ing_*``
+     - 400 ps
+     - 400 ps (``ing_tready``)
+   * - stash, AXI4-Stream master
+     - east, upper part
+     - ``stash_*``
+     - 550 ps (``stash_tready``)
+     - 550 ps
+   * - payload, AXI4-Stream master
+     - east, lower part
+     - ``pay_*``
+     - 450 ps (``pay_tready``)
+     - 450 ps
+   * - registers, AHB-Lite slave on hclk
+     - south
+     - ``ahb_*``
+     - 900 ps
+     - 900 ps
+   * - clocks, resets, test
+     - south
+     - ``clk_core``, ``hclk``, ``scan_clk``, ``rst_core_n``, ``hresetn``,
+       ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 20% of the clock
+     - 20% of the clock
+
+In shift mode each port is held to 20% of scan_clk. What remains inside
+the block for each path is derived in the Aplite-HSE design plan, section
+Port budgets. Note that ``stash_tready`` reaches some 2,300 selects in the
+block and is the tightest input. The stash neighbour must meet its 550 ps
+at the pin.
+
+Ingress
+-------
+
+The TCP offload engine must present segments as the Aplite-HSE interface,
+section Ingress, describes:
+
+* ``ing_conn``, ``ing_seq`` and ``ing_len`` constant on all beats of a
+  segment, with ``ing_seq`` the sequence number of the segment's byte 0
+* segments not interleaved
+* each beat full except the last, whose keep bits are contiguous from
+  bit 0, and ``ceil(ing_len / 64)`` beats in the segment
+* ``ing_tfirst`` set on the first beat of each segment and ``ing_tlast``
+  on the last
+* ``ing_tvalid`` and the beat held until it is taken
+
+Retransmitted, reordered and overlapping segments are expected and
+handled. The first-beat flag lets the block recover from a core reset
+that cuts a segment. Outside a segment, a beat without ``ing_tfirst`` is
+taken, counted as DISCARDED and dropped, so the sender may finish a
+segment that the reset cut without any effect. The engine must also let
+the serving core close and reopen a connection's receive window, which
+the recovery sequence below needs.
+
+Back-pressure
+-------------
+
+``ing_tready`` can fall at any edge. It falls when back-pressure from
+either output has filled the two-entry ingress skid, while the core domain
+is in reset, for each extra pass of a beat with more record starts than
+the lanes take (records under 32 bytes), and from the cycle after a
+segment end while a command is pending. Back-pressure on either output
+holds both, so a slow stash port also holds the payload stream. Lines and
+payload beats are never lost or repeated outside a core reset.
+
+Stash lines
+-----------
+
+Each record gives one 64-byte line, laid out as in the Aplite-HSE
+interface, section Stash lines. A stash beat carries one or two lines,
+from any connections, and ``stash_tuser`` gives the stash target of each
+line in its byte (line 0 in bits 7 to 0). The fabric's stash port must
+route each line by its target, because the two lines of a beat can
+belong to different connections. A beat with one line has the upper half
+of data, keep and target zero. Notice lines go to their connection's
+target like record lines.
+
+Payload beats carry the ingress beat unchanged with ``pay_offset``, the
+sequence number of its byte 0. ``pay_unparsed`` marks segments that were
+placed but not parsed, and the DMA writer must place them all the same.
+
+Recovery with RESYNC
+--------------------
+
+A connection in resync parses nothing until the serving core writes
+RESYNC with a record boundary at or ahead of the expected sequence, by
+less than 2^24. On a busy connection with short records the expected
+sequence moves on faster than the core can find a boundary, so a RESYNC
+written on the fly is refused each time. The serving core must
+therefore use this sequence:
+
+1. Close the connection's receive window at the TCP engine. Bytes already
+   sent can still arrive as retransmissions.
+2. READ the entry until CMD_EXPECTED gives the same value twice in a row.
+   In resync the expected sequence follows the furthest segment end, so it
+   stops once nothing new arrives.
+3. Walk the record framing in the placed payload, from the last known
+   boundary (the sequence of the notice line, or of the last record line
+   plus its length) to the first boundary at or after the expected
+   sequence.
+4. Write CMD_CONN and CMD_SEQ, then RESYNC to CMD_OP. On REFUSED, go back
+   to step 2.
+5. Reopen the window.
+
+After a core reset each connection must be set up again with INIT, which
+takes CMD_SEQ as a record boundary. For a connection in the middle of its
+stream, close the window, INIT at the next sequence the TCP engine
+expects, and if that is not a boundary, RESYNC at the next one before the
+window is reopened.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 35 35
+
+   * - reset
+     - minimum
+     - while low
+     - after release
+   * - ``rst_core_n``
+     - 16 ns
+     - ``ing_tready`` low while ``rst_core_n`` is low, ``stash_tvalid`` and
+       ``pay_tvalid`` low, command and snapshot writes answered ERROR
+     - all connections invalid and all counters zero, ``ing_tready``
+       high within 4 cycles
+   * - ``hresetn``
+     - 16 ns
+     - the data path goes on
+     - registers at their reset values, and a command in flight may or may
+       not have been applied (READ shows which)
+
+Both reset inputs assert asynchronously and may be applied alone, together
+or overlapping, in any order. Both clocks must run throughout a reset,
+because the block's flops reset synchronously. The minimum length covers
+both ends of each handshake between the clocks, as derived in the
+Aplite-HSE design plan, section Resets. Note that at a core reset a line
+or payload beat on the port drops ``tvalid`` without a transfer, and the
+receivers must accept that.
+
+Clocks
+------
+
+``clk_core`` runs at 1.0 GHz and ``hclk`` at 500 MHz, asynchronous to it.
+``scan_clk`` at 100 MHz is used in shift mode only. All three pins are on
+the south edge, just east of the bank 1 macro row.
+
+The insertion delay from the ``clk_core`` or ``hclk`` pin to any sink is at
+most 350 ps at SS, and the block's port registers lie within 80 ps of each
+other. The top-level tree delivers ``clk_core`` to this block and to both
+neighbours at one latency, so the top must balance its latency to the
+block's mean arrival, which the Liberty views give. Useful skew inside
+the block is applied only to internal flops and macro clock pins and
+stays within the cap.
+
+Scan
+----
+
+``scan_mode`` is static. With it high, ``scan_clk`` clocks all flops of
+both domains and both internal resets are held inactive. ``scan_en`` is
+the shift enable and also opens the clock gates. There are 16 chains from
+``scan_in[15:0]`` to ``scan_out[15:0]``, of mux-D flops. Two chains hold the
+hclk flops (about 750 each) and fourteen the clk_core flops (about 860
+each). The chain list written when the chains are stitched names which
+is which. The reset synchronizer flops are on no chain. ``scan_out`` is
+driven by the last flop of each chain in both modes.
+
+Power
+-----
+
+The block's M8 and M9 mesh ends at its four edges, and its supply pins are
+the strap ends there. The parent mesh must continue each strap. The
+block's static drop, from those points to its cells and macros, is
+held to 2% per rail. The parent's drop to the strap ends is the parent's
+share of the chip's budget and adds to it.
+
+Hand-off views
+--------------
+
+These views are planned. The Makefile builds them from the routed
+database, and none has been built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - content
+   * - GDS
+     - the merged layout, cells and macros
+   * - LEF
+     - outline, pins with their layers, obstructions on M1 to M9, supply
+       pins at the strap ends
+   * - Liberty, SS and FF
+     - timing abstract of the ports against the clock pins, in functional
+       mode, at each corner
+   * - netlist
+     - the routed netlist with the scan chains stitched
+   * - SPEF
+     - parasitics of the routed block
+   * - SDC
+     - the constraints of the functional and the shift mode
+   * - skew schedule report
+     - each flop and macro clock pin given an offset, the offset, the
+       slack on both sides at SS and FF, and the hold-buffer share of cell
+       area
+
+Not checked by the block
+------------------------
+
+* The ingress segment rules other than the first-beat flag. A segment that
+  breaks them gives wrong offsets or lines with no error flag.
+* The TCP stream itself (checksums, windows, sequence validity) and the
+  stash target written by INIT, which is copied as given.
+* Header bytes other than the length and the key length, which are copied
+  unread, and the rest of a key cut by a segment edge, which the serving
+  core reads from the payload.
+* Timing between the ports and the neighbours, the top-level clock
+  latency, and the parent's share of the static drop. These are checked
+  at the top level with the hand-off views.
+* Scan patterns and fault coverage. The block is checked by a shift
+  simulation through each chain only.

@@ -1,0 +1,761 @@
+Aplite-HSE design plan
+======================
+
+Aplite-HSE is the record header stash engine behind one 400G port of the
+DPU. It takes segment data of 256 offloaded connections from the TCP
+offload engine, one 512-bit beat a cycle, and finds each RPC record
+boundary in each connection's byte stream. Each record's header and key
+leave as one 64-byte line on the stash port, and the segment data leave
+unchanged, with their stream offset, on the payload stream. What is seen
+at the ports and registers is specified in the Aplite-HSE interface. This
+plan gives the pipeline, the connection state, resets and scan, the clock
+tree, the floorplan, and the derivation of the main sizes and margins.
+
+The block is one flat level in ASAP7 and closes at 1.0 GHz at SS (0.63 V,
+100 C). We expect about 50,000 standard cells and eight SRAM macros. The
+parameter ``RECORD_LANES`` sets how many record boundaries one pass of the
+tracker resolves. We plan on 2, which holds line rate for records of
+32 bytes and longer. With 1 lane the bound moves to 64 bytes. The choice
+is made once the first synthesis has timed the state loop.
+
+Pipeline
+--------
+
+Cycle 0 is the edge at which a beat is taken on the ingress port. One beat
+moves through each stage per cycle. The stages and what their registers
+hold are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - stage
+     - unit
+     - registers hold
+   * - S0
+     - ``hse_ingress``
+     - The ingress inputs, registered at the port, in a two-entry skid
+       register, and the segment state (inside a segment, beat index, beat
+       sequence ``ing_seq`` + 64 x index). A first beat issues the table
+       read and the forwarding compare, whose result is registered.
+   * - S1
+     - ``hse_conn_table``, ``hse_window``
+     - The state read register (the entry after the bank mux and the
+       forwarding select), the registered bypass select and the one-entry
+       holding register. The window (beat k and beat k+1) with, for each of
+       the 64 byte offsets, where a record starting there would end and
+       whether it is malformed.
+   * - S2
+     - ``hse_tracker``
+     - The state update register (the loop), the parse register (beat, up
+       to ``RECORD_LANES`` lane records, one split record or notice), the
+       table write register and the counter increments.
+   * - S3
+     - ``hse_extract``, ``hse_extract_split``, ``hse_payload``
+     - Header and key after the 8-byte shift, one set per lane and one for
+       the split record. The payload beat in its output slice.
+   * - S4
+     - ``hse_extract``, ``hse_extract_split``
+     - Header and key after the 1-byte shift, the key masked to K bytes and
+       to the bytes present.
+   * - S5
+     - ``hse_stash_build``
+     - Assembled lines in the four-line buffer, and the pipeline enable.
+   * - S6
+     - ``hse_stash_out``
+     - Two lines in the two-entry output slice on ``stash_*``.
+
+A record whose header and key lie in one segment reaches the stash port
+seven cycles after its first beat is taken, plus one beat of look-ahead.
+That is 8 cycles against the limit of 11, with beats back to back, no
+second pass and both outputs ready. The payload beat leaves from S3, so
+the beat that holds a record's header byte 0 leaves before its line.
+
+Look-ahead
+~~~~~~~~~~
+
+A record that starts near the end of a beat needs the next beat's bytes
+for its length and its key. The window therefore holds beat k together
+with beat k+1 of the same segment, zero past the segment end. A record
+starting at byte 63 uses 47 bytes of beat k+1. A beat that is not the
+last of its segment leaves S1 only when S0 holds the next beat. Without
+this rule an ingress gap would let S1 build lengths from an empty S0, and
+all later boundaries of the connection would be wrong.
+
+Multi-pass
+~~~~~~~~~~
+
+One pass of S2 resolves up to ``RECORD_LANES`` record starts plus one
+split record or one notice. A beat with more passes through S2 again. The
+decision to repeat is the loop's own output, and it stops the S1-to-S2
+register through one clock gate, so the gate's enable path is timed
+inside the loop's cycle. The payload beat leaves on the first pass only.
+While a beat repeats, ``ing_tready`` falls for one cycle per extra pass.
+
+With two lanes a 64-byte beat of 32-byte records has at most two starts,
+and the line of a header completed from the entry rides in the split
+slot. Records of 32 bytes and longer therefore never hold the ingress.
+The four-line buffer in S5 takes up to three lines a pass and sends two a
+cycle, which absorbs the extra line at each segment edge.
+
+Back-pressure and stage clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Back-pressure on either output holds S1 to S6 together. ``hse_stash_build``
+drives one registered enable, ``pipe_en``, which is low early enough that
+nothing in flight from S1 to S5 can overflow the line buffer or the
+payload slice. The enable drives stage clock gates (``hse_clock_gate``)
+instead of a mux ahead of each flop. While it is low the S0 skid keeps
+taking beats up to its two entries, and the output slices keep draining
+to the ports.
+
+``stash_tready`` and ``pay_tready`` drive the load selects of their output
+slices directly, through a buffer tree and one mux level. A registered
+ready cannot tell whether the beat on the port was taken. Everything else
+sees a registered copy of each ready.
+
+Every flop sits behind exactly one leaf clock gate, enabled by its stage
+or tied high. This keeps one gate depth for all port register groups.
+A gate's enable is forced high while its domain is in reset, so
+that flops behind it see the reset edges.
+
+Table read, holding register and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first beat of a segment drives the read address in S0. The macros take
+it at the next rclk edge, and the read data pass the bank mux and the
+forwarding select into the state read register at the end of S1.
+
+A read issued when a hold follows would overwrite the state of the beat
+still in S2. Its data are captured instead in a one-entry holding
+register, after the forwarding select, and enter the state read register
+when the pipeline moves. S0 issues no further read while the holding
+register is full.
+
+Every write is forwarded until a read issued after it can see it. rclk is
+clocked early, so a read does not see the write that the macros take at
+its own edge. Three writes can be pending when a read issues:
+
+* the next state being computed in S2,
+* the table write register,
+* the write that the macros take at the read's own edge.
+
+The compare of the read's connection against these three runs in S0 and
+is registered. In S1 a one-hot select takes the newest matching entry,
+from the register it has moved to by then, in place of the table data.
+A segment that directly follows one of the same connection takes the
+state update register through the bypass mux in S2, with its select
+compared in S1 and registered. The design therefore does not
+depend on the macros' read-during-write behaviour.
+
+Commands in the pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A command is applied between segments. Once one is pending, ingress stops
+after the next segment end. A first beat already taken at that time waits
+in S0 without issuing its table read until the command is applied. It
+would otherwise either wait in S1 for a second beat that cannot arrive, or
+have its read overtaken by the command's write. The tracker waits until no
+segment is between S1 and the table write, then writes or reads the entry
+and releases ``ing_tready``.
+
+Connection state
+----------------
+
+The table holds 256 entries of 256 bits in eight ``fakeregfile_128x64``
+macros (two-port, 128 words of 64 bits) behind the wrapper
+``hse_sram_2p``. Bit 7 of the connection index selects the bank and bits 6
+to 0 the row. Each bank is four macros side by side. Both ports run on
+clk_core. The field layout is the one that READ returns, given in the
+Aplite-HSE interface, section Connection entry. A 256-bit valid vector in
+flops, cleared by the core reset, says which entries are in use, so the
+macros need no reset. An entry is written at the last beat of each segment
+and by INIT and RESYNC. DISABLE clears only the valid bit.
+
+Sequence tracking and framing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracking rules are those of the Aplite-HSE interface, sections Record
+framing and Sequence tracking. In short, a segment at the expected
+sequence is parsed, one ahead of it is placed unparsed and starts or
+widens the single out-of-order range, and duplicates are placed and
+counted. A second disjoint range, an overlapping segment, a malformed
+record, or a record starting inside a skipped range puts the connection in
+resync until the serving core writes RESYNC.
+
+Two points of those rules were decided in the second reading of this
+plan:
+
+* When the expected sequence jumps over the range while a header is held
+  split, the held bytes belong to a record that continues in the unparsed
+  range. The tracker sends a notice with that record's start sequence,
+  drops the held bytes and enters resync.
+* In resync the expected sequence follows the furthest segment end seen,
+  including the segment that caused the resync, and the range is dropped.
+  A RESYNC is accepted only within 2^24 bytes ahead of it, and without
+  this rule the window would be left behind for good.
+
+Split headers
+~~~~~~~~~~~~~
+
+A record whose header is cut by a segment edge keeps its 1 to 15 header
+bytes in the entry, and the next in-order segment of the connection
+completes it. A length field cut by the edge is completed only from the
+bytes held in the entry, never from the previous beat, because a
+duplicate or an ahead segment of the same connection can come between.
+With four or more bytes held, L is known, and bytes left holds L less the
+held count. With fewer, S1 prepares the part of L that comes from the new
+beat's first bytes for each possible held count, and S2 finishes it with
+a small mux on the held bytes. This keeps the completion out of the loop's
+long path. A key cut by the edge is not stored.
+
+Resets
+------
+
+Each reset asserts asynchronously and releases through two flops of its
+own domain (``hse_reset_sync``). All other flops use a synchronous reset,
+because the ASAP7 scan flops have no reset pin. Each domain's reset state
+is also carried into the other domain through a two-flop synchronizer, so
+a reset of either domain clears both ends of each handshake between the
+clocks. ``ing_tready`` is its register ANDed with the raw ``rst_core_n``,
+so no beat is taken at the edge where a core reset begins. While a domain
+is in reset its ports accept nothing. The outcome of each reset alone is
+given in the Aplite-HSE interface, section Resets.
+
+Each reset must be held low for at least 16 ns, with both clocks running.
+The slowest thing a reset must clear is the far end of a handshake in the
+hclk domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - what must happen while the reset is low
+     - rst_core_n
+     - hresetn
+   * - own synchronous flops cleared (first edge)
+     - 1 ns
+     - 2 ns
+   * - flops behind stage gates cleared (gate enable forced at the first
+       edge, flops at the second)
+     - 2 ns
+     - 4 ns
+   * - other domain sees the reset (input sampled, two synchronizer flops)
+     - 6 ns (hclk)
+     - 3 ns (clk_core)
+   * - other domain clears its end of each handshake (one more edge)
+     - 8 ns
+     - 4 ns
+   * - a request already in flight flushed from the receiving synchronizer
+     - 8 ns
+     - 5 ns
+
+Both resets have done all they must after 8 ns. The 16 ns minimum
+(16 clk_core cycles, 8 hclk cycles) doubles that to cover the phase
+between the clocks and skew on the reset inputs, and it is far longer
+than the one receiving period that a two-flop synchronizer needs to catch
+a pulse. No pipeline needs draining, because its contents are discarded.
+After the release the core synchronizer needs two edges, and
+``ing_tready`` rises within 4 cycles.
+
+In shift mode ``scan_mode`` holds both synchronized resets inactive.
+
+Scan
+----
+
+Mux-D scan flops (SDFH) replace the plain flops after the floorplan, and
+16 chains are stitched by location after the first global placement. We
+expect about 12,000 clk_core flops and 1,500 hclk flops. The hclk flops
+take two chains of their own (about 750 each), and the clk_core flops the
+other fourteen (about 860 each), so no chain crosses a domain and no
+lockup latch is needed. A load takes about 8.6 us at 100 MHz. Within a
+chain, flops are stitched leaf gate by leaf gate to keep shift hold paths
+between neighbours under one gate.
+
+In shift mode ``scan_mode`` makes ``scan_clk`` the root of both trees and
+``scan_en`` opens the clock gates through their test enable.
+
+The reset synchronizer flops are left off the chains. They are the only
+flops with an asynchronous reset, and the kit has no scan flop with one.
+In shift mode their outputs are forced inactive by ``scan_mode`` anyway,
+so they could be neither set nor observed, and a value shifted through
+them would assert the internal resets in the middle of a load. No chain
+ends on the first stage of a synchronizer, because ``scan_out`` follows
+the last flop of its chain in functional mode too, and a synchronizer's
+first stage can go metastable.
+
+Clocks
+------
+
+clk_core clocks the data path, the tracker and both ports of each macro,
+about 12,000 flops and 16 macro clock pins. hclk clocks the AHB-Lite slave
+and the counter snapshots, about 1,500 flops. In shift mode scan_clk
+clocks all flops. Each domain has a root mux, ``hse_clock_mux``, built
+from kit NAND2 cells, two on each clock path, because ASAP7 has no mux
+cell. It is placed next to the clock pins and drives the tree.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The insertion delay may not exceed 350 ps at any clk_core or hclk sink,
+because the top-level tree delivers clk_core to this block and to both
+neighbours at one latency. We budget the clk_core tree for 320 ps at SS,
+which leaves 30 ps for the spread about the mean. The tree is a
+double-width trunk from the clock pins on the south edge to the core
+centre, an H-tree of four buffer levels, and leaf clock gates. The stage
+gates are cloned as leaf drivers in place of a last buffer level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 16 14 14
+
+   * - stage
+     - cells and wire
+     - fanout
+     - estimate (ps)
+     - budget (ps)
+   * - root mux
+     - two NAND2x2 (SLVT) in series
+     - trunk driver
+     - 39
+     - 45
+   * - trunk
+     - BUFx24 (SLVT), 84 um at double width
+     - 1 buffer
+     - 45
+     - 55
+   * - level 1
+     - 1 BUFx24 (SLVT), H of 200 um at double width
+     - 4 buffers
+     - 51
+     - 60
+   * - level 2
+     - 4 BUFx16f (SLVT), 100 um each at double width
+     - 4 buffers
+     - 33
+     - 40
+   * - level 3
+     - 16 BUFx16f (SLVT), 50 um each
+     - 4 buffers
+     - 30
+     - 35
+   * - level 4
+     - 64 BUFx16f (SLVT), 50 um each
+     - 8 leaf gates
+     - 32
+     - 40
+   * - leaf gates
+     - about 500 ICGx5 (SLVT), 60 um each
+     - about 24 flops
+     - 39
+     - 45
+   * - total
+     -
+     -
+     - 269
+     - 320
+
+Cell delays are read from the ASAP7 SS Liberty at 30 ps input slew and the
+load in the table (flop clock pin 0.46 fF, ICGx5 clock pin 2.2 fF, BUFx16f
+input 2.3 fF). Wire delays are Elmore estimates with the platform's clock
+wire RC of 51 ohm and 0.145 fF a micron, with half the resistance at
+double width. The 51 ps between estimate and budget covers detours, the
+macro clock pins (25 fF each) and placement. Note that ``hse_clock_gate``
+instantiates ICGx2 (LVT), which needs about 70 ps at a leaf load, so the
+clones must be sized up to ICGx5 with SLVT to hold this budget.
+
+The hclk tree is smaller (the same mux, three buffer levels and leaf
+gates) and sits near the registers in the south of the core. By the same
+figures it comes to about 200 ps at SS.
+
+Port registers and useful skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port registers must lie within 80 ps of each other. Every port register
+group sits behind one leaf gate, at the same depth as all other flops. The
+trunk ends at the core centre, and the ingress registers on the west and
+the output slices on the east are each 56 um from it, so both sides see
+the same branch length. We aim for each port register within 25 ps of
+the mean at SS. Port budgets count from the mean clock arrival at the
+registers.
+
+Useful skew is applied only to internal flops and macro clock pins, and
+stays within the cap. The first schedule clocks each macro's rclk about 50
+ps early. Its drivers branch off above level 4 and skip the leaf gate, and
+the skew schedule sets the final offset. This costs nothing against the
+cap, adds margin to the read path, and covers the macros' 50 ps address
+hold without buffers. wclk stays at the mean, so a read and a write of one
+row at one nominal edge happen in a fixed order, and the forwarding covers
+that case anyway. The skew schedule report lists each flop and macro pin
+given an offset, the offset, and the slack on both sides of it at SS and
+FF, with the hold-buffer share of cell area.
+
+Timing budgets
+--------------
+
+The timing corners are SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C)
+for hold, with 5% OCV derates on cells and nets, 10% on the macros, 30 ps
+setup and 8 ps hold uncertainty. Flop figures are those of SDFHx1 in the
+ASAP7 Liberty, at 40 ps clock slew and 2.9 fF for SS, and at 20 ps and
+1.4 fF for the least clock to QN at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDFHx1
+     - LVT
+     - SLVT
+   * - clock to QN, SS
+     - 77 ps
+     - 62 ps
+   * - setup on D, SS
+     - 25 ps
+     - 21 ps
+   * - clock to QN, FF, least
+     - 33 ps
+     - 27 ps
+   * - hold on D, FF
+     - 5 ps
+     - 6 ps
+
+State loop
+~~~~~~~~~~
+
+The loop is one cycle. It runs from the state update register through the
+bypass mux, the sequence compare, two dependent 64-way selects of record
+ends (the bytes-left subtract and the boundary walk), and the next-state
+mux, back to the update register. The re-pass decision leaves it as the
+enable of the S1-to-S2 clock gate. Nothing else enters the loop.
+
+The loop's flops share the tree down to their leaf gate, so the derate on
+their clock paths is a few picoseconds and stays in the margin. Its logic
+then has:
+
+.. math::
+
+   \frac{1000 - 30 - 25}{1.05} - t_{CQ} = 900 - 77 = 823\ \text{ps}
+
+with LVT flops, and 838 ps with SLVT flops. We plan on about 830 ps. The
+bypass mux, the two selects and the next-state mux come to about 745 ps in
+LVT, which leaves little margin. The loop is therefore synthesized and
+timed alone at the first synthesis, with SLVT allowed, before
+``RECORD_LANES`` is fixed.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The read path starts at rclk and ends in the state read register. The
+macro has a typical view only, so its access is taken with 10% added.
+These figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - part
+     - ps
+   * - access, 218 ps in the macro's Liberty, plus 10%
+     - 240
+   * - macro pins to the tracker, about 30 um, one BUFx4
+     - 45
+   * - bank mux (AO22x2, select registered)
+     - 44
+   * - forwarding and holding select, one-hot of five (AO222x2, then OR2)
+     - 92
+   * - 5% derate on the logic and wire after the macro
+     - 9
+   * - setup and uncertainty
+     - 55
+   * - total
+     - 485
+
+With rclk at the mean this leaves about 515 ps, and about 565 ps with the
+early rclk. The read address has the rest of S0 less 50 ps for the early
+edge and the macro's 50 ps setup, which the short path from the S0
+register meets.
+
+Port budgets
+~~~~~~~~~~~~
+
+The specification's port budgets are the time taken outside the block,
+counted from the mean clock arrival. What remains inside, for an input, is
+the cycle less the budget, the uncertainty and the register's setup,
+divided by the derate. For an output the clock to QN is taken off as well.
+Inputs are registered before any logic except the two ready inputs, and
+outputs are driven by registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - path
+     - cycle
+     - budget
+     - inside the block
+   * - ingress inputs to the S0 register
+     - 1000 ps
+     - 400 ps
+     - 519 ps of buffer and wire
+   * - ``ing_tready`` register and reset AND to the port
+     - 1000 ps
+     - 400 ps
+     - 466 ps
+   * - ``rst_core_n`` to ``ing_tready`` (combinational)
+     - 1000 ps
+     - 200 + 400 ps
+     - 352 ps
+   * - payload slice to ``pay_*``
+     - 1000 ps
+     - 450 ps
+     - 418 ps
+   * - ``pay_tready`` to about 1,200 slice selects
+     - 1000 ps
+     - 450 ps
+     - 471 ps
+   * - stash slice to ``stash_*``
+     - 1000 ps
+     - 550 ps
+     - 323 ps
+   * - ``stash_tready`` to about 2,300 slice selects
+     - 1000 ps
+     - 550 ps
+     - 376 ps
+   * - AHB-Lite inputs
+     - 2000 ps
+     - 900 ps
+     - 995 ps
+   * - AHB-Lite outputs
+     - 2000 ps
+     - 900 ps
+     - 942 ps
+   * - scan ports in shift mode
+     - 10 ns
+     - 20%
+     - about 7.5 ns
+
+The stash side is the tight one. Its slice sits against the east edge, and
+the ``stash_tready`` tree of about six buffer levels and the mux level
+(about 265 ps at SS) fits in 376 ps only if it starts at the pin. The
+ready trees are the only input paths timed into logic, and they are
+placed from the pins inward.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold must be clean at SS and FF, with hold buffers under 8% of cell area.
+At an estimated 7,500 um2 of cells that is 600 um2. The sources we expect
+are estimated below, sized with HB cells at their FF delay (HB1xp67
+16 ps, HB2xp67 23 ps, HB3xp67 29 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 18 15 15
+
+   * - source
+     - pins
+     - cell
+     - um2
+   * - macro write pins (50 ps hold in the typical view, wclk at the mean)
+     - 576
+     - HB3xp67
+     - 50
+   * - input ports (minimum delay 0 at the mean, late port registers)
+     - about 750
+     - HB1xp67
+     - 44
+   * - short paths into flops given late offsets, mostly the extract
+       shifters next to the macros
+     - about 4,500
+     - HB2xp67
+     - 330
+   * - scan shift links between leaf gate groups
+     - about 1,000
+     - HB1xp67
+     - 58
+   * - total
+     -
+     -
+     - 482 (6.4%)
+
+Most of the budget goes to useful skew. Each late offset on a capture flop
+costs hold margin on whatever launches into it, so we give offsets only
+where setup needs them and check the hold side at FF before adding more.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+LVT is the main flavour. SLVT is used on the clock tree, the state loop,
+the read path and the ready trees, and by repair after placement, with at
+most 25% of cells. At 50,000 cells that is 12,500.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - planned SLVT use
+     - cells
+   * - clock trees (muxes, about 90 buffers, about 560 leaf gates)
+     - 650
+   * - state loop and the S1-to-S2 gate enable
+     - 2,500
+   * - bank mux and forwarding select
+     - 600
+   * - ``stash_tready`` and ``pay_tready`` trees
+     - 150
+   * - total planned (8%)
+     - 3,900
+   * - left for repair (17%)
+     - 8,600
+
+Floorplan
+---------
+
+The first synthesis sets the outline, from its cell area with the scan
+flops counted and the eight macros, at 52% starting utilization and 1.5
+times taller than wide. Our estimate before it is 7,500 um2 of cells and
+2,250 um2 of macros (8.36 x 33.6 um each), which gives a core of about 112
+um by 168 um.
+
+.. code-block:: text
+
+                     north
+   +------------------+-------------------------+
+   | bank 0, 4 macros |                         |
+   +------------------+   extract lanes, split  |  stash build,
+ w | ingress | window |                         |  line buffer,  e
+ e | slice   | tracker|                         |  stash slice   a
+ s |         |        +-------------------------+                s
+ t |         |        | payload delay           |  payload slice t
+   +------------------+ registers, CDC, counters|
+   | bank 1, 4 macros |                         |
+   +------------------+-------------------------+
+        south: ahb_*, clocks (east of bank 1), resets, scan_*
+
+Data flow west to east. Bank 0 is a row of four macros along the north
+edge and bank 1 a row along the south edge, both in the west half. Each
+macro is in R0 with its M4 signal pins on its west side, facing a channel
+of 5.6 um. A row then takes 4 x (8.36 + 5.6) = 55.8 um of the 56 um half.
+The tracker sits between the rows, next to the window logic that feeds
+its boundary walk. The extract lanes and the stash build take the east
+half, with the stash slice against the east edge for its ready tree.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 12 28
+
+   * - edge
+     - ports
+     - pins
+     - place
+   * - west
+     - ``ing_*``
+     - 636
+     - middle, between the macro rows
+   * - east
+     - ``stash_*``
+     - 1,170
+     - upper part, in bit order
+   * - east
+     - ``pay_*``
+     - 620
+     - lower part, in bit order
+   * - south
+     - ``ahb_*``
+     - 93
+     -
+   * - south
+     - clocks, resets, ``scan_*``
+     - 39
+     - clock pins just east of the bank 1 row
+
+Pins on the west and east edges use M4 and M6 on alternate tracks, which
+gives about 18 pins a micron. The west edge between the macro rows has
+about 95 um for 636 pins and the east edge 168 um for 1,790, so both fit
+with room to spare. The clock pins sit where the trunk can run straight
+north to the core centre.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M1 to M7. M1 and M2 followpins and a sparse strap mesh on
+M5 to M7 pick up the rails and the macros' M4 supply pins. M8 and M9 carry
+only power, as a mesh fed at the ends of its straps on all four block
+edges, where the parent mesh continues. This is pessimistic against bumps
+over the block.
+
+Static drop must stay within 2% per rail, which is 14 mV of the 0.7 V
+typical supply. The eight macros at 2 mW draw 22.9 mA, and we estimate the
+cells at about 9 mW (13 mA) at TT with the workload's activity, so each net
+carries about 36 mA. This current is an estimate, which the first routed
+run's power figure replaces. The sign-off check takes 0.401 ohm a square
+for M8 and M9 and 6.3 ohm a V8 cut.
+
+A uniform sheet with current I drawn evenly, fed along two opposite edges
+of width W that are H apart, drops I R H / 8W at its centre line. Straps
+of width w at pitch p for one net make a sheet of R = 0.401 p / w ohm a
+square. For 14 mV each layer alone would need this fill w / p:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer and feed
+     - H
+     - W
+     - fill for 14 mV
+   * - M9 (vertical), fed north and south
+     - 168 um
+     - 112 um
+     - 0.193
+   * - M8 (horizontal), fed west and east
+     - 112 um
+     - 168 um
+     - 0.086
+
+With both layers joined at every crossing and fed on all four edges, the
+mesh is an anisotropic sheet. The series solution of the sheet equation
+for this rectangle gives a centre drop of 0.97 mV divided by the fill,
+when both layers have the same fill. We choose straps 1.6 um wide every
+10.8 um for each net on both M8 and M9, with VDD and VSS 5.4 um apart.
+That is a fill of 0.148, 30% of each layer for both nets, and the pitch
+matches the lower strap mesh so that via stacks land at its crossings.
+Both figures are on the 0.08 um track pitch of M8 and M9 in the
+technology LEF. The width stays under its 2.0 um maximum and under the
+1.805 um at which it asks for two cuts, and the 3.8 um gap is well over
+its 1.0 um spacing for wide metal. Each
+net has about 10 straps on M9 and 15 on M8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - drop per net (estimates)
+     - core centre
+     - macro rows
+   * - M8 and M9 mesh
+     - 6.5 mV
+     - 2.3 to 2.9 mV
+   * - via stacks, M5 to M7 straps and followpins
+     - about 1 mV
+     - about 3 mV
+   * - total
+     - 7.5 mV (1.1%)
+     - about 6 mV (0.9%)
+
+The macro rows lie next to the north and south feeds, so their current
+mostly stays out of the mesh's long path. Their local drop is in the
+straps over the macros and the via stacks from M4 up, which is why those
+straps are closer (2.16 um over each macro) and the stacks use multi-cut
+arrays. We keep the remaining 6 mV as margin for the cell current
+estimate and for uneven activity.
+
+What has been run
+-----------------
+
+Nothing in this plan comes from a run yet. Cell delays are read from the
+ASAP7 Liberty at SS and FF, the macro figures from its typical-only view,
+wire delays from the platform's RC, and the grid figures from the sheet
+model. The runs that replace each figure are listed in the Aplite-HSE
+design review.
