@@ -466,7 +466,13 @@ CMD_TARGET writes while busy are ignored.
 
 Results: 0 DONE, 1 REFUSED (RESYNC outside its window), 2 NO_CONN (RESYNC
 or READ of a connection that is not valid; READ still returns the entry),
-3 ABORTED (the core domain was reset before the command was applied).
+3 ABORTED (the core domain was reset while the command was busy). STATUS
+bit 0 follows ``rst_core_n`` through a synchronizer, a few hclk cycles late
+at each end. A command still busy when the hclk side sees a core reset ends
+ABORTED, even if it was applied, which is harmless because the core reset
+clears every valid bit. ENTRY0 to ENTRY7 read zero until a READ completes
+after the register reset, and the register reset clears CMD_EXPECTED and
+ENTRY_VALID.
 
 A command is applied between segments. Once it is pending, ingress stops
 taking beats after the next segment end, and a segment whose first beat
@@ -517,9 +523,10 @@ only. They wrap.
 
 A write of CONTROL bit 0 takes a snapshot of all nine at one clk_core edge
 and sets STATUS snapshot busy until the copy is readable, then snapshot
-valid. The write gets an ERROR response while the core domain is in reset
-or a snapshot is busy. A core reset during a snapshot ends it with snapshot
-valid clear.
+valid. A write to CONTROL gets an ERROR response while the core domain is
+in reset or a snapshot is busy, whatever its data. A core reset during a
+snapshot ends it with snapshot valid clear. COUNT\ *n* reads zero while
+snapshot valid is clear.
 
 Resets
 ------
@@ -540,8 +547,10 @@ offered at the first edge after it rises is taken.
 A register reset alone clears the register file and the hclk ends of the
 handshakes. The data path goes on. A command whose write had not been
 applied in the core domain is dropped; whether a command in flight was
-applied is free, and READ shows it. A transfer in the first cycle after
-the release is answered normally.
+applied is free, and READ shows it. The register port leaves reset at the
+third rising edge of hclk after ``hresetn`` rises. A transfer whose address
+phase ends at that edge or later is answered normally, and an earlier one
+is ignored with OKAY.
 
 Scan
 ----
