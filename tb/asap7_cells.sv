@@ -17,3 +17,22 @@ module ICGx2_ASAP7_75t_L (
   assign GCLK = CLK & enable_latched;
 
 endmodule
+
+module INVx2_ASAP7_75t_L (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = !A;
+
+endmodule
+
+module NAND2x2_ASAP7_75t_SL (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = !A | !B;
+
+endmodule
