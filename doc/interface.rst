@@ -295,6 +295,11 @@ Stash lines
    * - 56 to 63
      - zero
 
+A line can carry several flags. A malformed record whose header was held
+split has both HEADER_SPLIT and MALFORMED, and a header held split can be
+followed by a key that runs past the end of the completing segment
+(HEADER_SPLIT and KEY_SPLIT).
+
 A notice line has flag NOTICE, the connection, the sequence field as
 given above, and zero in every other byte. Its target in ``stash_tuser``
 is the connection's stash target, as for every other line.
