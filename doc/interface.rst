@@ -253,7 +253,8 @@ When an in-order segment ends at or beyond R0, the range is joined:
   are dropped, and the connection enters resync with X = R1.
 
 Entering resync also happens at a malformed record (X is then E at the
-segment's end). A connection in resync parses nothing until RESYNC is
+segment's end). Entering resync, for any cause, drops the out-of-order
+range and any held header bytes. A connection in resync parses nothing until RESYNC is
 accepted.
 
 Within a parsed segment, records are found from the entry's bytes left:
@@ -329,7 +330,9 @@ Throughput and latency
 With both outputs ready, one ingress beat is taken every cycle as long as
 no beat holds more record starts than ``RECORD_LANES`` can take in one
 pass. With two lanes this holds for records of 32 bytes and longer, in any
-mix of segment sizes, including the line for a header held split. Such a
+mix of segment sizes, including the line for a header held split, as long
+as no in-order segment ends inside the out-of-order range (such a join
+takes one more pass). Such a
 beat otherwise passes the tracker again, and ``ing_tready`` falls for each
 extra pass.
 
@@ -429,7 +432,7 @@ are ignored with an OKAY response.
    * - 0x024
      - CMD_EXPECTED
      - RO
-     - expected sequence returned by RESYNC and READ
+     - X after the command, for every command
    * - 0x028
      - ENTRY_VALID
      - RO
@@ -484,7 +487,9 @@ taking beats after the next segment end, and a segment whose first beat
 was already taken waits for the command. Every segment is thus processed
 wholly with the entry before the command or wholly with the entry after
 it; which segments fall on each side is free. ``ing_tready`` is low from
-the cycle after that segment end until the command is applied.
+the second cycle after that segment end until the command is applied, and
+a beat taken in the cycle after the segment end waits in the engine for
+the command.
 
 Counters and snapshot
 ~~~~~~~~~~~~~~~~~~~~~

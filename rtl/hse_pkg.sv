@@ -48,7 +48,7 @@ package hse_pkg;
   typedef struct packed {
     logic         valid;         // a header held in the entry completes in this beat
     logic [3:0]   count;         // header bytes held, 1 to 15
-    logic [119:0] bytes;
+    logic [119:0] bytes;         // header byte 0 in [7:0], zero past count
     logic [31:0]  seq;
     logic         malformed;
   } split_t;
