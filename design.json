@@ -2,23 +2,78 @@
   "top": "aplite_hse",
   "files": [
     "rtl/hse_pkg.sv",
+    "rtl/hse_back.sv",
     "rtl/hse_clock_gate.sv",
+    "rtl/hse_clock_mux.sv",
+    "rtl/hse_cmd_cdc.sv",
+    "rtl/hse_conn_table.sv",
+    "rtl/hse_counters.sv",
+    "rtl/hse_extract.sv",
+    "rtl/hse_extract_split.sv",
+    "rtl/hse_front.sv",
+    "rtl/hse_infra.sv",
+    "rtl/hse_ingress.sv",
+    "rtl/hse_payload.sv",
+    "rtl/hse_regs.sv",
+    "rtl/hse_reset_sync.sv",
+    "rtl/hse_snapshot_cdc.sv",
+    "rtl/hse_sram_2p.sv",
+    "rtl/hse_stash_build.sv",
+    "rtl/hse_stash_out.sv",
+    "rtl/hse_sync.sv",
+    "rtl/hse_tracker.sv",
+    "rtl/hse_window.sv",
     "rtl/aplite_hse.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": null,
   "spec": "doc/interface.rst",
   "model": "tb/hse_ref_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/aplite_hse_func.sdc"]},
-  "goal": {"figure": "bench_ingress_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/aplite_hse_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ingress_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -6,7 +6,6 @@ package hse_pkg;
   localparam int HDR_BYTES   = 16;
   localparam int KEY_BYTES   = 32;
   localparam int SPLIT_BYTES = 15;
-  localparam int WINDOW_BYTES = 2 * BEAT_BYTES;
 
   // CONNECTION TABLE ENTRY (256 bits, expected sequence in the low word)
   typedef struct packed {
