@@ -717,39 +717,41 @@ square. For 14 mV each layer alone would need this fill w / p:
 With both layers joined at every crossing and fed on all four edges, the
 mesh is an anisotropic sheet. The series solution of the sheet equation
 for this rectangle gives a centre drop of 0.97 mV divided by the fill,
-when both layers have the same fill. We choose straps 1.6 um wide every
-10.8 um for each net on both M8 and M9, with VDD and VSS 5.4 um apart.
-That is a fill of 0.148, 30% of each layer for both nets, and the pitch
-matches the lower strap mesh so that via stacks land at its crossings.
-Both figures are on the 0.08 um track pitch of M8 and M9 in the
-technology LEF. The width stays under its 2.0 um maximum and under the
-1.805 um at which it asks for two cuts, and the 3.8 um gap is well over
-its 1.0 um spacing for wide metal. Each
-net has about 10 straps on M9 and 15 on M8.
+when both layers have the same fill. A first grid of 1.6 um straps every
+10.8 um on M8 and M9, over a sparse lower mesh, dropped 1.45% in a trial on
+the placed floorplan, and its worst points were at the macros, where the
+lower layers were too thin. The grid was therefore made denser:
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
 
-   * - drop per net (estimates)
-     - core centre
-     - macro rows
-   * - M8 and M9 mesh
-     - 6.5 mV
-     - 2.3 to 2.9 mV
-   * - via stacks, M5 to M7 straps and followpins
-     - about 1 mV
-     - about 3 mV
-   * - total
-     - 7.5 mV (1.1%)
-     - about 6 mV (0.9%)
+   * - layer
+     - width
+     - pitch for one net
+   * - M1, M2 followpins
+     - 0.018 um
+     - every row
+   * - M5
+     - 0.12 um
+     - 10.8 um (2.16 um over each macro)
+   * - M6
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - 0.288 um
+     - 10.8 um (4.32 um over each macro)
+   * - M8, M9
+     - 1.6 um
+     - 5.4 um, VDD and VSS 2.7 um apart
 
-The macro rows lie next to the north and south feeds, so their current
-mostly stays out of the mesh's long path. Their local drop is in the
-straps over the macros and the via stacks from M4 up, which is why those
-straps are closer (2.16 um over each macro) and the stacks use multi-cut
-arrays. We keep the remaining 6 mV as margin for the cell current
-estimate and for uneven activity.
+M8 and M9 then have a fill of 0.296 (1.35 ohm a square for one net). At
+36 mA, M9 alone fed north and south gives 9.1 mV by I R H / 8W over the
+205 um core height, M8 alone 4.1 mV, and both fed on all four edges about
+2.6 mV by the sheet model. The 1.1 um gap between VDD and VSS straps is
+above the 1.0 um spacing for wide metal. An estimate on the placed layout,
+with cell power spread by area and 2 mW a macro, gives 3.4 mV (0.48%) at
+the planned 9 mW of cells and 6.7 mV (0.95%) at four times that. These are
+estimates; the sign-off drop replaces them.
 
 What has been run
 -----------------
