@@ -19,6 +19,8 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+
 proc read_technology {} {
   read_lef $::tech_lef
   foreach lef [concat $::cell_lefs $::macro_lefs] {
@@ -29,6 +31,18 @@ proc read_technology {} {
 proc read_libraries {} {
   foreach lib [concat $::slow_libs $::macro_libs] {
     read_liberty $lib
+  }
+}
+
+# Setup is repaired at SS and hold at SS and FF. The macro has one typical
+# view, which serves both corners under its own derate.
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach lib [concat $::slow_libs $::macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::fast_libs $::macro_libs] {
+    read_liberty -corner fast $lib
   }
 }
 
@@ -84,6 +98,12 @@ set supply_voltage 0.7                   ;# typical corner, where the drop is ju
 # SCAN
 set scan_flop_pattern {^DFFHQNx(\d+)_(ASAP7_75t_\w+)$}
 set scan_enable_port scan_en
+set scan_chains 16
+set scan_cell_pattern {^SDFHx}
+set clock_cell_pattern {^(BUF|INV|ICG)x}    ;# cells that a clock passes on its way to the flops
+set sync_first_stage_pattern {\.stage1\M}      ;# first flop of every synchronizer
+set scan_port_buffer BUFx2_ASAP7_75t_L
+set scan_enable_max_fanout 32
 
 # PLACEMENT
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* *_ASAP7_75t_R *_ASAP7_75t_SL}
@@ -96,3 +116,124 @@ set drop_estimate_cell_power {0.009 0.036}  ;# W, as planned and four times over
 set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_layers {M1 M2 M5 M6 M7 M8 M9}
+
+# CLOCK TREE
+set clock_buffers [lmap size {4 8 12f 16f 24} {string cat BUFx${size}_ASAP7_75t_SL}]
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_gate_master ICGx5_ASAP7_75t_SL  ;# leaf gates after cloning
+set clock_max_skew 30
+set clock_sink_cluster 24
+set macro_clock_pins {rclk wclk}
+set trunk_rule clock_trunk
+set trunk_levels 2                       ;# nets from the root mux down that get the double-width rule
+
+# REPAIR AFTER THE TREE
+# Repair may use SLVT and the hold cells, which placement leaves alone.
+set repair_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* *_ASAP7_75t_R}
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set setup_margin 5
+set hold_margin 5
+set hold_area_limit 0.08                 ;# of cell area
+set slvt_share_limit 0.25
+
+# REPORTS
+# The timer takes extracted parasitics only through a SPEF file.
+proc time_extracted {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+proc slack_summary {} {
+  set lines {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    lappend lines [format "%-4s setup WNS %7.1f ps TNS %9.1f ps   hold WNS %7.1f ps TNS %9.1f ps" $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+  join $lines \n
+}
+
+# Latency at every register clock pin of each clock, at both corners, and the
+# spread of the registers that take or drive the data ports.
+proc clock_summary {} {
+  set port_pins {}
+  set inputs [get_ports -filter {direction == input} {ing_* stash_* pay_* ahb_*}]
+  set outputs [get_ports -filter {direction == output} {ing_* stash_* pay_* ahb_*}]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $outputs -startpoints_only]] {
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    dict set port_pins $inst/CLK 1
+  }
+  set lines {}
+  foreach clock {clk_core hclk} {
+    set found [::clock_arrival::sinks $clock]
+    foreach corner {slow fast} {
+      set all {}
+      set ports {}
+      if {![dict exists $found $corner]} continue
+      dict for {pin time} [dict get $found $corner] {
+        lappend all $time
+        if {[dict exists $port_pins [get_full_name $pin]]} {
+          lappend ports $time
+        }
+      }
+      if {[llength $all] == 0} continue
+      set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+      set line [format "%-8s %-4s latency min %6.1f mean %6.1f max %6.1f ps, skew %5.1f ps, %5d sinks" $clock $corner \
+        [tcl::mathfunc::min {*}$all] $mean [tcl::mathfunc::max {*}$all] \
+        [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] [llength $all]]
+      if {[llength $ports] > 0} {
+        append line [format ", port registers %6.1f to %6.1f ps (%d)" [tcl::mathfunc::min {*}$ports] [tcl::mathfunc::max {*}$ports] [llength $ports]]
+      }
+      lappend lines $line
+    }
+  }
+  join $lines \n
+}
+
+proc cell_summary {} {
+  set cells 0
+  set slvt 0
+  set area 0.0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ni {CORE}} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  format "cells %d, SLVT %d (%.1f%%), cell area %.1f um2" $cells $slvt [expr {100.0 * $slvt / $cells}] $area
+}
+
+# ROUTING
+set routing_adjustment 0.25
+set route_setup_gate -30                 ;# ps, worst setup slack below which detailed routing does not start
+
+# FINISH
+set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+
+# ECO
+# Repair on extracted wires, then an incremental route of what moved.
+proc repair_routed {} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::setup_margin
+  repair_timing -hold -hold_margin $::hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer [lindex [split $::signal_layers -] 0] -top_routing_layer [lindex [split $::signal_layers -] 1]
+}
+
+# ROUTER HOOKS
+# Options and reports that only the installed router has are kept with its
+# make include, which names the file. Without it the stages run on the plain
+# commands.
+set tree_extra_options {}
+set enable_repair_extra_options {}
+proc report_path_causes {file} {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}

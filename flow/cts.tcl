@@ -1,0 +1,203 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db $results_dir/5_stitch.odb
+read_corner_libraries
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+unset_dont_use [concat $clock_buffers $clock_gate_master]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report $reports_dir/6_cts.rpt
+set summary [open $report w]
+
+# MACRO CLOCK PINS
+# The tree builder would put the macros on a tree of their own, clocked well
+# ahead of the flops, and hold repair would pay for it at every macro input.
+# Their clock pins come off before the tree and go onto its leaves after it.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    dict set macro_pins [$inst getName]/$pin $iterm
+    $iterm disconnect
+  }
+}
+
+# TREE
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_sink_cluster \
+  -apply_ndr root_only {*}$tree_extra_options
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# LEAF GATES
+# The gates that drive flops are the tree's last level. ICGx2 LVT is slow at
+# a leaf load, so every gate takes the SLVT ICGx5.
+set gate_master [[ord::get_db] findMaster $clock_gate_master]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne $clock_gate_master} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts $summary "$gates clock gates sized to $clock_gate_master"
+
+# HANG THE MACROS
+# Each wclk joins the ungated leaf net whose driver is nearest. Each rclk joins
+# the net one level above it, so the read starts a buffer delay early.
+proc loads_of {net} {
+  lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }
+}
+
+# The root net is the first one past the port that fans out.
+proc tree_root {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {[llength [loads_of $net]] == 1} {
+    set net [[output_of [[lindex [loads_of $net] 0] getInst]] getNet]
+  }
+  return $net
+}
+
+set leaves {}
+set pending [list [tree_root clk_core]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  set flops 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal]} continue
+    if {[string match BUF* $master]} {
+      lappend pending [[output_of [$iterm getInst]] getNet]
+    } elseif {[string match SDFH* $master]} {
+      incr flops
+    }
+  }
+  set driver [driver_inst $net]
+  if {$flops > 0 && [string match BUF* [[$driver getMaster] getName]]} {
+    lappend leaves [list $net $driver]
+  }
+}
+puts $summary "[llength $leaves] ungated leaf nets on clk_core"
+dict for {name iterm} $macro_pins {
+  set pin [lindex [split $name /] end]
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance Inf
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $leaf
+    }
+  }
+  lassign $best net driver
+  if {$pin eq "rclk"} {
+    set net [[$driver findITerm A] getNet]
+  }
+  $iterm connect $net
+  puts $summary [format "%-45s on %-30s %5.1f um from its driver" $name [$net getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# TRUNK
+# The nets from the root mux down to the first branches take a double-width
+# rule, for the lower resistance that the insertion budget counts on.
+create_ndr -name $trunk_rule -width *2 -spacing *2
+set trunk_nets {}
+foreach port {clk_core hclk} {
+  set level_nets [list [tree_root $port]]
+  for {set level 0} {$level < $trunk_levels} {incr level} {
+    set next {}
+    foreach net $level_nets {
+      lappend trunk_nets $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        lappend next [[output_of $inst] getNet]
+      }
+    }
+    set level_nets $next
+  }
+}
+foreach net $trunk_nets {
+  assign_ndr -ndr $trunk_rule -net [$net getName]
+}
+puts $summary "[llength $trunk_nets] trunk nets at double width"
+
+# TIMING BEHIND THE TREE
+# Port budgets count from the mean arrival at the registers, which exists only
+# now, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts $summary "\nafter the tree"
+puts $summary [slack_summary]
+puts $summary [clock_summary]
+puts $summary [cell_summary]
+flush $summary
+
+# REPAIR
+set_dont_use $repair_dont_use_cells
+unset_dont_use $hold_cells
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+set hold_count 0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  set master [$inst getMaster]
+  incr hold_count
+  set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+estimate_parasitics -placement
+puts $summary "\nafter repair"
+puts $summary [slack_summary]
+puts $summary [clock_summary]
+puts $summary [cell_summary]
+regexp {cell area ([\d.]+)} [cell_summary] -> cell_area
+puts $summary [format "hold cells %d, %.1f um2 (%.2f%% of cell area)" $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}]]
+close $summary
+
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 1 >> $report
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1 >> $report
+report_path_causes $reports_dir/6_cts_failing.tsv
+
+write_db $results_dir/6_cts.odb
+write_def $results_dir/6_cts.def

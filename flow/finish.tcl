@@ -1,0 +1,63 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db $::env(FINISH_DB)
+read_corner_libraries
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+# FILL
+# Fill cells carry only the rails, so they go in after routing without
+# touching a signal wire. Every row is filled, as the rule deck asks.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# CHECKS
+set problems {}
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+set antenna_nets [check_antennas]
+if {$antenna_nets > 0} {
+  lappend problems "$antenna_nets nets break an antenna rule"
+}
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  lappend problems "$open_supplies supply pins of cells are on no net"
+}
+
+# FINAL VIEWS
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+write_db $results_dir/final.odb
+write_def $results_dir/final.def
+write_verilog $results_dir/final.v
+write_verilog -include_pwr_gnd $results_dir/final_pg.v
+
+# FINAL TIMING
+time_extracted $results_dir/final.spef
+set report $reports_dir/final.rpt
+set summary [open $report w]
+puts $summary [slack_summary]
+puts $summary [clock_summary]
+puts $summary [cell_summary]
+close $summary
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+foreach problem $problems {
+  puts "Error: $problem"
+}
+if {[llength $problems] > 0} {
+  exit 1
+}

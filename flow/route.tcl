@@ -1,0 +1,84 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db $results_dir/6_cts.odb
+read_corner_libraries
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $repair_dont_use_cells
+unset_dont_use $hold_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set report $reports_dir/7_route.rpt
+set summary [open $report w]
+
+# GLOBAL ROUTE
+# Global routing stops with an error on any overflow.
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -congestion_report_file $reports_dir/7_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts $summary "after global route"
+puts $summary [slack_summary]
+flush $summary
+
+# REPAIR ON GLOBAL ROUTES
+# Only what the tree stage left or the routes made worse is repaired here. The
+# moved and new cells are routed again incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports_dir/7_congestion_repaired.rpt
+estimate_parasitics -global_routing
+puts $summary "\nafter repair on global routes"
+puts $summary [slack_summary]
+puts $summary [clock_summary]
+puts $summary [cell_summary]
+flush $summary
+
+# GATE
+# Detailed routing takes most of the run, so it starts only from a design that
+# is nearly met.
+set worst [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+if {$worst < $route_setup_gate} {
+  close $summary
+  write_db $results_dir/7_global_route.odb
+  error [format "no detailed route: setup WNS %.1f ps against %.1f ps" $worst $route_setup_gate]
+}
+
+# DETAILED ROUTE
+# The kit has no antenna rules, so the router's own antenna cure has nothing to do.
+detailed_route -output_drc $reports_dir/7_route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+puts $summary "antenna violations [check_antennas]"
+
+set violations 0
+if {[file exists $reports_dir/7_route_drc.rpt]} {
+  set channel [open $reports_dir/7_route_drc.rpt]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $channel
+}
+puts $summary "router violations $violations"
+
+write_db $results_dir/7_route.odb
+write_def $results_dir/7_route.def
+
+# TIMING ON EXTRACTED WIRES
+time_extracted $reports_dir/7_route.spef
+puts $summary "\nafter detailed route, extracted"
+puts $summary [slack_summary]
+puts $summary [clock_summary]
+puts $summary [cell_summary]
+close $summary
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 1 >> $report
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1 >> $report
+report_path_causes $reports_dir/7_route_failing.tsv
