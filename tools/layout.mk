@@ -1,6 +1,7 @@
 # TOOLS
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 SIGNOFF ?= signoff
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -19,15 +20,28 @@ LAYOUT_SDC ?= $(FUNC_SDC)
 LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= $(or $(THREADS),8)
 LAYOUT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports \
-  SYNTH_NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC)
+  SYNTH_NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) FINISH_DB=$(LAYOUT_DIR)/$(FINISH_FROM).odb \
+  LAYOUT_HOOKS=tools/layout_hooks.tcl
 layout_stage = mkdir -p $(LAYOUT_DIR)/reports && env $(LAYOUT_ENV) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) \
   -log $(LAYOUT_DIR)/$(1).log -exit flow/$(2).tcl > /dev/null || { tail -20 $(LAYOUT_DIR)/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb; exit 1; }
 
-.PHONY: floorplan place picture early check-floorplan
+.PHONY: floorplan place stitch cts route eco finish gds picture early check-floorplan
 
 floorplan: $(LAYOUT_DIR)/3_scan.odb
 
 place: $(LAYOUT_DIR)/4_place.odb
+
+stitch: $(LAYOUT_DIR)/5_stitch.odb
+
+cts: $(LAYOUT_DIR)/6_cts.odb
+
+route: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
+
+eco: $(LAYOUT_DIR)/8_eco.odb
+
+finish: $(LAYOUT_DIR)/final.odb
+
+gds: $(LAYOUT_DIR)/final.gds
 
 picture: $(LAYOUT_DIR)/$(TOP).png
 
@@ -45,8 +59,35 @@ $(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_SDC) flow/settings.
 	$(call layout_stage,4_place,place)
 	head -4 $(LAYOUT_DIR)/reports/4_place.rpt
 
-$(LAYOUT_DIR)/$(TOP).png: $(LAYOUT_DIR)/4_place.odb flow/picture.tcl
-	env $(LAYOUT_ENV) PICTURE_DEF=$(LAYOUT_DIR)/4_place.def PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+$(LAYOUT_DIR)/5_stitch.odb: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_SDC) flow/settings.tcl flow/scan_stitch.tcl tools/layout_hooks.tcl
+	$(call layout_stage,5_stitch,scan_stitch)
+	grep -E '^chain|^scan_en' $(LAYOUT_DIR)/5_stitch.log
+
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_stitch.odb $(LAYOUT_SDC) flow/settings.tcl flow/cts.tcl tools/layout_hooks.tcl
+	$(call layout_stage,6_cts,cts)
+	sed -n '/^after repair/,/^hold cells/p' $(LAYOUT_DIR)/reports/6_cts.rpt
+
+$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb $(LAYOUT_SDC) flow/settings.tcl flow/route.tcl
+	$(call layout_stage,7_route,route)
+	sed -n '/^after detailed route/,$$p' $(LAYOUT_DIR)/reports/7_route.rpt | head -12
+
+# The ECO stage runs only when asked for, on the routed database, and the
+# final views then come from its result.
+$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/7_route.odb $(LAYOUT_SDC) flow/settings.tcl flow/eco.tcl tools/layout_hooks.tcl
+	$(call layout_stage,8_eco,eco)
+
+FINISH_FROM ?= $(if $(wildcard $(LAYOUT_DIR)/8_eco.odb),8_eco,7_route)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/$(FINISH_FROM).odb flow/settings.tcl flow/finish.tcl
+	$(call layout_stage,final,finish)
+	head -8 $(LAYOUT_DIR)/reports/final.rpt
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
+	env $(LAYOUT_ENV) $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$@ > $(LAYOUT_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/gds.log; rm -f $@; exit 1; }
+
+PICTURE_DEF ?= $(if $(wildcard $(LAYOUT_DIR)/final.def),$(LAYOUT_DIR)/final.def,$(LAYOUT_DIR)/4_place.def)
+$(LAYOUT_DIR)/$(TOP).png: $(PICTURE_DEF) flow/picture.tcl
+	env $(LAYOUT_ENV) PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	test -s $@
 
