@@ -232,7 +232,7 @@ expected sequence X, the segment is:
      - placed, unparsed, counted DUPLICATES, no state change
    * - overlapping
      - S behind X and E ahead of X
-     - placed, unparsed; enters resync with X = E
+     - placed, unparsed; enters resync
 
 Out-of-order range. A connection holds one range [R0, R1) of bytes placed
 ahead of X. An ahead segment with no range makes [S, E) the range. One that
@@ -252,8 +252,10 @@ When an in-order segment ends at or beyond R0, the range is joined:
   or for a header held split, the sequence of its byte 0), the held bytes
   are dropped, and the connection enters resync with X = R1.
 
-Entering resync also happens at a malformed record (X is then E at the
-segment's end). Entering resync, for any cause, drops the out-of-order
+Entering resync also happens at a malformed record. An overlapping
+segment or a malformed record sets X to the furthest of E and, while a
+range is held, R1, because the range's bytes have already passed and will
+not be parsed. Entering resync, for any cause, drops the out-of-order
 range and any held header bytes. A connection in resync parses nothing until RESYNC is
 accepted.
 
@@ -471,6 +473,12 @@ CMD_TARGET writes while busy are ignored.
      - connection not valid
    * - READ
      - ENTRY0 to ENTRY7, ENTRY_VALID and CMD_EXPECTED take the entry
+
+RESYNC can be refused even after two READs give the same X, because a
+segment already on its way can still move X; the serving core then retries
+with the value in CMD_EXPECTED. INIT must be written before the TCP engine
+hands over the connection's first segment, with CMD_SEQ the first byte of
+a record.
 
 Results: 0 DONE, 1 REFUSED (RESYNC outside its window), 2 NO_CONN (RESYNC
 or READ of a connection that is not valid; READ still returns the entry),

@@ -140,6 +140,7 @@ module hse_tracker
   logic [31:0] range_end_next;
   logic [31:0] furthest_end;
   logic [31:0] furthest;
+  logic [31:0] resync_end;                 // the range's bytes have passed, so resync starts past them
 
   assign range_touch      = !ahead(s2_seq, state.range_end) && !ahead(state.range_start, s2_end);
   assign range_start_next = (state.range_valid && ahead(s2_seq, state.range_start)) ? state.range_start : s2_seq;
@@ -148,6 +149,7 @@ module hse_tracker
   assign furthest         = ahead(state.range_end, furthest_end) ? state.range_end : furthest_end;
   assign range_reached    = state.range_valid && !ahead(state.range_start, s2_end);
   assign range_covered    = !ahead(state.range_end, s2_end);
+  assign resync_end       = (state.range_valid && ahead(state.range_end, s2_end)) ? state.range_end : s2_end;
 
   // HELD HEADER
   logic [3:0]   held;
@@ -306,7 +308,7 @@ module hse_tracker
 
     if (decide && case_overlap) begin
       next_entry.resync      = 1'b1;
-      next_entry.expected    = s2_end;
+      next_entry.expected    = resync_end;
       next_entry.range_valid = 1'b0;
       next_entry.split_count = 4'd0;
     end
@@ -350,6 +352,7 @@ module hse_tracker
       end
       if (record_bad) begin
         next_entry.resync      = 1'b1;
+        next_entry.expected    = resync_end;
         next_entry.range_valid = 1'b0;
         next_entry.split_count = 4'd0;
       end

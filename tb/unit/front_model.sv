@@ -125,6 +125,7 @@ package front_model_pkg;
           counters[CNT_DUPLICATES]++;
         end else begin
           conns[conn].expected = segment_end;
+          if (conns[conn].range_valid && ahead(conns[conn].range_end, segment_end)) conns[conn].expected = conns[conn].range_end;
           enter_resync(conn);
         end
         return 0;
@@ -167,6 +168,7 @@ package front_model_pkg;
           conns[conn].held.delete();
           if (bad) begin
             counters[CNT_MALFORMED]++;
+            if (conns[conn].range_valid && ahead(conns[conn].range_end, segment_end)) conns[conn].expected = conns[conn].range_end;
             enter_resync(conn);
             return;
           end
@@ -188,6 +190,7 @@ package front_model_pkg;
           bad = judge(header, record_length);
           add_record(seq + 32'(position), bad);
           if (bad) begin
+            if (conns[conn].range_valid && ahead(conns[conn].range_end, segment_end)) conns[conn].expected = conns[conn].range_end;
             enter_resync(conn);
             stopped = 1;
             break;
