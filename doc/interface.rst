@@ -184,6 +184,8 @@ A beat is transferred at a rising edge of clk_core with ``ing_tvalid`` and
 whenever ``rst_core_n`` is low and until the core domain leaves reset, so
 no beat is taken at an edge while the reset is asserted.
 
+While ``ing_tvalid`` is low, the other ingress inputs are not read.
+
 After a core reset the engine is outside any segment. Outside a segment a
 beat without ``ing_tfirst`` is discarded: it is taken, counted as
 DISCARDED, and has no other effect (no payload beat, no line). This drops
@@ -386,7 +388,9 @@ The registers are 32 bits wide at word addresses (``ahb_haddr[1:0]`` and
 ``ahb_hsize`` are not read; every access is a word access). Transfers take
 no wait state, except an ERROR response, which takes the usual two cycles.
 An unmapped address reads zero; writes to it and to read-only registers
-are ignored with an OKAY response.
+are ignored with an OKAY response. ``ahb_hburst`` and ``ahb_hprot`` are not
+read. Address and control are read only with ``ahb_hsel`` and
+``ahb_hready`` high, and ``ahb_hwdata`` only in the data phase of a write.
 
 .. list-table::
    :header-rows: 1
@@ -576,4 +580,7 @@ Scan
 With ``scan_mode`` high every flop is clocked from ``scan_clk`` and both
 internal resets are held inactive. With ``scan_en`` high the 16 chains
 shift from ``scan_in`` to ``scan_out``. Flops of the hclk domain are on
-their own chains. Reset synchronizer flops are not on any chain.
+their own chains. Reset synchronizer flops are not on any chain, and no
+chain ends on the first stage of a synchronizer. ``scan_out`` is defined
+only in scan shift; in functional mode it shows the last flop of each
+chain and can be unknown.

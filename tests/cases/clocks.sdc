@@ -1,0 +1,7 @@
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name hclk -period 2000 [get_ports hclk]
+set_input_delay 400 -clock clk_core [get_ports ing_tvalid]
+set_output_delay 400 -clock clk_core [get_ports ing_tready]
+set_input_delay 900 -clock hclk [get_ports ahb_hsel]
+set_output_delay 900 -clock hclk [get_ports ahb_hreadyout]
+set_max_transition 60 -clock_path [all_clocks]
