@@ -55,7 +55,30 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "aplite_hse_tb",
+    "files": [
+      "tb/hse_ref_model.sv",
+      "tb/aplite_hse_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=mixed +seed=2",
+      "+test=gaps +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=sameconn +seed=5",
+      "+test=ooo +seed=6",
+      "+test=regs +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_ahb +seed=9",
+      "+test=reset_both +seed=10",
+      "+test=random +seed=11"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "tb/hse_ref_model.sv",
   "macros": [

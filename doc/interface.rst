@@ -321,7 +321,8 @@ Payload
 
 Every ingress beat that is not discarded leaves once on the payload
 stream, in order, with ``pay_tdata``, ``pay_tkeep`` and ``pay_tlast`` as
-received, ``pay_conn`` from ``ing_conn``, and ``pay_offset`` the sequence
+received (bytes whose ``pay_tkeep`` bit is low are undefined),
+``pay_conn`` from ``ing_conn``, and ``pay_offset`` the sequence
 number of the beat's byte 0 (``ing_seq`` + 64 x beat index, modulo 2^32).
 ``pay_unparsed`` is constant over a segment and is set when the segment is
 not parsed (unknown, resync, ahead, duplicate or overlapping). The payload
@@ -344,7 +345,9 @@ A record's line leaves the stash port at most 11 cycles after the edge at
 which the beat holding its header byte 0 was taken (for a header held
 split, the first beat of the segment that completes it), when the
 segment's beats arrive back to back, no beat needs a second pass, and both
-outputs are ready.
+outputs have been ready, with ``ing_tready`` high, from 24 cycles before
+that beat until the line leaves (which bounds the backlog already in the
+engine).
 
 Back-pressure on either output holds both. Lines and payload beats are
 never lost or repeated.
@@ -353,7 +356,8 @@ Connection entry
 ----------------
 
 READ returns the entry in ENTRY0 to ENTRY7, bit *32i + j* of the entry in
-bit *j* of ENTRY\ *i*.
+bit *j* of ENTRY\ *i*. R0 and R1 are meaningless while range valid is
+clear, and so are held bytes beyond the count.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +367,7 @@ bit *j* of ENTRY\ *i*.
    * - 31:0
      - expected sequence X
    * - 55:32
-     - bytes left in the current record (meaningless while a header is held split)
+     - bytes left in the current record (meaningless while a header is held split or the connection is in resync)
    * - 87:56
      - range start R0
    * - 119:88
@@ -387,7 +391,8 @@ Registers
 The registers are 32 bits wide at word addresses (``ahb_haddr[1:0]`` and
 ``ahb_hsize`` are not read; every access is a word access). Transfers take
 no wait state, except an ERROR response, which takes the usual two cycles.
-An unmapped address reads zero; writes to it and to read-only registers
+Bits outside the listed fields, and CMD_OP, read zero. An unmapped
+address reads zero; writes to it and to read-only registers
 are ignored with an OKAY response. ``ahb_hburst`` and ``ahb_hprot`` are not
 read. Address and control are read only with ``ahb_hsel`` and
 ``ahb_hready`` high, and ``ahb_hwdata`` only in the data phase of a write.

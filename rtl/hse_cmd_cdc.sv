@@ -104,7 +104,7 @@ module hse_cmd_cdc (
         reg_cmd_result <= cmd_result;
       end
 
-      if (capture && (op_held == hse_pkg::CMD_READ || op_held == hse_pkg::CMD_RESYNC)) begin
+      if (capture) begin
         reg_cmd_expected <= cmd_expected;
       end
 
