@@ -2,8 +2,8 @@ Aplite-HSE design review
 ========================
 
 The plan was reviewed against the requirements before design work began
-(R1 to R12), and a second reading of the plan found six more cases (S1 to
-S6). Each finding held on its failing case, and the plan carries the fix.
+(R1 to R12), a second reading of the plan found six more cases (S1 to
+S6), and the protocol models found two more (M1, M2). Each finding held on its failing case, and the plan carries the fix.
 No requirement was eased. Bench runs are named as in the testbench, and
 the two protocol models are the segment protocol model and the pipeline
 model.
@@ -168,3 +168,21 @@ model.
      - The ingress sideband gains a first-beat flag (``ing_tfirst``).
        Outside a segment a beat without it is discarded and counted.
      - reset_core run
+   * - M1
+     - An overlapping segment, or a malformed record, while a range is
+       held. Resync started with the expected sequence at the segment end
+       and the range dropped, but the range's bytes had already passed and
+       never come again, so no RESYNC could ever be accepted.
+     - serious
+     - Such a resync starts at the furthest of the segment end and the
+       range end.
+     - segment protocol model (fault copy), front-half unit tests, ooo run
+   * - M2
+     - A busy connection in recovery. Two equal READs do not prove that
+       the expected sequence is steady, because a segment already on its
+       way can still move it, so a RESYNC can be refused.
+     - minor
+     - No logic change. The serving core retries with the value in
+       CMD_EXPECTED, which cannot pass the last byte sent while the
+       window is closed.
+     - segment protocol model
