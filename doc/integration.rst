@@ -193,11 +193,15 @@ Scan
 ``scan_mode`` is static. With it high, ``scan_clk`` clocks all flops of
 both domains and both internal resets are held inactive. ``scan_en`` is
 the shift enable and also opens the clock gates. There are 16 chains from
-``scan_in[15:0]`` to ``scan_out[15:0]``, of mux-D flops. Two chains hold the
-hclk flops (about 750 each) and fourteen the clk_core flops (about 860
+``scan_in[15:0]`` to ``scan_out[15:0]``, of mux-D flops. Chain 15 holds
+the 880 hclk flops and the other fifteen the clk_core flops (about 1,260
 each). The chain list written when the chains are stitched names which
-is which. The reset synchronizer flops are on no chain. ``scan_out`` is
-driven by the last flop of each chain in both modes.
+is which. Every flop's scan path inverts, because the kit's scan flop has
+only an inverted output. The reset synchronizer flops are on no chain, and
+no chain ends on a synchronizer's first stage. ``scan_out`` is driven by
+the last flop of each chain in both modes, and is defined only in shift.
+In functional mode the scan ports are timed against both clocks at 20% of
+each clock, since either domain's chain may sit on any port.
 
 Power
 -----
