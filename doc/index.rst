@@ -9,3 +9,4 @@ Aplite-HSE
    integration
    design_review
    models
+   verification
