@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_db $results_dir/5_stitch.odb
 read_corner_libraries
-read_sdc $::env(SDC_FILE)
+read_sdc -mode func $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
@@ -125,6 +125,18 @@ dict for {name iterm} $macro_pins {
   puts $summary [format "%-45s on %-30s %5.1f um from its driver" $name [$net getName] [expr {double($best_distance) / $dbu}]]
 }
 
+# MACRO CLOCK BUFFERS
+# A macro clock pin loads a leaf net like fifty flops, and two of them on a
+# small leaf buffer broke the clock slew limit. Each pin gets a buffer of its
+# own next to the macro instead.
+set macro_buffer [lindex $clock_buffers 2]
+dict for {name iterm} $macro_pins {
+  set box [[$iterm getInst] getBBox]
+  insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins $name] \
+    -location [list [expr {double([$box xMin]) / $dbu - 1.0}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]] \
+    -buffer_name macro_clock_buffer -net_name macro_clock_net
+}
+
 # TRUNK
 # The nets from the root mux down to the first branches take a double-width
 # rule, for the lower resistance that the insertion budget counts on.
@@ -154,8 +166,7 @@ puts $summary "[llength $trunk_nets] trunk nets at double width"
 # Port budgets count from the mean arrival at the registers, which exists only
 # now, so the constraints are read again.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_modes
 estimate_parasitics -placement
 
 puts $summary "\nafter the tree"

@@ -3,8 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 read_db $results_dir/7_route.odb
 read_corner_libraries
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_modes
 source $platform_dir/setRC.tcl
 set_dont_use $repair_dont_use_cells
 unset_dont_use $hold_cells

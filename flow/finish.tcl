@@ -3,8 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 read_db $::env(FINISH_DB)
 read_corner_libraries
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_modes
 source $platform_dir/setRC.tcl
 
 # FILL
@@ -33,6 +32,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {$open_supplies > 0} {
   lappend problems "$open_supplies supply pins of cells are on no net"
+}
+foreach name [ports_on_logic] {
+  lappend problems "port $name meets logic with no buffer"
 }
 
 # FINAL VIEWS

@@ -91,11 +91,40 @@ set macro_width [expr {double([$macro_master_db getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master_db getHeight]) / $dbu}]
 set row_y [dict create 0 [expr {$core_ury - $macro_height}] 1 $core_lly]
 
+# MACRO GRID
+# The router reaches the M4 pins by a via to M5 west of the macro edge. A track
+# on the pins or just inside the edge puts the via's M4 end against the supply
+# bars 0.048 um in, so every macro is placed with its nearest M5 track
+# macro_track_gap west of its edge, and the channels are rounded up to that grid.
+set access_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $macro_access_layer]] getGridX]
+set track_origin [lindex $access_tracks 0]
+set track_pitch [expr {[lindex $access_tracks 1] - $track_origin}]
+set site_dbu [$site getWidth]
+set core_llx_dbu [$core xMin]
+set macro_step_sites 1
+while {($macro_step_sites * $site_dbu) % $track_pitch != 0} {
+  incr macro_step_sites
+}
+set macro_grid [expr {$macro_step_sites * $site_dbu}]
+set first_site -1
+set track_gap [expr {round($macro_track_gap * $dbu)}]
+for {set index 0} {$index < $macro_step_sites} {incr index} {
+  if {($core_llx_dbu + $index * $site_dbu - $track_origin) % $track_pitch == $track_gap} {
+    set first_site $index
+    break
+  }
+}
+if {$first_site < 0} {
+  error "no site lies $macro_track_gap um east of an $macro_access_layer track"
+}
+set grid_origin [expr {$core_llx_dbu + $first_site * $site_dbu}]
+set first_x [expr {$grid_origin + int(ceil((round(($core_llx + $macro_channel) * $dbu) - $grid_origin) / double($macro_grid))) * $macro_grid}]
+set macro_pitch [expr {int(ceil(round(($macro_width + $macro_channel) * $dbu) / double($macro_grid))) * $macro_grid}]
+
 foreach bank {0 1} {
   set slice 0
   foreach inst [dict get $banks $bank] {
-    set x [expr {$core_llx + $macro_channel + $slice * ($macro_width + $macro_channel)}]
-    set x [expr {$core_llx + floor(($x - $core_llx) / $site_width + 1e-6) * $site_width}]
+    set x [expr {double($first_x + $slice * $macro_pitch) / $dbu}]
     if {$x + $macro_width > $core_mid_x} {
       puts "Warning: bank $bank slice $slice ends at [format %.2f [expr {$x + $macro_width}]] um, east of the core centre"
     }

@@ -28,11 +28,48 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# PORT BUFFERS
+# Synthesis leaves many ports straight on logic: the ingress inputs load both
+# skid entries, the ready inputs drive their select trees, and ing_tready is
+# its register ANDed with the reset. Each gets a buffer at its pin before the
+# repair, which must not take it out again.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach name [ports_on_logic] {
+  set box [[$block findBTerm $name] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  set cell [expr {$name in $ready_ports ? $ready_buffer_cell : $port_buffer_cell}]
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $name]] -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_net
+  incr port_buffers
+  puts "port buffer $cell on $name"
+}
+if {$port_buffers > 0} {
+  set_dont_touch [get_cells port_buffer*]
+}
+
+# Later repair would otherwise move loads back onto a port net. The chain
+# ports are left free, since the chains are stitched after placement.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $name ni {clk_core hclk scan_clk} && $name ne $scan_enable_port
+      && ![string match scan_in* $name] && ![string match scan_out* $name]} {
+    $net setDoNotTouch 1
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 
 detailed_placement
 check_placement
+foreach name [ports_on_logic] {
+  lappend problems "port $name meets logic with no buffer"
+}
 
 # SUPPLY CHECK
 global_connect

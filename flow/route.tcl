@@ -3,8 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 read_db $results_dir/6_cts.odb
 read_corner_libraries
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_modes
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $repair_dont_use_cells
@@ -52,20 +51,33 @@ if {$worst < $route_setup_gate} {
 
 # DETAILED ROUTE
 # The kit has no antenna rules, so the router's own antenna cure has nothing to do.
-detailed_route -output_drc $reports_dir/7_route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-puts $summary "antenna violations [check_antennas]"
-
-set violations 0
-if {[file exists $reports_dir/7_route_drc.rpt]} {
-  set channel [open $reports_dir/7_route_drc.rpt]
-  while {[gets $channel line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
+proc route_violations {} {
+  set count 0
+  if {[file exists $::reports_dir/7_route_drc.rpt]} {
+    set channel [open $::reports_dir/7_route_drc.rpt]
+    while {[gets $channel line] >= 0} {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr count
+      }
     }
+    close $channel
   }
-  close $channel
+  return $count
 }
+
+set route_options [list -output_drc $reports_dir/7_route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1]
+detailed_route {*}$route_options
+set violations [route_violations]
+
+# A call stops once its count no longer falls, but a second one starts from the
+# wires left and can clear a crowded spot, so one more is given when needed.
+if {$violations > 0} {
+  puts $summary "router violations after the first call $violations"
+  detailed_route {*}$route_options
+  set violations [route_violations]
+}
+puts $summary "antenna violations [check_antennas]"
 puts $summary "router violations $violations"
 
 write_db $results_dir/7_route.odb

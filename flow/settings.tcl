@@ -59,6 +59,8 @@ set row_multiple 8
 # MACROS
 set macro_channel 5.6                    ;# west of every macro, for its M4 pins
 set macro_halo {2.16 2.16}               ;# x y, kept free of rows
+set macro_access_layer M5                 ;# vias into the M4 pins
+set macro_track_gap 0.030                 ;# edge to the nearest access track west of it
 set macro_bank_pattern {bank\W*([01])}
 
 # PINS
@@ -105,6 +107,38 @@ set sync_first_stage_pattern {\.stage1\M}      ;# first flop of every synchroniz
 set scan_port_buffer BUFx2_ASAP7_75t_L
 set scan_enable_max_fanout 32
 
+# PORT BUFFERS
+# Every port that switches must meet a buffer or an inverter first. The ready
+# inputs drive their whole slice select trees, so they get a strong buffer.
+set port_buffer_cell BUFx4_ASAP7_75t_L
+set ready_buffer_cell BUFx12f_ASAP7_75t_SL
+set ready_ports {stash_tready pay_tready}
+set port_buffer_pattern {^(BUF|INV|HB)}
+
+# The clock ports and the supplies are left alone, and so is scan_en, whose
+# tree is rebuilt when the chains are stitched. Any other port whose net touches
+# a logic input, or whose output is driven by logic, is returned.
+proc ports_on_logic {} {
+  set clock_ports [lmap port [get_ports [list clk_core hclk scan_clk $::scan_enable_port]] {get_full_name $port}]
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} continue
+      set drives [$iterm isOutputSignal]
+      if {[$bterm getIoType] eq "INPUT" && $drives} continue
+      if {[$bterm getIoType] eq "OUTPUT" && !$drives} continue
+      if {![regexp $::port_buffer_pattern [$master getName]]} {
+        lappend found [$bterm getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+
 # PLACEMENT
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* *_ASAP7_75t_R *_ASAP7_75t_SL}
 set place_density 0.62
@@ -132,9 +166,26 @@ set trunk_levels 2                       ;# nets from the root mux down that get
 set repair_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* *_ASAP7_75t_R}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set setup_margin 5
-set hold_margin 5
+set hold_margin 12                       ;# ps; extraction took 11 ps more hold at FF than the route estimate
 set hold_area_limit 0.08                 ;# of cell area
 set slvt_share_limit 0.25
+
+# MODES
+# Every flop runs on scan_clk in shift mode, so paths between the two functional
+# domains get hold checks there. Repair after the tree sees both modes.
+# The shift scenes must exist before the shift constraints are read, or the
+# port delays find no clock arrival to count from.
+proc read_modes {} {
+  read_sdc -mode func $::env(SDC_FILE)
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty [concat $::slow_libs $::macro_libs]
+  define_scene shift_fast -mode shift -liberty [concat $::fast_libs $::macro_libs]
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+}
 
 # REPORTS
 # The timer takes extracted parasitics only through a SPEF file.
@@ -146,9 +197,9 @@ proc time_extracted {spef} {
 
 proc slack_summary {} {
   set lines {}
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    lappend lines [format "%-4s setup WNS %7.1f ps TNS %9.1f ps   hold WNS %7.1f ps TNS %9.1f ps" $corner \
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    lappend lines [format "%-10s setup WNS %7.1f ps TNS %9.1f ps   hold WNS %7.1f ps TNS %9.1f ps" $corner \
       [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
       [expr {[sta::worst_slack_scene $scene min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
   }
