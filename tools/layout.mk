@@ -12,6 +12,7 @@ FUNC_SDC ?= constraints/aplite_hse_func.sdc
 CONFIG ?= signoff/aplite_hse.toml
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 LAYOUT_SDC ?= $(FUNC_SDC)
+SHIFT_SDC ?= constraints/aplite_hse_shift.sdc
 
 # RUN
 # Each stage is its own session that starts from the last stage's database.
@@ -20,7 +21,7 @@ LAYOUT_SDC ?= $(FUNC_SDC)
 LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= $(or $(THREADS),8)
 LAYOUT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports \
-  SYNTH_NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) FINISH_DB=$(LAYOUT_DIR)/$(FINISH_FROM).odb \
+  SYNTH_NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) FINISH_DB=$(LAYOUT_DIR)/$(FINISH_FROM).odb \
   LAYOUT_HOOKS=tools/layout_hooks.tcl
 layout_stage = mkdir -p $(LAYOUT_DIR)/reports && env $(LAYOUT_ENV) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) \
   -log $(LAYOUT_DIR)/$(1).log -exit flow/$(2).tcl > /dev/null || { tail -20 $(LAYOUT_DIR)/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb; exit 1; }
@@ -63,21 +64,21 @@ $(LAYOUT_DIR)/5_stitch.odb: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_SDC) flow/setting
 	$(call layout_stage,5_stitch,scan_stitch)
 	grep -E '^chain|^scan_en' $(LAYOUT_DIR)/5_stitch.log
 
-$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_stitch.odb $(LAYOUT_SDC) flow/settings.tcl flow/cts.tcl tools/layout_hooks.tcl
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_stitch.odb $(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/cts.tcl tools/layout_hooks.tcl
 	$(call layout_stage,6_cts,cts)
 	sed -n '/^after repair/,/^hold cells/p' $(LAYOUT_DIR)/reports/6_cts.rpt
 
-$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb $(LAYOUT_SDC) flow/settings.tcl flow/route.tcl
+$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb $(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/route.tcl
 	$(call layout_stage,7_route,route)
 	sed -n '/^after detailed route/,$$p' $(LAYOUT_DIR)/reports/7_route.rpt | head -12
 
-# The ECO stage runs only when asked for, on the routed database, and the
-# final views then come from its result.
-$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/7_route.odb $(LAYOUT_SDC) flow/settings.tcl flow/eco.tcl tools/layout_hooks.tcl
+# The ECO stage repairs the routed database on extracted wires; the final
+# views come from its result.
+$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/7_route.odb $(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/eco.tcl tools/layout_hooks.tcl
 	$(call layout_stage,8_eco,eco)
 
-FINISH_FROM ?= $(if $(wildcard $(LAYOUT_DIR)/8_eco.odb),8_eco,7_route)
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/$(FINISH_FROM).odb flow/settings.tcl flow/finish.tcl
+FINISH_FROM ?= 8_eco
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/$(FINISH_FROM).odb $(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/finish.tcl
 	$(call layout_stage,final,finish)
 	head -8 $(LAYOUT_DIR)/reports/final.rpt
 
