@@ -39,7 +39,7 @@ $(check_models): $(check_kit_models)
 	cat $(check_kit_models) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v > $@.tmp
 	for flavour in L SL SRAM; do \
 	  awk -v flavour=$$flavour '/^module /{keep=1} keep{gsub(/_ASAP7_75t_R/, "_ASAP7_75t_" flavour); print} /^endmodule/{keep=0}' \
-	    $(check_kit_models) >> $@.tmp; \
+	    $(check_kit_models) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v >> $@.tmp; \
 	done
 	mv $@.tmp $@
 
