@@ -54,11 +54,20 @@ signoff-run:
 own-checks:
 	$(MAKE) checks CHECK_SPEF_SS=build/signoff/aplite_hse/parasitics/SS.spef CHECK_SPEF_FF=build/signoff/aplite_hse/parasitics/FF.spef
 
+# PICTURES
+# The README's picture is a reduced copy of the routed layout's.
+doc/layout.png: $(LAYOUT_DIR)/$(TOP).png
+	convert $< -resize 300x $@
+
 # HAND-OFF VIEWS
-handoff: route
+# Liberty and LEF come from the routed layout with the sign-off parasitics of
+# each corner (make views, after a sign-off run).
+handoff: route views
 	mkdir -p build/handoff
-	cp $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef build/handoff/
+	cp $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v build/handoff/
+	cp build/signoff/aplite_hse/parasitics/SS.spef build/signoff/aplite_hse/parasitics/FF.spef build/handoff/
 	cp constraints/aplite_hse_func.sdc constraints/aplite_hse_shift.sdc build/handoff/
+	cp build/checks/clocks/skew_schedule.txt build/handoff/
 
 clean:
 	rm -rf build/synth build/layout build/eqcheck build/bench build/checks build/signoff build/handoff

@@ -41,7 +41,7 @@ foreach name [ports_on_logic] {
   set box [[$block findBTerm $name] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
-  set cell [expr {$name in $ready_ports ? $ready_buffer_cell : $port_buffer_cell}]
+  set cell [expr {$name in $fast_buffer_ports ? $fast_buffer_cell : $port_buffer_cell}]
   insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $name]] -location [list $x $y] \
     -buffer_name port_buffer -net_name port_net
   incr port_buffers

@@ -111,15 +111,17 @@ set scan_enable_max_fanout 32
 # Every port that switches must meet a buffer or an inverter first. The ready
 # inputs drive their whole slice select trees, so they get a strong buffer.
 set port_buffer_cell BUFx4_ASAP7_75t_L
-set ready_buffer_cell BUFx12f_ASAP7_75t_SL
-set ready_ports {stash_tready pay_tready}
+set fast_buffer_cell BUFx12f_ASAP7_75t_SL
+set fast_buffer_ports {stash_tready pay_tready scan_clk}   ;# the ready select trees and the scan clock root
 set port_buffer_pattern {^(BUF|INV|HB)}
 
 # The clock ports and the supplies are left alone, and so is scan_en, whose
 # tree is rebuilt when the chains are stitched. Any other port whose net touches
 # a logic input, or whose output is driven by logic, is returned.
 proc ports_on_logic {} {
-  set clock_ports [lmap port [get_ports [list clk_core hclk scan_clk $::scan_enable_port]] {get_full_name $port}]
+  # scan_clk feeds both clock muxes, so it gets a buffer of its own like any
+  # other port; the functional clocks each feed one mux input.
+  set clock_ports [lmap port [get_ports [list clk_core hclk $::scan_enable_port]] {get_full_name $port}]
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]

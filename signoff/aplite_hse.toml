@@ -70,3 +70,9 @@ reason = "command results stay still on clk_core until the next request"
 scheme = "qualified"
 from = ["u_counters.g_snapshot[*].copy"]
 reason = "the counter snapshot stays still on clk_core until the next snapshot request"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "every access is a word access, bursts and protection are not read, and AHB-Lite NONSEQ and SEQ are served alike, as the interface specifies"
