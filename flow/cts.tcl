@@ -128,12 +128,21 @@ dict for {name iterm} $macro_pins {
 # MACRO CLOCK BUFFERS
 # A macro clock pin loads a leaf net like fifty flops, and two of them on a
 # small leaf buffer broke the clock slew limit. Each pin gets a buffer of its
-# own next to the macro instead.
+# own in the full rows on the core side of its macro row. Placed beside the
+# macro, the legalizer pushed them to the end of a short row, whose thin rail
+# dropped 2.8% of the supply under two clock buffers.
 set macro_buffer [lindex $clock_buffers 2]
+set core_box [[ord::get_db_block] getCoreArea]
+set core_middle_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
 dict for {name iterm} $macro_pins {
   set box [[$iterm getInst] getBBox]
-  insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins $name] \
-    -location [list [expr {double([$box xMin]) / $dbu - 1.0}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]] \
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  if {[$box yMin] > $core_middle_y} {
+    set y [expr {double([$box yMin]) / $dbu - [lindex $macro_halo 1] - 1.0}]
+  } else {
+    set y [expr {double([$box yMax]) / $dbu + [lindex $macro_halo 1] + 1.0}]
+  }
+  insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins $name] -location [list $x $y] \
     -buffer_name macro_clock_buffer -net_name macro_clock_net
 }
 

@@ -831,7 +831,10 @@ module aplite_hse_tb;
         fail("ing_tready is high while rst_core_n is low");
       end
       if (core_reset_edges == 1) begin
-        output_checks();
+        // Outputs at the first edge of the power-up reset come from an unknown start state.
+        if (core_release_cycle >= 0) begin
+          output_checks();
+        end
         flush_core();
       end else begin
         if (stash_tvalid) begin
