@@ -101,6 +101,7 @@ early: $(LAYOUT_DIR)/4_place.odb
 
 # HAND-OFF TIMING AND ABSTRACT VIEWS
 views: $(LAYOUT_DIR)/final.odb
+	mkdir -p build/handoff
 	for corner in SS FF; do \
 	  env $(LAYOUT_ENV) VIEW_CORNER=$$corner VIEWS_DIR=build/handoff \
 	    VIEW_SPEF=build/signoff/aplite_hse/parasitics/$$corner.spef \
