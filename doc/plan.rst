@@ -756,8 +756,10 @@ estimates; the sign-off drop replaces them.
 What has been run
 -----------------
 
-Nothing in this plan comes from a run yet. Cell delays are read from the
-ASAP7 Liberty at SS and FF, the macro figures from its typical-only view,
-wire delays from the platform's RC, and the grid figures from the sheet
-model. The runs that replace each figure are listed in the Aplite-HSE
-design review.
+The derivations above were made before the first layout, from the ASAP7
+Liberty at SS and FF, the macro's typical-only view, the platform's RC and
+the sheet model. The runs that replace them are recorded under runs/. The
+routed layout of run 04 measured +45.8 ps of setup slack at SS, 337 ps of
+worst insertion delay at SS, a port-register spread of 28 ps, 6.4% of cell
+area in hold buffers, 4.3% SLVT cells and 1.82% static drop; the last two
+timing figures and the drop rest on the typical-only macro views.

@@ -18,3 +18,43 @@ Area is standard-cell area in um2, macros excluded.
      - DRC
      - cell area
      - cells
+   * - 01
+     - bcdce69
+     - placement
+     - -40.5
+     - -621.8
+     - -6.7 (ideal clocks)
+     - none
+     - not run
+     - 15,238
+     - 68,912 synthesized
+   * - 02
+     - 4592610
+     - routed, sign-off timing and layout
+     - +26.5
+     - 0
+     - -58.7 (shift)
+     - none
+     - 0 (router)
+     - 13,921
+     - 87,882
+   * - 03
+     - fff0e25
+     - whole sign-off, stopped in the clock check
+     - met
+     - 0
+     - met
+     - none
+     - 0
+     - 14,149
+     - 91,078
+   * - 04
+     - e20e1b7
+     - whole sign-off, all checks but the record pass
+     - +45.8
+     - 0
+     - +11.3 (FF)
+     - none
+     - 0
+     - 14,300
+     - 93,837
