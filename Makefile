@@ -21,7 +21,7 @@ CI_STEPS := \
   "$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function" \
   "$(MAKE) place" \
   "$(MAKE) check-floorplan" \
-  "$(MAKE) eqcheck" \
+  "$(MAKE) equivalence" \
   "$(MAKE) early" \
   "$(MAKE) check-xcheck"
 
@@ -70,4 +70,4 @@ handoff: route views
 	cp build/checks/clocks/skew_schedule.txt build/handoff/
 
 clean:
-	rm -rf build/synth build/layout build/eqcheck build/bench build/checks build/signoff build/handoff
+	rm -rf build/synth build/layout $(EQ_DIR) build/bench build/checks build/signoff build/handoff
