@@ -34,7 +34,7 @@ SYNTH_THREADS ?= 6
 # SYNTHESIS
 SYNTH_DIR ?= build/synth
 
-.PHONY: synth eqcheck
+.PHONY: synth eqcheck equivalence
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
@@ -74,6 +74,8 @@ EQ_KEYS := "verilog_design1_top: '$(TOP)'" "verilog_design2_top: '$(TOP)'" \
   "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SS_LIBS) $(MACRO_LIB)))]" \
   "clock: ['clk_core', 'hclk', 'scan_clk']" "control_rule: off" "constants: {scan_en: 0}" \
   "report_json: 'report.json'" "log_file: 'eqcheck.log'" "threads: $(EQ_THREADS)" "budget_wall_s: $(EQ_WALL_S)"
+
+equivalence: eqcheck
 
 eqcheck:
 	@test -f $(NETLIST) || { echo "ERROR: no netlist $(NETLIST); run make synth first"; exit 1; }
