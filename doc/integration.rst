@@ -215,8 +215,13 @@ share of the chip's budget and adds to it.
 Hand-off views
 --------------
 
-These views are planned. The Makefile builds them from the routed
-database, and none has been built yet.
+``make handoff`` builds these views from the routed database and a
+sign-off run's parasitics, under ``build/handoff``. The Liberty views are
+written one corner a session, from the functional constraints without
+their driving cells, so the fast view never takes the slow corner's delays.
+They have been built on the signed-off layout but not yet read by a parent
+level. The GDS holds the macros as black boxes, since the kit ships no
+layout for them.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +230,7 @@ database, and none has been built yet.
    * - view
      - content
    * - GDS
-     - the merged layout, cells and macros
+     - the merged layout of the cells, the macros as black boxes
    * - LEF
      - outline, pins with their layers, obstructions on M1 to M9, supply
        pins at the strap ends

@@ -58,3 +58,23 @@ Area is standard-cell area in um2, macros excluded.
      - 0
      - 14,300
      - 93,837
+   * - 05
+     - 7da8efa
+     - whole sign-off with record, SIGNOFF PASS
+     - +45.8
+     - 0
+     - +11.3 (FF)
+     - none
+     - 0
+     - 14,300
+     - 93,837
+   * - 06
+     - d67a7c3
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +45.8
+     - 0
+     - +11.3 (FF)
+     - none
+     - 0
+     - 14,300
+     - 93,837
