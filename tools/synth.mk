@@ -6,7 +6,9 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # DESIGN
 DESIGN_JSON ?= design.json
-RECORD_LANES ?= 2
+# The lane count is the top's parameter default. RECORD_LANES=2 on the command line makes a trial build.
+TOP_LANES := $(shell sed -n 's/^ *parameter int RECORD_LANES = \([0-9]*\)$$/\1/p' rtl/aplite_hse.sv)
+RECORD_LANES ?= $(TOP_LANES)
 design_field = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON) $(1))
 TOP := $(call design_field,top)
 RTL_FILES := $(call design_field,files)
@@ -39,6 +41,7 @@ SYNTH_DIR ?= build/synth
 synth: $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/record_lanes: FORCE
+	@test -n "$(TOP_LANES)" || { echo "ERROR: no RECORD_LANES default found in rtl/aplite_hse.sv"; exit 1; }
 	@mkdir -p $(@D)
 	@echo $(RECORD_LANES) | cmp -s - $@ || echo $(RECORD_LANES) > $@
 
