@@ -2,7 +2,6 @@
 
 SHELL := /bin/bash
 CONFIG := signoff/aplite_hse.toml
-RECORD_LANES ?= 2
 THREADS ?= 8
 SIGNOFF ?= signoff
 
@@ -51,8 +50,10 @@ signoff: route power-sources
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
 
+# The four-state run takes the final netlist here, and the RTL in CI.
 own-checks:
-	$(MAKE) checks CHECK_SPEF_SS=build/signoff/aplite_hse/parasitics/SS.spef CHECK_SPEF_FF=build/signoff/aplite_hse/parasitics/FF.spef
+	$(MAKE) checks XCHECK_NETLIST=$(LAYOUT_DIR)/final.v \
+	  CHECK_SPEF_SS=build/signoff/aplite_hse/parasitics/SS.spef CHECK_SPEF_FF=build/signoff/aplite_hse/parasitics/FF.spef
 
 # PICTURES
 # The README's picture is a reduced copy of the routed layout's.

@@ -3,7 +3,9 @@ Aplite-HSE design review
 
 The plan was reviewed against the requirements before design work began
 (R1 to R12), a second reading of the plan found six more cases (S1 to
-S6), and the protocol models found two more (M1, M2). Each finding held on its failing case, and the plan carries the fix.
+S6), and the protocol models found two more (M1, M2). The change to one
+record lane after trial synthesis brought four more (L1 to L4). Each
+finding held on its failing case, and the plan carries the fix.
 No requirement was eased. Bench runs are named as in the testbench, and
 the two protocol models are the segment protocol model and the pipeline
 model.
@@ -37,13 +39,17 @@ model.
      - pipeline model with holds, and backpressure run (each ready
        dropped in each cycle around a segment start)
    * - R3
-     - 32-byte records in 1448-byte segments leave 8 header bytes at each
-       edge, and the next first beat needs three lines. Two lanes cannot
-       give them, and a second pass costs about 4% of line rate.
+     - Records that end near a segment edge leave header bytes at the
+       edge (8 bytes for 32-byte records in 1448-byte segments), and the
+       next first beat needs one line more than its lanes give. A second
+       pass for it costs about 4% of line rate.
      - serious
-     - Split-record extract path, four-line buffer ahead of the stash
-       slice, and a stash target per line in ``stash_tuser``.
-     - workload and mixed runs at 512 Gb/s with each line checked
+     - Split-record extract path, whose line rides in its own slot, a line
+       buffer of 2 x ``RECORD_LANES`` + 1 entries ahead of the stash slice
+       (three at one lane, taking at most two lines a pass), and a stash
+       target per line in ``stash_tuser``.
+     - workload run (64-byte records) at 512 Gb/s, workload32 and mixed
+       runs, with each line checked
    * - R4
      - A record at offset 61 of a first beat, with ``ing_tvalid`` low for
        a cycle after it. S1 builds the length from an empty S0, and all
@@ -186,3 +192,42 @@ model.
        CMD_EXPECTED, which cannot pass the last byte sent while the
        window is closed.
      - segment protocol model
+   * - L1
+     - At one lane a beat of records shorter than 64 bytes takes two or
+       more passes, and ``ing_tready`` falls. A reading of the RTL gives 12
+       cycles from beat to line for sustained 32-byte records and 20 for
+       16-byte records, above the 11-cycle bound, and the bench skipped
+       those lines because of the back-pressure before them.
+     - serious
+     - No logic change. The interface states that the bound holds while
+       the block applies no back-pressure of its own, which at one lane
+       means records of 64 bytes and longer, and gives the measured
+       latency of shorter records. The bench's exemption is the
+       interface's rule word for word.
+     - workload, workload32 and mixed runs, which report the latency of
+       every line, checked or not
+   * - L2
+     - The lane count had two sources. Synthesis and equivalence took it
+       from a make variable set to 2, while the sign-off bench, coverage,
+       mutants and the RTL comparison built the top's default, so the
+       netlist and the bench could differ.
+     - serious
+     - The top's parameter default is the only source. Synthesis reads it
+       from the RTL, and a trial build with two lanes is a command-line
+       override. The bench prints the lane count next to its rate figure.
+     - synthesis report and the workload run's lane note
+   * - L3
+     - One lane gives 58,934 cells, 18% over the planned 50,000, because
+       the window, the output slices and the payload delay do not scale
+       with the lanes.
+     - minor
+     - No logic change, since the size is the function's. The plan gives
+       the size by unit, and the outline is derived from this netlist.
+     - synthesis report, size check of the sign-off run
+   * - L4
+     - The documents still described two lanes (the line-rate bound, a
+       four-line buffer, the README's rate and the verification notes).
+     - minor
+     - Rewritten for one lane, with two lanes noted as a build option.
+     - read of the interface, plan, integration and verification
+       documents against the RTL

@@ -91,8 +91,12 @@ Back-pressure
 ``ing_tready`` can fall at any edge. It falls when back-pressure from
 either output has filled the two-entry ingress skid, while the core domain
 is in reset, for each extra pass of a beat with more record starts than
-the lanes take (records under 32 bytes), and from the cycle after a
-segment end while a command is pending. Back-pressure on either output
+the lane takes, and from the cycle after a segment end while a command is
+pending. The block is built with one record lane, so records shorter than
+64 bytes cost extra passes: a beat of 32-byte records takes two passes and
+one of 16-byte records four. A sender whose records are mostly that short
+sees the rate fall to a half or a quarter of line rate over those beats,
+and the 11-cycle latency bound does not apply to them. Back-pressure on either output
 holds both, so a slow stash port also holds the payload stream. Lines and
 payload beats are never lost or repeated outside a core reset.
 

@@ -334,20 +334,29 @@ Throughput and latency
 
 With both outputs ready, one ingress beat is taken every cycle as long as
 no beat holds more record starts than ``RECORD_LANES`` can take in one
-pass. With two lanes this holds for records of 32 bytes and longer, in any
-mix of segment sizes, including the line for a header held split, as long
-as no in-order segment ends inside the out-of-order range (such a join
-takes one more pass). Such a
-beat otherwise passes the tracker again, and ``ing_tready`` falls for each
-extra pass.
+pass. The block is built with one lane, so this holds for records of 64
+bytes and longer, in any mix of segment sizes, including the line for a
+header held split, as long as no in-order segment ends inside the
+out-of-order range (such a join takes one more pass). A beat with more
+record starts passes the tracker again for each further start, and
+``ing_tready`` falls for each extra pass. A build with two lanes holds one
+beat a cycle for records of 32 bytes and longer.
 
 A record's line leaves the stash port at most 11 cycles after the edge at
 which the beat holding its header byte 0 was taken (for a header held
-split, the first beat of the segment that completes it), when the
-segment's beats arrive back to back, no beat needs a second pass, and both
-outputs have been ready, with ``ing_tready`` high, from 24 cycles before
-that beat until the line leaves (which bounds the backlog already in the
-engine).
+split, the first beat of the segment that completes it), as long as the
+block applies no back-pressure of its own and the outputs apply none. The
+bound holds when the segment's beats arrive back to back and
+``ing_tready``, ``stash_tready`` and ``pay_tready`` have all been high
+from 24 cycles before that beat until the line leaves. The window covers
+the backlog that an earlier stall can leave behind: up to 11 cycles of
+work in the pipeline and three lines in the line buffer. With records of
+64 bytes and longer a beat adds about one line, and a stash beat carries
+two, so that buffer empties within a few cycles.
+
+Records shorter than 64 bytes make extra passes at one lane, so
+``ing_tready`` falls and the bound does not apply to them. Their measured
+latency is given in the Aplite-HSE verification document.
 
 Back-pressure on either output holds both. Lines and payload beats are
 never lost or repeated.
@@ -550,8 +559,19 @@ only. They wrap.
 
 A write of CONTROL bit 0 takes a snapshot of all nine at one clk_core edge
 and sets STATUS snapshot busy until the copy is readable, then snapshot
-valid. A write to CONTROL gets an ERROR response while the core domain is
-in reset or a snapshot is busy, whatever its data. A core reset during a
+valid. All nine are copied at one clk_core edge, fixed by the write as
+follows. Edge 0 is the last rising edge of clk_core before the hclk rising
+edge that ends the write's data phase. SEGMENTS and DISCARDED then hold
+every first beat and every discarded beat taken at edge 0 or earlier, and
+none taken later. The other seven counters count two stages further on,
+so while beats arrive back to back and both outputs are ready, they hold
+the events of the beats taken at edge -2 or earlier, and none of later
+beats. Where the request's synchronizer resolves a cycle late, each of
+these edges is one later. READ of COUNT\ *n* then returns the copy until
+the next snapshot starts.
+
+A write to CONTROL gets an ERROR response while the core domain is in
+reset or a snapshot is busy, whatever its data. A core reset during a
 snapshot ends it with snapshot valid clear. COUNT\ *n* reads zero while
 snapshot valid is clear.
 

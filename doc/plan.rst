@@ -12,11 +12,13 @@ plan gives the pipeline, the connection state, resets and scan, the clock
 tree, the floorplan, and the derivation of the main sizes and margins.
 
 The block is one flat level in ASAP7 and closes at 1.0 GHz at SS (0.63 V,
-100 C). We expect about 50,000 standard cells and eight SRAM macros. The
+100 C). We planned about 50,000 standard cells and eight SRAM macros. The
 parameter ``RECORD_LANES`` sets how many record boundaries one pass of the
-tracker resolves. We plan on 2, which holds line rate for records of
-32 bytes and longer. With 1 lane the bound moves to 64 bytes. The choice
-is made once the first synthesis has timed the state loop.
+tracker resolves. Two lanes hold line rate for records of 32 bytes and
+longer, one lane for records of 64 bytes and longer. Trial synthesis gave
+69,696 cells with two lanes and 58,934 with one, so the block is built
+with one lane, the nearer of the two to the planned size. Two lanes stay
+a legal build of the same RTL.
 
 Pipeline
 --------
@@ -60,7 +62,8 @@ hold are:
        to the bytes present.
    * - S5
      - ``hse_stash_build``
-     - Assembled lines in the four-line buffer, and the pipeline enable.
+     - Assembled lines in the line buffer of 2 x ``RECORD_LANES`` + 1
+       entries (three at one lane), and the pipeline enable.
    * - S6
      - ``hse_stash_out``
      - Two lines in the two-entry output slice on ``stash_*``.
@@ -92,11 +95,16 @@ register through one clock gate, so the gate's enable path is timed
 inside the loop's cycle. The payload beat leaves on the first pass only.
 While a beat repeats, ``ing_tready`` falls for one cycle per extra pass.
 
-With two lanes a 64-byte beat of 32-byte records has at most two starts,
-and the line of a header completed from the entry rides in the split
-slot. Records of 32 bytes and longer therefore never hold the ingress.
-The four-line buffer in S5 takes up to three lines a pass and sends two a
-cycle, which absorbs the extra line at each segment edge.
+With one lane a 64-byte beat of records of 64 bytes and longer has at
+most one start, and the line of a header completed from the entry rides
+in the split slot. Such records therefore never hold the ingress. The
+line buffer in S5 has three entries, takes up to two lines a pass (the
+lane's and the split slot's) and sends two a cycle, which absorbs the
+extra line at each segment edge. Shorter records take one more pass for
+each further start in a beat, so 32-byte records take two passes a beat
+and 16-byte records four. With two lanes the same holds for records of
+32 bytes and longer, with a five-entry buffer that takes three lines a
+pass.
 
 Back-pressure and stage clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -586,7 +594,8 @@ Threshold voltages
 
 LVT is the main flavour. SLVT is used on the clock tree, the state loop,
 the read path and the ready trees, and by repair after placement, with at
-most 25% of cells. At 50,000 cells that is 12,500.
+most 25% of cells. At the 58,934 cells of synthesis that is 14,733, and
+more once the tree and repair have added theirs.
 
 .. list-table::
    :header-rows: 1
@@ -607,14 +616,101 @@ most 25% of cells. At 50,000 cells that is 12,500.
    * - left for repair (17%)
      - 8,600
 
+Size
+----
+
+The size is set by the lane count, and the one-lane netlist is the
+released one. It has 58,934 cells, 17,734 of them registers, and 9,442 um2
+of standard-cell area, 18% over the planned 50,000 cells. Scan adds
+1,292 um2 on top, with every DFFHQN counted as the SDFH that replaces
+it. Cells are counted by unit with ``scripts/unit_size.py``,
+which gives a logic cell with a flat name to the unit of the registers
+that it feeds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - unit
+     - cells
+     - registers
+     - um2
+     - share
+   * - ``hse_window``
+     - 14,989
+     - 4,005
+     - 2,366
+     - 25%
+   * - ``hse_tracker``
+     - 9,332
+     - 2,075
+     - 1,379
+     - 15%
+   * - ``hse_stash_out``
+     - 7,364
+     - 2,084
+     - 1,151
+     - 12%
+   * - ``hse_payload``
+     - 6,168
+     - 1,865
+     - 930
+     - 10%
+   * - ``hse_extract`` (the lane)
+     - 4,665
+     - 971
+     - 707
+     - 7%
+   * - ``hse_stash_build``
+     - 3,484
+     - 1,615
+     - 689
+     - 7%
+   * - ``hse_extract_split``
+     - 3,272
+     - 943
+     - 524
+     - 6%
+   * - ``hse_conn_table``
+     - 2,891
+     - 1,040
+     - 495
+     - 5%
+   * - ``hse_ingress``
+     - 1,361
+     - 1,288
+     - 383
+     - 4%
+   * - counters, crossings, registers, resets
+     - 5,408
+     - 1,848
+     - 820
+     - 9%
+   * - total
+     - 58,934
+     - 17,734
+     - 9,442
+     -
+
+The window is the largest item. It works out, for each of the 64 byte
+offsets of a beat, where a record starting there would end, with a 24-bit
+adder each, so that the tracker's loop only selects. The two output
+slices and the payload delay are register-heavy because they hold full
+beats and lines. A second lane adds an extract lane, a wider tracker
+pass and a larger line buffer, 10,762 cells in all. We neither pad the
+design nor cut its function to move the count.
+
 Floorplan
 ---------
 
 The first synthesis sets the outline, from its cell area with the scan
 flops counted and the eight macros, at 52% starting utilization and 1.5
-times taller than wide. Our estimate before it is 7,500 um2 of cells and
-2,250 um2 of macros (8.36 x 33.6 um each), which gives a core of about 112
-um by 168 um.
+times taller than wide. Our estimate before it was 7,500 um2 of cells and
+2,250 um2 of macros (8.36 x 33.6 um each), for a core of about 112 um by
+168 um. The one-lane netlist has 10,735 um2 of cells with scan and 2,247
+um2 of macros, which gives 24,963 um2 at 52%. Rounded to whole rows of
+eight, the core is 128.41 um wide and 194.40 um tall, and the die, with
+2.16 um all round, 132.73 um by 198.72 um (26,376 um2).
 
 .. code-block:: text
 
@@ -634,7 +730,8 @@ um by 168 um.
 Data flow west to east. Bank 0 is a row of four macros along the north
 edge and bank 1 a row along the south edge, both in the west half. Each
 macro is in R0 with its M4 signal pins on its west side, facing a channel
-of 5.6 um. A row then takes 4 x (8.36 + 5.6) = 55.8 um of the 56 um half.
+of 5.6 um. A row then takes 4 x (8.36 + 5.6) = 55.8 um of the 64.2 um
+half.
 The tracker sits between the rows, next to the window logic that feeds
 its boundary walk. The extract lanes and the stash build take the east
 half, with the stash slice against the east edge for its ready tree.
@@ -673,7 +770,7 @@ Pins
 
 Pins on the west and east edges use M4 and M6 on alternate tracks, which
 gives about 18 pins a micron. The west edge between the macro rows has
-about 95 um for 636 pins and the east edge 168 um for 1,790, so both fit
+about 120 um for 636 pins and the east edge 194 um for 1,790, so both fit
 with room to spare. The clock pins sit where the trunk can run straight
 north to the core centre.
 

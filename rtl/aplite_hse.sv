@@ -1,6 +1,6 @@
 // Record header stash engine: finds RPC records in TCP segment data and stashes each header and key.
 module aplite_hse #(
-  parameter int RECORD_LANES = 2
+  parameter int RECORD_LANES = 1
 ) (
   // CLOCKS, RESETS, TEST
   input  logic           clk_core,
