@@ -1,12 +1,23 @@
 set insertion_limit 350.0                ;# ps, clk_core and hclk sinks in func mode
 set port_spread_limit 80.0               ;# ps, port registers of one clock
-# A sink further than this from its clock's mean counts as carrying an offset.
+# A sink further than this from its clock's mean is checked as a skewed sink.
 # Half the port window, so a port register inside it cannot break the window alone.
 set offset_threshold 40.0                ;# ps
 set capped_clocks {clk_core hclk}
 set excluded_ports {clk_core hclk scan_clk scan_mode scan_en rst_core_n hresetn}
 set out_dir $::env(CLOCK_OUT)
 file mkdir $out_dir
+
+# OFFSET RULE
+# A cell on a clock path that is neither one of the tree builder's buffers and
+# gate copies nor one of the design's root muxes and clock gates was put there
+# by the flow or by repair, and gives every sink below it an offset. Every
+# macro clock pin counts as well, because the flow chooses its net.
+set tree_cell_pattern {^(clkbuf|clone)_}
+set design_clock_cell_pattern {(\.u_icg|_clock_mux\.u_(func|scan|out)_nand)$}
+set flow_cell_pattern {^macro_clock_buffer}
+set macro_clock_pins {rclk {macro read clock, early by design} wclk {macro write clock, at mean}}
+set macro_count 8                        ;# two clock pins each
 
 proc env_or {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
@@ -28,71 +39,280 @@ proc format_slack {value} {
 }
 
 set failed 0
+set table_columns {pin clock latency offset port kind added setup_in hold_in setup_out hold_out}
 
 # SKEW SCHEDULE
-# This step runs after the func sessions of both corners. It joins their sink
-# tables into the report of the sinks given an offset, and adds the hold-buffer
-# share from the cells check.
+# This step runs in plain Tcl after the func sessions of both corners. It joins
+# their sink tables, the cells log and the tree builder's skew target into the
+# report. Nothing is written unless every input reads cleanly.
 if {[env_or CLOCK_STEP analyse] eq "schedule"} {
+  set schedule $out_dir/skew_schedule.txt
+  file delete $schedule
+
+  # Sink tables
+  set sinks [dict create]
+  set layouts {}
   foreach corner {SS FF} {
     set table $out_dir/func_$corner.sinks.tsv
     if {![file readable $table]} {
-      error "no sink table $table: run the func session at $corner first"
+      verdict schedule_table_$corner missing readable 1
+      continue
     }
     set channel [open $table]
-    gets $channel
-    while {[gets $channel line] >= 0} {
-      lassign [split $line \t] pin clock latency offset port setup_in hold_in setup_out hold_out
+    set lines [split [string trimright [read $channel] \n] \n]
+    close $channel
+    set unparsed 0
+    if {[regexp {^# layout (\S+), parasitics (.+)$} [lindex $lines 0] -> layout parasitics($corner)]} {
+      lappend layouts $layout
+    } else {
+      incr unparsed
+    }
+    if {[lindex $lines 1] ne [join $table_columns \t]} {
+      incr unparsed
+    }
+    set rows 0
+    foreach line [lrange $lines 2 end] {
+      set fields [split $line \t]
+      lassign $fields pin clock latency offset port kind added
+      set slacks [lrange $fields 7 end]
+      set valid [expr {[llength $fields] == [llength $table_columns] && $clock ne "" && $added ne ""
+                       && [string is double -strict $latency] && [string is double -strict $offset]
+                       && $port in {0 1} && $kind in {register macro}}]
+      foreach slack $slacks {
+        if {$slack ne "-" && ![string is double -strict $slack]} {
+          set valid 0
+        }
+      }
+      if {$valid && [dict exists $sinks $pin]} {
+        set known [dict get $sinks $pin]
+        if {[dict exists $known $corner] || [dict get $known clock] ne $clock || [dict get $known port] ne $port
+            || [dict get $known kind] ne $kind || [dict get $known added] ne $added} {
+          set valid 0
+        }
+      }
+      if {!$valid} {
+        incr unparsed
+        continue
+      }
       dict set sinks $pin clock $clock
       dict set sinks $pin port $port
-      dict set sinks $pin $corner [list $offset $setup_in $hold_in $setup_out $hold_out]
+      dict set sinks $pin kind $kind
+      dict set sinks $pin added $added
+      dict set sinks $pin $corner [list $offset {*}$slacks]
+      incr rows
+    }
+    verdict schedule_unparsed_lines_$corner $unparsed 0 [expr {$unparsed > 0}]
+    verdict schedule_sinks_$corner $rows 1 [expr {$rows < 1}]
+  }
+  if {[llength $layouts] == 2} {
+    verdict schedule_tables_of_one_layout [lsort -unique $layouts] [lindex $layouts 0] \
+      [expr {[lindex $layouts 0] ne [lindex $layouts 1]}]
+  }
+
+  # Hold buffers
+  set cells_log [env_or CELLS_LOG ""]
+  set cells_source ""
+  set hold_share ""
+  set hold_note ""
+  if {[file readable $cells_log]} {
+    set channel [open $cells_log]
+    while {[gets $channel line] >= 0} {
+      regexp {^NOTE source (\S+)$} $line -> cells_source
+      regexp {^CHECK hold_buffer_area_pct (\S+) (\S+) } $line -> hold_share hold_limit
+      regexp {^NOTE (\d+) hold buffers .*, (\S+) um2 of (\S+) um2} $line -> hold_count hold_area cell_area
     }
     close $channel
   }
-
-  set cells_log $::env(CELLS_LOG)
-  set hold_share ""
-  set channel [open $cells_log]
-  while {[gets $channel line] >= 0} {
-    regexp {^CHECK hold_buffer_area_pct (\S+)} $line -> hold_share
-  }
-  close $channel
-  if {$hold_share eq ""} {
-    error "no hold_buffer_area_pct in $cells_log"
+  verdict schedule_hold_share [expr {$hold_share eq "" ? "missing" : $hold_share}] "$cells_log" \
+    [expr {![string is double -strict $hold_share]}]
+  if {[llength $layouts] > 0} {
+    verdict schedule_cells_log_layout [expr {$cells_source eq "" ? "missing" : $cells_source}] [lindex $layouts 0] \
+      [expr {$cells_source ne [lindex $layouts 0]}]
   }
 
-  set schedule $out_dir/skew_schedule.txt
-  set channel [open $schedule w]
-  puts $channel "Skew schedule of [env_or CHECK_DEF [env_or CHECK_NETLIST {}]]"
-  puts $channel "Offsets are late clock arrivals less the clock's mean, in ps. Slacks are the worst setup and hold"
-  puts $channel "slacks, in ps, of paths captured at the sink (in) and launched from it (out)."
-  puts $channel ""
-  set columns {offset_ss offset_ff setup_in_ss hold_in_ss setup_out_ss hold_out_ss
-               setup_in_ff hold_in_ff setup_out_ff hold_out_ff}
-  set header [format "%-64s %-8s %4s [string repeat { %12s} 10]" sink clock port {*}$columns]
-  puts $channel $header
-  puts $channel [string repeat - [string length $header]]
-  set listed 0
+  # Skew band
+  # The tree builder's own skew target bounds the spread of the ordinary sinks.
+  set settings [env_or CLOCK_SETTINGS [file join [file dirname [info script]] .. flow settings.tcl]]
+  set band ""
+  if {[file readable $settings]} {
+    set channel [open $settings]
+    while {[gets $channel line] >= 0} {
+      regexp {^\s*set\s+clock_max_skew\s+([0-9.]+)} $line -> band
+    }
+    close $channel
+  }
+  verdict schedule_skew_band_ps [expr {$band eq "" ? "missing" : $band}] $settings [expr {$band eq ""}]
+  if {$failed > 0} {
+    exit 1
+  }
+
+  # Listed sinks
+  set macro_pins {}
+  set registers {}
   foreach pin [lsort [dict keys $sinks]] {
+    if {[dict get $sinks $pin kind] eq "macro"} {
+      lappend macro_pins $pin
+    } elseif {[dict get $sinks $pin added] ne "-"} {
+      lappend registers $pin
+    }
+  }
+  set listed [concat $macro_pins $registers]
+  set expected_pins [expr {$macro_count * [dict size $macro_clock_pins]}]
+  foreach corner {SS FF} {
+    set found 0
+    foreach pin $macro_pins {
+      incr found [dict exists $sinks $pin $corner]
+    }
+    verdict schedule_macro_clock_pins_$corner $found $expected_pins [expr {$found < $expected_pins}]
+  }
+  set without_figures {}
+  foreach pin $listed {
+    foreach corner {SS FF} {
+      if {![dict exists $sinks $pin $corner] || [lsearch -not -exact [lrange [dict get $sinks $pin $corner] 1 end] -] < 0} {
+        lappend without_figures "$pin at $corner"
+      }
+    }
+  }
+  verdict schedule_listed_sinks_without_figures [llength $without_figures] 0 [expr {[llength $without_figures] > 0}]
+  foreach item [lrange $without_figures 0 9] {
+    puts "NOTE no offset or slack for $item"
+  }
+  if {$failed > 0} {
+    exit 1
+  }
+
+  # Intent
+  foreach pin $listed {
+    set added [dict get $sinks $pin added]
+    set repaired [lsearch -all -inline -not -regexp [expr {$added eq "-" ? {} : [split $added ,]}] $flow_cell_pattern]
+    if {[dict get $sinks $pin kind] eq "macro"} {
+      set intent [expr {[dict exists $macro_clock_pins [file tail $pin]]
+                        ? [dict get $macro_clock_pins [file tail $pin]] : "macro clock pin"}]
+      if {[llength $repaired] > 0} {
+        append intent ", repair"
+      }
+    } elseif {[llength $repaired] > 0} {
+      set intent repair
+    } else {
+      set intent "flow buffer"
+    }
+    dict set sinks $pin intent $intent
+  }
+
+  # Tree spread
+  set spread_lines {}
+  set worst_lines {}
+  foreach clock $capped_clocks {
+    foreach corner {SS FF} {
+      set offsets {}
+      dict for {pin row} $sinks {
+        if {[dict get $row clock] eq $clock && [dict get $row kind] eq "register" && [dict get $row added] eq "-"
+            && [dict exists $row $corner]} {
+          lappend offsets [list $pin [lindex [dict get $row $corner] 0]]
+        }
+      }
+      if {[llength $offsets] == 0} {
+        lappend spread_lines [format "%-9s %-6s %7d %8s %8s %8s %8s" $clock $corner 0 - - - -]
+        continue
+      }
+      set values [lmap item $offsets {lindex $item 1}]
+      set count [llength $values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
+      set sum_squares 0.0
+      foreach value $values {
+        set sum_squares [expr {$sum_squares + ($value - $mean) ** 2}]
+      }
+      set beyond [llength [lmap value $values {expr {abs($value) > $band ? 1 : [continue]}}]]
+      lappend spread_lines [format "%-9s %-6s %7d %+8.1f %+8.1f %8.1f %8d" $clock $corner $count \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {sqrt($sum_squares / $count)}] $beyond]
+      set ranked [lsort -real -decreasing -index 1 [lmap item $offsets {list [lindex $item 0] [expr {abs([lindex $item 1])}] [lindex $item 1]}]]
+      foreach item [lrange $ranked 0 2] {
+        lassign $item pin magnitude value
+        lappend worst_lines [format "%-9s %-6s %+8.1f  %-6s %s" $clock $corner $value \
+          [expr {$magnitude > $band ? "beyond" : "inside"}] $pin]
+      }
+    }
+  }
+
+  # Report
+  set sink_width [tcl::mathfunc::max 4 {*}[lmap pin $listed {string length $pin}]]
+  set intent_width [tcl::mathfunc::max 6 {*}[lmap pin $listed {string length [dict get $sinks $pin intent]}]]
+  set lead [format "%-*s %-9s %-4s %-*s" $sink_width "" "" "" $intent_width ""]
+  set group [format "%7s   %-13s   %-13s" "" "-- capture --" "-- launch ---"]
+  set names [format "%7s %7s %7s %7s %7s" offset setup hold setup hold]
+  set corner_width [string length $names]
+  set rule [string repeat - [expr {[string length $lead] + 2 * (2 + $corner_width) + 13}]]
+
+  set channel [open $schedule w]
+  puts $channel "Skew schedule of aplite_hse"
+  puts $channel "Generator   scripts/check_clocks.tcl, schedule step of make check-clocks"
+  puts $channel "Layout      [lindex $layouts 0]"
+  puts $channel "Parasitics  SS $parasitics(SS)"
+  puts $channel "            FF $parasitics(FF)"
+  puts $channel "Cells log   $cells_log"
+  puts $channel ""
+  puts $channel "A sink is listed when it is a macro clock pin, whose net the flow chooses, or when its clock path"
+  puts $channel "from the port passes a cell that is neither a tree buffer or gate copy of the tree builder (clkbuf_*,"
+  puts $channel "clone_<N>_*) nor a root mux or clock gate of the design (*_clock_mux.u_*_nand, *.u_icg). Cells"
+  puts $channel "named macro_clock_buffer* are placed by the clock tree script. Any other such cell is taken as repair"
+  puts $channel "and is named in the last column. Every other sink is an ordinary tree sink."
+  puts $channel ""
+  puts $channel "Offsets are late rising clock arrivals less the mean arrival of every sink of the same clock at that"
+  puts $channel "corner, in ps. Slacks are the worst setup and hold slacks, in ps, of the paths captured at the sink"
+  puts $channel "and of those launched from it. A dash means that no constrained path exists on that side."
+  puts $channel ""
+  puts $channel "LISTED SINKS"
+  set corner_rule [string repeat - [expr {$corner_width - 3}]]
+  puts $channel [string trimright [format "%s  SS %s  FF %s" $lead $corner_rule $corner_rule]]
+  puts $channel [string trimright [format "%s  %-*s  %s" $lead $corner_width $group $group]]
+  puts $channel [format "%-*s %-9s %-4s %-*s  %s  %s  %s" $sink_width sink clock port $intent_width intent $names $names "added cells"]
+  puts $channel $rule
+  set listed_ports 0
+  foreach pin $listed {
     set row [dict get $sinks $pin]
-    if {![dict exists $row SS] || ![dict exists $row FF]} {
-      continue
+    set figures {}
+    foreach corner {SS FF} {
+      lassign [dict get $row $corner] offset setup_in hold_in setup_out hold_out
+      lappend figures [format "%+7.1f %7s %7s %7s %7s" $offset $setup_in $hold_in $setup_out $hold_out]
     }
-    set offset_ss [lindex [dict get $row SS] 0]
-    set offset_ff [lindex [dict get $row FF] 0]
-    if {abs($offset_ss) <= $offset_threshold && abs($offset_ff) <= $offset_threshold} {
-      continue
-    }
-    puts $channel [format "%-64s %-8s %4s [string repeat { %12s} 10]" \
-      $pin [dict get $row clock] [dict get $row port] $offset_ss $offset_ff \
-      {*}[lrange [dict get $row SS] 1 end] {*}[lrange [dict get $row FF] 1 end]]
-    incr listed
+    set port [expr {[dict get $row port] ? "yes" : "no"}]
+    incr listed_ports [dict get $row port]
+    puts $channel [format "%-*s %-9s %-4s %-*s  %s  %s  %s" $sink_width $pin [dict get $row clock] $port \
+      $intent_width [dict get $row intent] {*}$figures [string map {, " "} [dict get $row added]]]
   }
   puts $channel ""
-  puts $channel "$listed sinks carry an offset of more than $offset_threshold ps at SS or FF."
-  puts $channel "Hold buffers take $hold_share% of the standard-cell area."
+  puts $channel [format "%-18s %5d" "Listed sinks" [llength $listed]]
+  puts $channel [format "%-18s %5d" "Macro clock pins" [llength $macro_pins]]
+  puts $channel [format "%-18s %5d" "Registers" [llength $registers]]
+  puts $channel [format "%-18s %5d" "Port registers" $listed_ports]
+  puts $channel ""
+  puts $channel "TREE SPREAD"
+  puts $channel "Ordinary tree sinks of the capped clocks. The band is the tree builder's skew target of $band ps,"
+  puts $channel "applied to the offset about the clock's mean."
+  puts $channel ""
+  puts $channel [format "%-9s %-6s %7s %8s %8s %8s %8s" clock corner sinks min max "std dev" beyond]
+  puts $channel [string repeat - 59]
+  foreach line $spread_lines {
+    puts $channel $line
+  }
+  puts $channel ""
+  puts $channel "Largest offsets of ordinary sinks, three for each clock and corner:"
+  puts $channel ""
+  puts $channel [format "%-9s %-6s %8s  %-6s %s" clock corner offset band sink]
+  puts $channel [string repeat - 59]
+  foreach line $worst_lines {
+    puts $channel $line
+  }
+  puts $channel ""
+  puts $channel "HOLD BUFFERS"
+  if {[info exists hold_count]} {
+    puts $channel [format "%s hold buffers take %s um2 of %s um2 of standard-cell area, %s%% against a limit of %s%%." \
+      $hold_count $hold_area $cell_area $hold_share $hold_limit]
+  } else {
+    puts $channel "Hold buffers take $hold_share% of the standard-cell area, against a limit of $hold_limit%."
+  }
   close $channel
-  puts "NOTE $listed sinks with an offset, written to $schedule"
+  puts "NOTE [llength $listed] sinks listed, written to $schedule"
   exit 0
 }
 
@@ -171,11 +391,16 @@ puts "NOTE $mode $corner, $source, parasitics $parasitics"
 # Register clock pins and every macro clock pin, each with its late rising
 # arrival. That arrival carries the late derate of the constraints.
 sta::find_timing_cmd 1
+set macro_pin [dict create]
 set sink_pins [all_registers -edge_triggered -clock_pins]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-      if {[sta::is_clock $pin] && $pin ni $sink_pins} {
+      if {![sta::is_clock $pin]} {
+        continue
+      }
+      dict set macro_pin [get_full_name $pin] 1
+      if {$pin ni $sink_pins} {
         lappend sink_pins $pin
       }
     }
@@ -380,6 +605,51 @@ if {$mode eq "func"} {
   verdict offsets_over_cap_${mode}_$corner $over_cap 0 [expr {$over_cap > 0}]
 }
 
+# CELLS ON THE CLOCK PATHS
+# Every cell between the clock port and a sink that the offset rule picks out.
+# Only func mode is traced, because in shift mode every path passes the scan
+# clock's port buffer.
+proc added_cells {pin} {
+  set name [get_full_name $pin]
+  if {[dict exists $::added_above $name]} {
+    return [dict get $::added_above $name]
+  }
+  set cells {}
+  if {![sta::Pin_is_top_level_port $pin] && [get_property $pin direction] eq "output"} {
+    set inst [[sta::sta_to_db_inst [$pin instance]] getName]
+    if {![regexp $::tree_cell_pattern $inst] && ![regexp $::design_clock_cell_pattern $inst]} {
+      lappend cells $inst
+    }
+  }
+  # The pulse width checks of a clock pin are edges onto itself.
+  dict set ::added_above $name {}
+  set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+  while {[$edges has_next]} {
+    set from [[$edges next] from_pin]
+    if {$from ne $pin && [sta::is_clock $from]} {
+      lappend cells {*}[added_cells $from]
+    }
+  }
+  $edges finish
+  set cells [lsort -unique $cells]
+  dict set ::added_above $name $cells
+  return $cells
+}
+
+if {$mode eq "func"} {
+  set added_above [dict create]
+  set given 0
+  set given_ports 0
+  dict for {name pin} $sink_object {
+    dict set added $name [added_cells $pin]
+    if {[dict exists $macro_pin $name] || [llength [dict get $added $name]] > 0} {
+      incr given
+      incr given_ports [dict get $is_port $name]
+    }
+  }
+  puts "NOTE $given sinks given an offset by the flow or by repair, [dict size $macro_pin] macro clock pins and $given_ports port registers among them"
+}
+
 # CLOCK SLEW
 # The limit is read from the constraints, where set_max_transition -clock_path gives it.
 set slew_limit ""
@@ -421,7 +691,8 @@ if {$mode ne "func"} {
   exit [expr {$failed > 0}]
 }
 set channel [open $out_dir/${mode}_$corner.sinks.tsv w]
-puts $channel "pin\tclock\tlatency\toffset\tport\tsetup_in\thold_in\tsetup_out\thold_out"
+puts $channel "# layout $source, parasitics $parasitics"
+puts $channel [join $table_columns \t]
 dict for {name time} $latency {
   set pin [dict get $sink_object $name]
   array set worst {setup,in "" hold,in "" setup,out "" hold,out ""}
@@ -445,6 +716,8 @@ dict for {name time} $latency {
   $edges finish
   puts $channel [join [list $name [dict get $sink_clock $name] [format %.1f $time] \
     [format %.1f [dict get $offsets $name]] [dict get $is_port $name] \
+    [expr {[dict exists $macro_pin $name] ? "macro" : "register"}] \
+    [expr {[llength [dict get $added $name]] > 0 ? [join [dict get $added $name] ,] : "-"}] \
     [format_slack $worst(setup,in)] [format_slack $worst(hold,in)] \
     [format_slack $worst(setup,out)] [format_slack $worst(hold,out)]] \t]
 }
