@@ -85,7 +85,7 @@ check-clocks: check-cells
 	  grep -q '^CHECK' $(clocks_dir)/$$run.log || { echo "ERROR: no result in $(clocks_dir)/$$run.log"; status=1; }; \
 	  grep -E '^CHECK|Error' $(clocks_dir)/$$run.log; \
 	done; \
-	env CLOCK_STEP=schedule CLOCK_OUT=$(clocks_dir) CELLS_LOG=$(CHECKS_DIR)/cells.log CHECK_DEF=$(CHECK_DEF) \
+	env CLOCK_STEP=schedule CLOCK_OUT=$(clocks_dir) CELLS_LOG=$(CHECKS_DIR)/cells.log \
 	  tclsh scripts/check_clocks.tcl || status=1; \
 	exit $$status
 
@@ -129,9 +129,18 @@ check-cases: $(check_models)
 	for corner in SS FF; do \
 	  $(call expect,clocks_good_$$corner,env $(call case_clocks,clocks_good,$$corner) $(check_openroad) scripts/check_clocks.tcl,pass); \
 	  $(call expect,clocks_bad_$$corner,env $(call case_clocks,clocks_bad,$$corner) $(check_openroad) scripts/check_clocks.tcl,fail); \
+	  $(call expect,clocks_schedule_$$corner,env $(call case_clocks,clocks_schedule,$$corner) $(check_openroad) scripts/check_clocks.tcl,pass); \
 	done; \
-	$(call expect,clocks_schedule,env CLOCK_STEP=schedule CLOCK_OUT=$(cases_dir)/clocks_bad \
-	  CELLS_LOG=$(cases_dir)/cells_bad.log tclsh scripts/check_clocks.tcl,pass); \
+	$(call expect,clocks_schedule_cells,env CHECK_NETLIST=tests/cases/clocks_schedule.v $(check_openroad) scripts/check_cells.tcl,pass); \
+	$(call expect,clocks_schedule,env CLOCK_STEP=schedule CLOCK_OUT=$(cases_dir)/clocks_schedule \
+	  CELLS_LOG=$(cases_dir)/clocks_schedule_cells.log tclsh scripts/check_clocks.tcl,pass); \
+	mkdir -p $(cases_dir)/clocks_schedule_short; \
+	for corner in SS FF; do \
+	  awk -f tests/cases/clocks_schedule_short.awk $(cases_dir)/clocks_schedule/func_$$corner.sinks.tsv \
+	    > $(cases_dir)/clocks_schedule_short/func_$$corner.sinks.tsv; \
+	done; \
+	$(call expect,clocks_schedule_short,env CLOCK_STEP=schedule CLOCK_OUT=$(cases_dir)/clocks_schedule_short \
+	  CELLS_LOG=$(cases_dir)/clocks_schedule_cells.log tclsh scripts/check_clocks.tcl,fail); \
 	for design in scan_good scan_broken scan_shift_broken; do \
 	  outcome=$$([ $$design = scan_broken ] && echo fail || echo pass); \
 	  $(call expect,$${design}_trace,$(PYTHON) scripts/check_scan.py --netlist tests/cases/$$design.v \
