@@ -67,6 +67,7 @@
     "seconds": 8,
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=records32 +seed=12",
       "+test=mixed +seed=2",
       "+test=gaps +seed=3",
       "+test=backpressure +seed=4",

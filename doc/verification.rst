@@ -16,10 +16,14 @@ model takes every ingress beat and command and gives the expected stash
 lines, payload beats, counters, command results and entries, and the
 scoreboard compares all of them. Where the interface leaves the order of a
 command against a segment of its own connection free, the model keeps one
-copy for each order that the outputs still allow. Assertions in every run
-cover the 11-cycle latency bound, the payload beat leaving no later than
-its line, nothing lost or repeated, AXI stability while not ready, AHB-Lite
-response shapes, and ``ing_tready`` in and after reset.
+copy for each order that the outputs still allow. Every run checks the
+latency bound below, the payload beat leaving no later than its line,
+nothing lost or repeated, AXI stability while not ready, AHB-Lite response
+shapes, and ``ing_tready`` in and after reset.
+
+The block is built with one record lane, so records of 64 bytes and longer
+are taken at line rate. The twelve runs below are the sign-off set. Each
+run takes less than 3 s of wall time, against the 8 s allowed.
 
 .. list-table::
    :header-rows: 1
@@ -27,25 +31,39 @@ response shapes, and ``ing_tready`` in and after reset.
    * - run
      - what it covers
    * - workload
-     - 32-byte records in 1448-byte segments at line rate; prints the
-       ingress rate (512 Gb/s measured) and gives the activity for power
+     - 24 connections of 64-byte records in 1448-byte segments, offered at
+       line rate with both outputs ready. Prints the ingress rate
+       (``FIGURE ingress_gbps``) and the lane count (``NOTE lanes``), and
+       gives the activity for power. It fails if ``ing_tready`` falls or if
+       any of the four latency cases below is never checked.
+   * - records32
+     - the same traffic with 32-byte records, which need a second pass at
+       one lane. Prints ``FIGURE short_ingress_gbps`` and the worst latency
+       over all lines (``FIGURE short_latency_cycles``).
    * - mixed
-     - records of 16 to 300 bytes, multi-pass beats, headers, length
-       fields and keys split across segment edges, malformed records
+     - records of 16 to 300 bytes (a fifth of them 16 to 31 bytes),
+       multi-pass beats, headers in three segments, length fields and keys
+       split across segment edges, stray first-beat flags, each malformed
+       kind whole and split, and a snapshot during traffic
    * - gaps
-     - random ``ing_tvalid`` gaps with records at offsets 40 to 63
+     - records of 64 to 128 bytes with random ``ing_tvalid`` gaps of 1 to 3
+       cycles, with the line-rate check on
    * - backpressure
-     - random readies, and each ready dropped in each cycle around a
-       segment start
+     - random readies, each ready dropped for one and two cycles at every
+       offset from -3 to 10 cycles around a segment start, and long
+       segments with the stash port ready in 40 to 90% of cycles
    * - sameconn
-     - segments of one connection with 0 to 4 others between them
+     - segments of one connection with 0 to 4 others between them, at line
+       rate and then with 80% readies. Fails if any latency case is never
+       checked.
    * - ooo
      - ahead, duplicate and overlapping segments, sequence wrap, range
        joins with and without a notice, a header held at the join, a
        second range, RESYNC behind, at and ahead of the expected sequence
    * - regs
-     - every register, ERROR responses, counters and snapshot, every
-       command against traffic on its own connection
+     - every register, ERROR responses, commands held busy, the snapshot
+       timing test, counters during traffic, and every command against
+       traffic on its own connection
    * - reset_core, reset_ahb, reset_both
      - each reset alone and together, at 16 ns, in mid-traffic and in each
        cycle of a handshake, with an access in the first cycle after it,
@@ -53,25 +71,190 @@ response shapes, and ``ing_tready`` in and after reset.
    * - random
      - all of the above mixed
 
+Latency bound
+~~~~~~~~~~~~~
+
+The interface (section Throughput and latency) gives the bound. A record's
+line leaves the stash port at most 11 cycles after the edge at which the
+beat holding its header byte 0 was taken (for a header held split, the
+first beat of the segment that completes it), as long as the block applies
+no back-pressure of its own and the outputs apply none. The bound holds
+when the segment's beats arrive back to back and ``ing_tready``,
+``stash_tready`` and ``pay_tready`` have all been high from 24 cycles
+before that beat until the line leaves.
+
+The 24-cycle window covers the backlog that an earlier stall can leave
+behind, which is up to 11 cycles of work in the pipeline and three lines in
+the line buffer. With records of 64 bytes and longer a beat adds about one
+line and a stash beat carries two, so the buffer empties within a few
+cycles.
+
+Records shorter than 64 bytes make extra passes at one lane, so
+``ing_tready`` falls and the bound does not apply to them. The bench
+therefore holds to the bound only the lines whose conditions are met, and
+waits for the segment's last beat before it judges whether the beats came
+back to back. A line whose window saw one of the three readies low, or
+whose segment had a gap, is exempt. The worst latency over all lines is
+recorded as well, which gives the figures for short records below.
+
+Four cases of a record of 64 bytes or longer are counted when checked:
+
+- the record crosses a segment edge
+- its header was held split
+- the held header began in the beat where the record before it ended
+- the header was held split and the record ends in the completing
+  segment's first beat
+
+The workload run checked them 168, 24, 24 and 24 times, and the sameconn
+run 1594, 338, 332 and 17 times.
+
+Snapshot timing
+~~~~~~~~~~~~~~~
+
+The interface (section Counters and snapshot) fixes the edge at which the
+counters are copied. Edge 0 is the last rising edge of clk_core before the
+hclk rising edge that ends the CONTROL write's data phase. SEGMENTS and
+DISCARDED hold the beats taken at edge 0 or earlier, and the other seven
+counters, while beats arrive back to back and both outputs are ready, hold
+the events of beats taken at edge -2 or earlier. Where the request's
+synchronizer resolves a cycle late, each edge is one later.
+
+The regs run tests this with one connection of 64-byte records, one record
+to a beat, so that RECORDS moves at every edge around the write. The bench
+first moves hclk so that its rising edges fall 0.04, 0.2, 0.35, 0.62, 0.8
+or 0.96 of a cycle after the clk_core edges. At each phase there are two
+trials:
+
+- a segment starts at every edge from edge -6 to edge 10
+- segments start at edges *k* and *k* + 2 with a discarded beat between
+  them, with *k* from -1 to 2 over the phases
+
+The bench takes edge 0 from the hclk edge that ended the write, checks that
+every beat was taken at its planned edge with both outputs ready, and
+replays the reference model over the beats taken up to each edge. All nine
+copies must equal the reference counts at edge 0 and edge -2, or all nine
+at edge 1 and edge -1. The run prints ``NOTE snapshot timing checked N
+late L`` and fails if N is zero. On the RTL it gives 12 checks with none
+late. The late case is allowed but never arises in a simulation without
+delays, so it is not exercised.
+
+The other runs check a snapshot taken during traffic only against the
+counts when it was asked for and after every beat taken before it was
+seen, and a snapshot at a quiet point exactly.
+
+Measured results
+----------------
+
+The figures below are from the bench on the RTL of this tree
+(``make bench``), read from the ``FIGURE`` and ``NOTE`` lines of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - figure
+     - value
+   * - workload
+     - ingress rate, 64-byte records
+     - 512.0 Gb/s (one lane)
+   * - records32
+     - ingress rate, 32-byte records
+     - 260.2 Gb/s (one lane)
+   * - records32
+     - worst latency over all lines
+     - 12 cycles
+   * - mixed
+     - worst latency over all lines, records of 16 to 300 bytes
+     - 15 cycles
+
+No run offers 16-byte records alone at line rate, so there is no rate
+figure for them. In the mixed run they come among longer records.
+
+In the latency table, the lines checked are those held to the bound, and
+the worst over all lines also counts lines that waited for back-pressure, a
+gap in their own segment or a command. The 308 cycles of the regs run come
+from a segment held open by a 300-cycle gap while a command waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - lines checked
+     - worst checked (cycles)
+     - worst over all lines (cycles)
+   * - workload
+     - 4080
+     - 8
+     - 8
+   * - records32
+     - 0
+     - 0
+     - 12
+   * - mixed
+     - 307
+     - 8
+     - 15
+   * - gaps
+     - 256
+     - 8
+     - 11
+   * - backpressure
+     - 15
+     - 8
+     - 40
+   * - sameconn
+     - 1939
+     - 8
+     - 14
+   * - ooo
+     - 182
+     - 9
+     - 10
+   * - regs
+     - 1008
+     - 8
+     - 308
+   * - reset_core
+     - 1073
+     - 8
+     - 8
+   * - reset_ahb
+     - 1172
+     - 8
+     - 13
+   * - reset_both
+     - 700
+     - 8
+     - 8
+   * - random
+     - 0
+     - 0
+     - 16
+
 Coverage and mutants
 --------------------
 
-The sign-off run reaches 100% of lines and branches. Of the mutants drawn,
-29 of 30 over all modules and 18 of 20 in control logic are caught, so the
-check passes, and three survive:
+The figures in this section are from the last sign-off run and will be
+replaced by those of the next one. That run reached 100% of lines and
+branches. Of the mutants drawn, 29 of 30 over all modules and 18 of 20 in
+control logic were caught, so the check passed, and three survived:
 
 - ``hse_stash_build``, the slot rotation of a notice line. A notice is made
   only in a join pass, which repeats the segment's last beat and never
-  carries another line, so the rotation step is always zero there. We
-  take this mutant as equivalent; a probe saw 80 notice passes, each alone.
+  carries another line, so the rotation step is always zero there. We take
+  this mutant as equivalent. A probe saw 80 notice passes, each alone.
 - ``hse_payload``, the reset term of the head clock gate's enable. With the
   term removed, the beat counters can keep a common offset through reset,
   which cancels because they are only used as differences. We take it as
   equivalent from every state that reset reaches through the ports.
-- ``hse_snapshot_cdc``, the term that stops the take pulse repeating. The
-  mutant takes the snapshot up to four cycles later, still at one edge
-  and inside the busy window. The interface bounds no such delay, so no
-  test from the specification can catch it. It stays a listed survivor.
+- ``hse_snapshot_cdc``, the term that stops the take pulse repeating
+  (``!taking`` in ``core_idle``). Without it the copy is made four edges
+  late. The interface now bounds the copy edge, and the snapshot timing
+  test of the regs run catches the mutant. In a private build with the
+  term removed, all 12 trials of the regs run fail (SEGMENTS copied at
+  edge 4, RECORDS at edge 2). With the ``!acknowledge`` term removed
+  instead, the copy is five edges late and all 12 trials fail as well. The
+  unchanged RTL passes.
 
 Unit tests and models
 ---------------------
@@ -86,3 +269,20 @@ which no control output is unknown after reset, the threshold-voltage mix
 and hold-buffer share, clock insertion and port-register spread, and a
 shift through every scan chain. Their failing inputs are in
 ``tests/cases``.
+
+Known weaknesses
+----------------
+
+- The regs run passes at its listed seed (7), but at some other seeds (15,
+  22, 27, 32, 36 and 40 of those tried) the bench's reference model passes
+  its cap of 256 candidate orders while commands meet traffic on their own
+  connection, and the run then fails on counters or entries. The same
+  failures are seen without the snapshot timing test. We have not shown
+  whether any of them is a design fault, so they stand as open misses of
+  the bench, not as passes.
+- The one-edge-late case of the snapshot bound, which a synchronizer
+  resolving late would give, never occurs in a simulation without delays,
+  so the bench allows it without exercising it.
+- No run offers 16-byte records alone at line rate.
+- The four-state run in ``make signoff`` takes the final netlist, and the
+  one in CI the RTL.

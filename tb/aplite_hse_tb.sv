@@ -9,6 +9,8 @@ module aplite_hse_tb;
   real   period_ns = 1.0;
   real   hclk_ns = 2.0;
   real   hclk_phase_ns = 0.37;
+  real   hclk_shift_ns = 0.0;    // added once to the next hclk half period
+  real   hclk_half_ns = 1.0;
   real   watchdog_us = 80.0;
   int    lanes = 2;
   bit    clocks_on = 0;
@@ -36,6 +38,8 @@ module aplite_hse_tb;
 
   localparam int NO_DEADLINE = 32'h7fff_ffff;
   localparam int LATENCY_LIMIT = 11;
+  localparam int SNAPSHOT_LEAD = 9;    // hclk cycles from the ingress release to the CONTROL write
+  localparam int SNAPSHOT_LOOK = 8;    // clk_core edges kept on each side of edge 0
 
   // CLOCKS
   logic clk_core = 0;
@@ -50,7 +54,12 @@ module aplite_hse_tb;
   initial begin
     wait (clocks_on);
     #(hclk_phase_ns);
-    forever #(hclk_ns / 2.0) hclk = ~hclk;
+    forever begin
+      hclk_half_ns  = hclk_ns / 2.0 + hclk_shift_ns;
+      hclk_shift_ns = 0.0;
+      #(hclk_half_ns);
+      hclk = ~hclk;
+    end
   end
 
   initial begin
@@ -145,6 +154,15 @@ module aplite_hse_tb;
   int     ahb_resets = 0;
   int     latency_checked = 0;
   int     latency_worst = 0;
+  int     latency_all_worst = 0;
+  int     checked_crossing = 0;     // lines of 64 bytes and longer held to the bound
+  int     checked_split = 0;
+  int     checked_end_split = 0;
+  int     checked_split_end = 0;
+  bit     latency_cases_wanted = 0;
+  int     snapshot_timing_checked = 0;
+  int     snapshot_timing_late = 0;
+  bit     snapshot_timing_wanted = 0;
   int     candidates_peak = 1;
 
   function automatic void fail(string message);
@@ -162,6 +180,7 @@ module aplite_hse_tb;
   // lazily, as the outputs show how far the design has gone.
   ingress_beat_t taken [$];
   int            taken_base = 0;
+  int            log_keep_from = -1;    // tag kept in the log while a snapshot is judged
   longint        take_cycle [$];
   int            take_item [$];
   int            take_index [$];
@@ -628,48 +647,97 @@ module aplite_hse_tb;
     if (matched.header_tag >= 0 && matched.header_tag > payload_tag) begin
       fail($sformatf("stash line %s left before the payload beat holding its header", line_text(data, target)));
     end
-    check_latency(matched, data, target);
+    check_latency(matched);
   endfunction
 
   // LATENCY BOUND
-  // The bound holds when the segment's beats came back to back, no beat took a second
-  // pass (ing_tready stayed high) and both outputs were ready, with no command or reset near.
-  function automatic void check_latency(line_t line, bit [511:0] data, bit [7:0] target);
-    longint start;
+  // A line leaves at most 11 cycles after the edge that took the beat holding its header
+  // byte 0 (for a header held split, the first beat of the segment that completes it),
+  // when the segment's beats arrive back to back and ing_tready, stash_tready and
+  // pay_tready have all been high from 24 cycles before that beat until the line leaves.
+  // Whether the segment's later beats come back to back is known only at its last beat,
+  // so a line whose segment is still open waits in latency_open.
+  typedef struct {
     int     first_tag;
-    int     stop_tag;
+    longint start;
+    longint leave;
+    line_t  line;
+  } latency_item_t;
+
+  latency_item_t latency_open [$];
+
+  function automatic void check_latency(line_t line);
+    latency_item_t item;
 
     if (line.latency_tag < 0) begin
       return;
     end
-    start = take_cycle[line.latency_tag];
-    if (start - 24 < core_release_cycle || out_ready_low_cycle >= start - 24 || command_window ||
-        command_window_end >= start - 24) begin
+    item.start = take_cycle[line.latency_tag];
+    item.leave = cycle;
+    item.line  = line;
+    if (int'(cycle - item.start) > latency_all_worst) begin
+      latency_all_worst = int'(cycle - item.start);
+    end
+
+    // Readies over the window
+    if (item.start - 24 < 1 || out_ready_low_cycle >= item.start - 24) begin
       return;
     end
-    for (longint c = start - 24; c <= start + 2 && c < ing_ready_history.size(); c++) begin
-      if (c >= 0 && !ing_ready_history[c]) begin
+    for (longint c = item.start - 24; c <= cycle; c++) begin
+      if (!ing_ready_history[c - 1]) begin
         return;
       end
     end
 
-    first_tag = line.latency_tag - take_index[line.latency_tag];
-    stop_tag  = take_last[line.latency_tag] ? line.latency_tag : line.latency_tag + 1;
-    if (stop_tag >= take_cycle.size() || first_tag < 0) begin
+    item.first_tag = line.latency_tag - take_index[line.latency_tag];
+    if (item.first_tag < 0) begin
       return;
     end
-    for (int tag = first_tag; tag < stop_tag; tag++) begin
-      if (take_item[tag + 1] != take_item[tag] || take_cycle[tag + 1] != take_cycle[tag] + 1) begin
-        return;
+    latency_open.push_back(item);
+    judge_latency();
+  endfunction
+
+  // 1: every beat of the segment came back to back, 0: not, -1: the segment is still open
+  function automatic int back_to_back(int first_tag);
+    for (int tag = first_tag; tag < take_cycle.size(); tag++) begin
+      if (take_item[tag] != take_item[first_tag] || take_cycle[tag] != take_cycle[first_tag] + (tag - first_tag)) begin
+        return 0;
+      end
+      if (take_last[tag]) begin
+        return 1;
       end
     end
+    return -1;
+  endfunction
 
-    latency_checked++;
-    if (cycle - start > latency_worst) begin
-      latency_worst = int'(cycle - start);
+  function automatic void judge_latency();
+    latency_item_t waiting [$];
+    foreach (latency_open[i]) begin
+      latency_item_t item = latency_open[i];
+      int            verdict = back_to_back(item.first_tag);
+      longint        latency = item.leave - item.start;
+      if (verdict < 0) begin
+        waiting.push_back(item);
+        continue;
+      end
+      if (verdict == 0) begin
+        continue;
+      end
+      latency_checked++;
+      if (latency > latency_worst) begin
+        latency_worst = int'(latency);
+      end
+      if (item.line.length >= 64) begin
+        checked_crossing  += item.line.crosses;
+        checked_split     += (item.line.data[432 +: 8] & FLAG_HEADER_SPLIT) != 0;
+        checked_end_split += item.line.end_then_split;
+        checked_split_end += item.line.split_then_end;
+      end
+      latency_bound : assert (latency <= LATENCY_LIMIT)
+      else fail($sformatf("stash line %s left %0d cycles after its beat", line_text(item.line.data, item.line.target),
+                          latency));
     end
-    latency_bound : assert (cycle - start <= LATENCY_LIMIT)
-    else fail($sformatf("stash line %s left %0d cycles after its beat", line_text(data, target), cycle - start));
+    latency_open = waiting;
   endfunction
 
   // End of run
@@ -705,6 +773,9 @@ module aplite_hse_tb;
       if (candidates[i].pos < oldest) begin
         oldest = candidates[i].pos;
       end
+    end
+    if (log_keep_from >= 0 && log_keep_from < oldest) begin
+      oldest = log_keep_from;
     end
     while (taken_base < oldest) begin
       void'(taken.pop_front());
@@ -816,9 +887,11 @@ module aplite_hse_tb;
   longint        window_last = -1;
   longint        window_beats = 0;
   bit            window_open = 0;
+  real           core_edge_ns = 0.0;
 
   always @(posedge clk_core) begin
     cycle++;
+    core_edge_ns = $realtime;
     output_idle = stash_tvalid || pay_tvalid ? 0 : output_idle + 1;
     ing_ready_history.push_back(ing_tready);
     if (!stash_tready || !pay_tready) begin
@@ -856,6 +929,9 @@ module aplite_hse_tb;
       output_checks();
       ready_checks();
       log_ingress();
+      if (latency_open.size() > 0) begin
+        judge_latency();
+      end
     end
 
     stash_stalled = rst_core_n && stash_tvalid && !stash_tready;
@@ -993,6 +1069,7 @@ module aplite_hse_tb;
   bit          ahb_lock = 0;
   int          ahb_epoch = 0;
   bit          ahb_noise = 1;
+  longint      data_end_cycle = 0;    // last clk_core edge before the hclk edge ending a data phase
   logic        other_phase = 0;
   logic        other_hready = 1;
   logic        bus_hsel = 0;
@@ -1144,6 +1221,7 @@ module aplite_hse_tb;
 
   // SNAPSHOTS
   longint unsigned snapshot [COUNTERS];
+  longint          snapshot_edge = 0;    // edge 0 of the last CONTROL write
 
   function automatic string counters_text(longint unsigned values [COUNTERS]);
     string text = "";
@@ -1372,8 +1450,20 @@ module aplite_hse_tb;
     $display("SUMMARY test %s seed %0d: %0d cycles, %0d beats in, %0d payload beats and %0d lines out (%0d notices), %0d commands, %0d snapshots, %0d core and %0d register resets",
              test_name, seed, cycle, beats_in, payload_out, lines_out, notices_out, commands_done, snapshots_done,
              core_resets, ahb_resets);
-    $display("SUMMARY latency checked on %0d lines, worst %0d cycles; at most %0d reference candidates; %0d errors",
-             latency_checked, latency_worst, candidates_peak, errors);
+    $display("SUMMARY at most %0d reference candidates; %0d errors", candidates_peak, errors);
+    $display("NOTE latency checked %0d worst %0d all_worst %0d", latency_checked, latency_worst, latency_all_worst);
+    $display("NOTE latency cases crossing %0d split %0d end_then_split %0d split_then_end %0d", checked_crossing,
+             checked_split, checked_end_split, checked_split_end);
+    if (latency_cases_wanted && (checked_crossing == 0 || checked_split == 0 || checked_end_split == 0 ||
+                                 checked_split_end == 0)) begin
+      fail("a case of the latency bound was never checked");
+    end
+    if (snapshot_timing_wanted) begin
+      $display("NOTE snapshot timing checked %0d late %0d", snapshot_timing_checked, snapshot_timing_late);
+      if (snapshot_timing_checked == 0) begin
+        fail("no snapshot timing check was made");
+      end
+    end
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1582,6 +1672,7 @@ module aplite_hse_tb;
       drive_idle();
       bus_hwdata = write ? wdata : random32();
       @(posedge hclk);
+      data_end_cycle = cycle;
       if (ahb_hreadyout) begin
         status = ahb_hresp ? AHB_ERROR : AHB_OKAY;
         rdata  = ahb_hrdata;
@@ -1921,6 +2012,7 @@ module aplite_hse_tb;
       ok = 0;
       ahb_take();
       reg_write(REG_CONTROL, 32'h1, AHB_ANY, status);
+      snapshot_edge = data_end_cycle;
       view = core_reset_view();
       if (status == AHB_CUT) begin
         ahb_give();
@@ -2069,6 +2161,199 @@ module aplite_hse_tb;
         end
       end
     endtask
+
+    // SNAPSHOT TIMING
+    // One connection of 64-byte records, one record to a beat, keeps RECORDS moving at every
+    // clk_core edge around a CONTROL write, with first beats and a discarded beat placed at
+    // chosen edges from edge 0. Each trial first moves hclk so that its rising edges fall a
+    // set fraction of a cycle after the clk_core edges.
+    task automatic snapshot_timing();
+      real   phases [6] = '{0.04, 0.2, 0.35, 0.62, 0.8, 0.96};
+      sender probe = add_sender(unused_conn());
+      probe.min_length = 64;
+      probe.max_length = 64;
+      init_sender(probe);
+      ahb_noise   = 0;
+      queue_depth = 64;
+      foreach (phases[i]) begin
+        snapshot_trial(probe, phases[i], 1, 0);
+        snapshot_trial(probe, phases[i], 0, i % 4 - 1);
+      end
+      queue_depth = 4;
+      ahb_noise   = 1;
+    endtask
+
+    // With every_edge set, a segment starts at each edge from edge -6 to edge 10. Otherwise
+    // segments start at edges offset and offset + 2, with a discarded beat between them.
+    task automatic snapshot_trial(sender probe, real phase, bit every_edge, int offset);
+      candidate        base;
+      int              kind [];    // per beat: 0 inside a segment, 1 first beat, 2 discarded
+      int              at_write;
+      bit              ok;
+      longint          write_edge;
+      longint unsigned history [2 * SNAPSHOT_LOOK + 1][COUNTERS];
+
+      settle_outputs(16);
+      advance(2);
+      if (candidates.size() != 1 || candidates[0].pos != log_end() || candidates[0].pending.size() != 0) begin
+        fail($sformatf("snapshot timing trial started with %0d reference candidates", candidates.size()));
+        return;
+      end
+      base          = candidates[0].copy();
+      log_keep_from = base.pos;
+
+      // Beat plan
+      // The first beat is taken at the first clk_core edge after the release when hclk rises
+      // in the first half of the cycle, else at the second. The write's data phase ends
+      // SNAPSHOT_LEAD + 2 hclk cycles after the release.
+      at_write = 2 * SNAPSHOT_LEAD + 4 - (phase < 0.5 ? 1 : 2);
+      kind     = new[at_write + SNAPSHOT_LOOK + 12];
+      kind[0]  = 1;
+      if (every_edge) begin
+        for (int k = -6; k <= 10; k++) begin
+          kind[at_write + k] = 1;
+        end
+      end else begin
+        kind[at_write + offset]     = 1;
+        kind[at_write + offset + 1] = 2;
+        kind[at_write + offset + 2] = 1;
+      end
+      drive_hold = 1;
+      for (int k = 0; k < kind.size(); k++) begin
+        int length = 1;
+        if (kind[k] == 2) begin
+          segment_item stray = make_segment(probe, probe.next, 64);
+          stray.first_flag[0] = 0;
+          send(stray);
+          continue;
+        end
+        while (k + length < kind.size() && kind[k + length] == 0) begin
+          length++;
+        end
+        send_next(probe, 64 * length);
+        k += length - 1;
+      end
+
+      // hclk phase
+      begin
+        real fraction;
+        @(posedge hclk);
+        fraction = phase - ($realtime - core_edge_ns) / period_ns;
+        if (fraction < 0.05) begin
+          fraction += 1.0;
+        end
+        #(hclk_ns / 4.0);
+        hclk_shift_ns = fraction * period_ns;
+        hclk_phase_ns += fraction * period_ns;
+      end
+
+      @(posedge hclk);
+      drive_hold = 0;
+      repeat (SNAPSHOT_LEAD) @(posedge hclk);
+      take_snapshot(ok);
+      write_edge = snapshot_edge;
+      wait_ingress_idle();
+      if (!ok) begin
+        fail("no snapshot in a snapshot timing trial");
+        log_keep_from = -1;
+        return;
+      end
+
+      // Placement
+      if (log_end() - base.pos != kind.size()) begin
+        fail($sformatf("snapshot timing trial took %0d beats, sent %0d", log_end() - base.pos, kind.size()));
+        log_keep_from = -1;
+        return;
+      end
+      for (int k = 0; k < kind.size(); k++) begin
+        if (take_cycle[base.pos + k] != write_edge - at_write + k) begin
+          fail($sformatf("snapshot timing trial at phase %0.2f: beat %0d taken at edge %0d, planned at edge %0d", phase, k,
+                         take_cycle[base.pos + k] - write_edge, k - at_write));
+          log_keep_from = -1;
+          return;
+        end
+      end
+      if (out_ready_low_cycle >= take_cycle[base.pos]) begin
+        fail("an output was not ready during a snapshot timing trial");
+      end
+
+      // Reference counts after each edge around edge 0
+      begin
+        hse_ref_model replay = base.model.copy();
+        int           tag = base.pos;
+        for (int i = 0; i <= 2 * SNAPSHOT_LOOK; i++) begin
+          while (tag < log_end() && take_cycle[tag] <= write_edge - SNAPSHOT_LOOK + i) begin
+            replay.take_beat(taken[tag - taken_base], tag);
+            tag++;
+          end
+          foreach (history[i][n]) begin
+            history[i][n] = replay.count[n];
+          end
+        end
+      end
+      log_keep_from = -1;
+      judge_snapshot(base, history, phase);
+    endtask
+
+    // SEGMENTS and DISCARDED must hold the beats taken up to edge 0 and the other seven those
+    // taken up to edge -2, or all nine one edge later where the request's synchronizer
+    // resolved late.
+    task automatic judge_snapshot(candidate base, longint unsigned history [2 * SNAPSHOT_LOOK + 1][COUNTERS],
+                                  real phase);
+      count_vector_t options [$];
+      bit            reported = 0;
+      base.count_options(options);
+      for (int late = 0; late <= 1; late++) begin
+        foreach (options[k]) begin
+          bit same = 1;
+          foreach (snapshot[n]) begin
+            int     boundary = snapshot_boundary(n) + late;
+            longint shift = longint'(options[k][n] - base.model.count[n]);
+            same &= snapshot[n] == history[SNAPSHOT_LOOK + boundary][n] + 64'(shift);
+          end
+          if (same) begin
+            snapshot_timing_checked++;
+            snapshot_timing_late += late;
+            return;
+          end
+        end
+      end
+      snapshot_timing_checked++;
+      foreach (snapshot[n]) begin
+        int boundary = snapshot_boundary(n);
+        if (snapshot[n] != history[SNAPSHOT_LOOK + boundary][n] && snapshot[n] != history[SNAPSHOT_LOOK + boundary + 1][n]) begin
+          reported = 1;
+          fail($sformatf("snapshot at phase %0.2f: %s copy %0d, expected %0d (edge %0d) or %0d (edge %0d); the copy is the count at %s",
+                         phase, counter_name(n), snapshot[n], history[SNAPSHOT_LOOK + boundary][n], boundary,
+                         history[SNAPSHOT_LOOK + boundary + 1][n], boundary + 1, matching_edges(history, n)));
+        end
+      end
+      if (!reported) begin
+        fail($sformatf("snapshot at phase %0.2f is not the count at one edge: SEGMENTS at %s, RECORDS at %s", phase,
+                       matching_edges(history, CNT_SEGMENTS), matching_edges(history, CNT_RECORDS)));
+      end
+    endtask
+
+    function automatic int snapshot_boundary(int n);
+      return n == CNT_SEGMENTS || n == CNT_DISCARDED ? 0 : -2;
+    endfunction
+
+    // Edges around edge 0 at which the reference count equals the copy
+    function automatic string matching_edges(longint unsigned history [2 * SNAPSHOT_LOOK + 1][COUNTERS], int n);
+      string text = "";
+      for (int i = 0; i <= 2 * SNAPSHOT_LOOK; i++) begin
+        if (history[i][n] == snapshot[n]) begin
+          text = {text, text == "" ? "" : " ", $sformatf("%0d", i - SNAPSHOT_LOOK)};
+        end
+      end
+      return text == "" ? $sformatf("no edge within %0d", SNAPSHOT_LOOK) : {"edge ", text};
+    endfunction
+
+    function automatic string counter_name(int n);
+      string names [COUNTERS] = '{"SEGMENTS", "RECORDS", "AHEAD", "DUPLICATES", "RESYNCS", "MALFORMED", "NOTICES",
+                                  "DISCARDED", "NO_CONN"};
+      return names[n];
+    endfunction
 
     // TRAFFIC
     task automatic send(segment_item item);
@@ -2287,19 +2572,19 @@ module aplite_hse_tb;
 
     // TESTS
     // Workload
-    task automatic test_workload();
+    // 24 connections of fixed-size records in 1448-byte segments, offered at line rate.
+    task automatic line_rate_workload(int record_length, string figure);
       int segments = 180;
       power_on(20.0 * period_ns);
       read_config();
       repeat (24) begin
         sender source = add_sender(unused_conn());
-        source.fixed_32   = lanes == 2;
-        source.min_length = 64;
-        source.max_length = 64;
+        source.min_length = record_length;
+        source.max_length = record_length;
       end
       init_all();
-      ahb_noise  = 0;
-      rate_check = 1;
+      ahb_noise   = 0;
+      rate_check  = record_length >= 64 || lanes == 2;
       queue_depth = 3;
 
       fork
@@ -2324,8 +2609,21 @@ module aplite_hse_tb;
       check_counters_quiet();
       if (window_beats > 0) begin
         real window_ns = real'(window_last - window_first + 1) * period_ns;
-        $display("FIGURE ingress_gbps %0.1f", real'(window_beats) * 512.0 / window_ns);
+        $display("FIGURE %s %0.1f", figure, real'(window_beats) * 512.0 / window_ns);
+      end else begin
+        fail("no beat was taken in the measuring window");
       end
+      $display("NOTE lanes %0d", lanes);
+    endtask
+
+    task automatic test_workload();
+      latency_cases_wanted = 1;
+      line_rate_workload(64, "ingress_gbps");
+    endtask
+
+    task automatic test_records32();
+      line_rate_workload(32, "short_ingress_gbps");
+      $display("FIGURE short_latency_cycles %0d", latency_all_worst);
     endtask
 
     // Mixed records and splits
@@ -2459,6 +2757,7 @@ module aplite_hse_tb;
 
     // Same connection back to back
     task automatic test_sameconn();
+      latency_cases_wanted = 1;
       power_on(real'(pick(16, 30)) * period_ns);
       read_config();
       line_rate_senders(8, 32, 160);
@@ -2761,7 +3060,10 @@ module aplite_hse_tb;
       error_while_busy(source);
       long_busy(source);
 
-      // Counters and commands in traffic
+      // Snapshot edge, then counters and commands in traffic
+      check_counters_quiet();
+      snapshot_timing_wanted = 1;
+      snapshot_timing();
       check_counters_quiet();
       repeat (3) begin
         sender t = add_sender(unused_conn());
@@ -3368,6 +3670,7 @@ module aplite_hse_tb;
       case (test_name)
         "selftest":     model_selftest();
         "workload":     test_workload();
+        "records32":    test_records32();
         "mixed":        test_mixed();
         "gaps":         test_gaps();
         "backpressure": test_backpressure();

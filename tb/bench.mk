@@ -29,7 +29,7 @@ bench-run: $(BENCH_BIN)
 	@name=$$(echo "$(RUN)" | sed 's/^+//; s/ +/,/g'); \
 	log=$(BENCH_DIR)/run.$$name.log; \
 	$(BENCH_BIN) $(RUN) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	grep -E '^(SUMMARY|FIGURE|ERROR)' $$log; \
+	grep -E '^(SUMMARY|NOTE|FIGURE|ERROR)' $$log; \
 	if grep -q 'BENCH FAIL\|%Error' $$log || ! grep -q '^BENCH PASS$$' $$log; then \
 	  echo "$$name: FAIL, see $$log"; false; \
 	else \

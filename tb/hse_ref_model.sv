@@ -45,6 +45,10 @@ package hse_ref_model_pkg;
     bit [7:0]   target;
     int         header_tag;     // beat holding header byte 0, -1 for a notice
     int         latency_tag;    // beat the latency bound counts from, -1 where none applies
+    int         length;         // record length, 0 for a notice or a malformed record
+    bit         crosses;        // the record runs over a segment edge
+    bit         end_then_split; // its held header began in the beat where the record before it ended
+    bit         split_then_end; // its header was held split and it ends in the completing segment's first beat
   } line_t;
 
   typedef struct {
@@ -77,6 +81,7 @@ package hse_ref_model_pkg;
     bit [3:0]   split_count;
     bit [119:0] split_bytes;    // held header byte i in [8i+7:8i]
     int         split_tag;      // beat that held the split header's byte 0
+    int         split_offset;   // offset of that byte in its beat
     bit         known;          // contents defined since INIT
     bit         left_known;     // bytes left defined, clear from entering resync until RESYNC
   } entry_t;
@@ -345,7 +350,7 @@ package hse_ref_model_pkg;
         malformed  = length >= 32'h0100_0000 || key_length > 32 || length < 32'(16 + key_length);
 
         if (malformed) begin
-          emit_record(header, '0, 0, header_at, malformed, held != 0, header_tag);
+          emit_record(header, '0, 0, header_at, 0, malformed, held != 0, header_tag);
           stopped = 1;
           break;
         end
@@ -364,7 +369,7 @@ package hse_ref_model_pkg;
           for (int i = 0; i < present; i++) begin
             key[8*i +: 8] = segment_bytes[header_at + 16 + i];
           end
-          emit_record(header, key, present, header_at, 0, held != 0, header_tag);
+          emit_record(header, key, present, header_at, int'(length), 0, held != 0, header_tag);
         end
 
         completing = 0;
@@ -372,7 +377,7 @@ package hse_ref_model_pkg;
       end
     endfunction
 
-    local function void emit_record(bit [127:0] header, bit [255:0] key, int present, int header_at,
+    local function void emit_record(bit [127:0] header, bit [255:0] key, int present, int header_at, int length,
                                     bit malformed, bit was_split, int header_tag);
       line_t     line;
       bit [7:0]  flags = '0;
@@ -393,6 +398,10 @@ package hse_ref_model_pkg;
       line.target      = entry[segment_conn].target;
       line.header_tag  = header_tag;
       line.latency_tag = was_split ? segment_tags[0] : header_tag;
+      line.length         = length;
+      line.crosses        = length > 0 && (was_split || header_at + length > segment_length);
+      line.end_then_split = length > 0 && was_split && entry[segment_conn].split_offset > 0;
+      line.split_then_end = length > 0 && was_split && header_at + length <= 64 && header_at + length <= segment_length;
       lines.push_back(line);
     endfunction
 
@@ -424,7 +433,8 @@ package hse_ref_model_pkg;
           for (int i = next_start; i < segment_length; i++) begin
             state.split_bytes[8*(i - next_start) +: 8] = segment_bytes[i];
           end
-          state.split_tag = segment_tags[next_start / 64];
+          state.split_tag    = segment_tags[next_start / 64];
+          state.split_offset = next_start % 64;
         end else begin
           state.split_count = 0;
           state.bytes_left  = 24'(next_start - segment_length);
