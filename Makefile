@@ -5,12 +5,13 @@ CONFIG := signoff/aplite_hse.toml
 THREADS ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: all test ci model signoff signoff-run own-checks handoff power-sources clean
+.PHONY: all test ci model signoff signoff-run own-checks power-sources clean
 
 all: route
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/handoff.mk
 include tools/checks.mk
 include tb/bench.mk
 
@@ -59,16 +60,6 @@ own-checks:
 # The README's picture is a reduced copy of the routed layout's.
 doc/layout.png: $(LAYOUT_DIR)/$(TOP).png
 	convert $< -resize 300x $@
-
-# HAND-OFF VIEWS
-# Liberty and LEF come from the routed layout with the sign-off parasitics of
-# each corner (make views, after a sign-off run).
-handoff: route views
-	mkdir -p build/handoff
-	cp $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v build/handoff/
-	cp build/signoff/aplite_hse/parasitics/SS.spef build/signoff/aplite_hse/parasitics/FF.spef build/handoff/
-	cp constraints/aplite_hse_func.sdc constraints/aplite_hse_shift.sdc build/handoff/
-	cp build/checks/clocks/skew_schedule.txt build/handoff/
 
 clean:
 	rm -rf build/synth build/layout $(EQ_DIR) build/bench build/checks build/signoff build/handoff
