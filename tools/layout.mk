@@ -26,7 +26,7 @@ LAYOUT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(LAYOUT_DIR)
 layout_stage = mkdir -p $(LAYOUT_DIR)/reports && env $(LAYOUT_ENV) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) \
   -log $(LAYOUT_DIR)/$(1).log -exit flow/$(2).tcl > /dev/null || { tail -20 $(LAYOUT_DIR)/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb; exit 1; }
 
-.PHONY: floorplan place stitch cts route eco finish gds picture early check-floorplan views
+.PHONY: floorplan place stitch cts route eco finish gds picture early check-floorplan
 
 floorplan: $(LAYOUT_DIR)/3_scan.odb
 
@@ -98,14 +98,3 @@ check-floorplan: $(LAYOUT_DIR)/4_place.odb
 
 early: $(LAYOUT_DIR)/4_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_DIR)/4_place.def
-
-# HAND-OFF TIMING AND ABSTRACT VIEWS
-views: $(LAYOUT_DIR)/final.odb
-	mkdir -p build/handoff
-	for corner in SS FF; do \
-	  env $(LAYOUT_ENV) VIEW_CORNER=$$corner VIEWS_DIR=build/handoff \
-	    VIEW_SPEF=build/signoff/aplite_hse/parasitics/$$corner.spef \
-	    $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -log build/handoff/views_$$corner.log -exit flow/views.tcl > /dev/null \
-	    || { tail -20 build/handoff/views_$$corner.log; exit 1; }; \
-	done
-	test -s build/handoff/$(TOP)_SS.lib && test -s build/handoff/$(TOP)_FF.lib && test -s build/handoff/$(TOP).lef
