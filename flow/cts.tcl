@@ -64,8 +64,16 @@ foreach inst [$block getInsts] {
 puts $summary "$gates clock gates sized to $clock_gate_master"
 
 # HANG THE MACROS
-# Each wclk joins the ungated leaf net whose driver is nearest. Each rclk joins
-# the net one level above it, so the read starts a buffer delay early.
+# Each macro clock pin gets a buffer of its own below, which stands in for one
+# tree level. So each wclk joins the net that feeds the nearest ungated leaf
+# driver, which puts it near the leaves' mean, and each rclk a net further up
+# by macro_read_lead_levels, so the read starts that many levels early. A
+# second level lands on the upper nets of the tree, where the buffers' wires
+# slowed every sink below them. One buffer for a whole bank, tried instead,
+# came out 55 ps late, since it drives four 25 fF pins at the end of a 60 um
+# wire.
+set macro_write_lead_levels 1
+set macro_read_lead_levels 2
 proc loads_of {net} {
   lmap iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -118,9 +126,16 @@ dict for {name iterm} $macro_pins {
     }
   }
   lassign $best net driver
-  if {$pin eq "rclk"} {
-    set net [[$driver findITerm A] getNet]
+  set net [[$driver findITerm A] getNet]
+  set tap_driver $driver
+  set lead [expr {$pin eq "rclk" ? $macro_read_lead_levels : $macro_write_lead_levels}]
+  for {set level 0} {$level < $lead} {incr level} {
+    set upper [driver_inst $net]
+    if {$upper eq "NULL" || ![string match BUF* [[$upper getMaster] getName]]} break
+    set net [[$upper findITerm A] getNet]
+    set tap_driver $upper
   }
+  dict set tap_location $name [$tap_driver getLocation]
   $iterm connect $net
   puts $summary [format "%-45s on %-30s %5.1f um from its driver" $name [$net getName] [expr {double($best_distance) / $dbu}]]
 }
@@ -128,20 +143,15 @@ dict for {name iterm} $macro_pins {
 # MACRO CLOCK BUFFERS
 # A macro clock pin loads a leaf net like fifty flops, and two of them on a
 # small leaf buffer broke the clock slew limit. Each pin gets a buffer of its
-# own in the full rows on the core side of its macro row. Placed beside the
-# macro, the legalizer pushed them to the end of a short row, whose thin rail
-# dropped 2.8% of the supply under two clock buffers.
+# own, placed next to the driver of the net it hangs on, so that net gains
+# only a short stub and the buffer drives the long wire to the macro. Placed
+# at the macro instead, the stub slowed the tree net and put wclk up to 45 ps
+# after the mean.
 set macro_buffer [lindex $clock_buffers 2]
-set core_box [[ord::get_db_block] getCoreArea]
-set core_middle_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
 dict for {name iterm} $macro_pins {
-  set box [[$iterm getInst] getBBox]
-  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-  if {[$box yMin] > $core_middle_y} {
-    set y [expr {double([$box yMin]) / $dbu - [lindex $macro_halo 1] - 1.0}]
-  } else {
-    set y [expr {double([$box yMax]) / $dbu + [lindex $macro_halo 1] + 1.0}]
-  }
+  lassign [dict get $tap_location $name] x y
+  set x [expr {double($x) / $dbu}]
+  set y [expr {double($y) / $dbu}]
   insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins $name] -location [list $x $y] \
     -buffer_name macro_clock_buffer -net_name macro_clock_net
 }

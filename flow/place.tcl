@@ -38,12 +38,30 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set port_buffers 0
 foreach name [ports_on_logic] {
-  set box [[$block findBTerm $name] getBBox]
+  set bterm [$block findBTerm $name]
+  set box [$bterm getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
   set cell [expr {$name in $fast_buffer_ports ? $fast_buffer_cell : $port_buffer_cell}]
-  insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $name]] -location [list $x $y] \
-    -buffer_name port_buffer -net_name port_net
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "OUTPUT" && [output_feeds_inside $net]} {
+    # insert_buffer would drive the inside loads from the new buffer too, so
+    # the driver and the inside loads move to a net of their own, and the
+    # port's net, which keeps the port's name, is left to the buffer alone.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] port_buffer_out$port_buffers]
+    set inside_net [odb::dbNet_create $block port_net_out$port_buffers]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inside_net
+    }
+    [$buffer findITerm A] connect $inside_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+  } else {
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $name]] -location [list $x $y] \
+      -buffer_name port_buffer -net_name port_net
+  }
   incr port_buffers
   puts "port buffer $cell on $name"
 }

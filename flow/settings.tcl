@@ -117,7 +117,18 @@ set port_buffer_pattern {^(BUF|INV|HB)}
 
 # The clock ports and the supplies are left alone, and so is scan_en, whose
 # tree is rebuilt when the chains are stitched. Any other port whose net touches
-# a logic input, or whose output is driven by logic, is returned.
+# a logic input, whose output is driven by logic, or whose output net also
+# feeds anything inside, is returned. A parent's load on such an output would
+# slow the logic behind it, which no timing view can show.
+proc output_feeds_inside {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc ports_on_logic {} {
   # scan_clk feeds both clock muxes, so it gets a buffer of its own like any
   # other port; the functional clocks each feed one mux input.
@@ -126,6 +137,10 @@ proc ports_on_logic {} {
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+    if {[$bterm getIoType] eq "OUTPUT" && [output_feeds_inside $net]} {
+      lappend found [$bterm getName]
+      continue
+    }
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if {[$master isBlock]} continue
