@@ -28,6 +28,15 @@ layout_stage = mkdir -p $(LAYOUT_DIR)/reports && env $(LAYOUT_ENV) $(LAYPNR) -no
 
 .PHONY: floorplan place stitch cts route eco finish gds picture early check-floorplan
 
+# CONTENT STAMPS
+# A stage depends on a stamp of each script and constraint file, rewritten only
+# when the file's content changes, so a fresh checkout or a touched file redoes
+# nothing. The stamp's name is the file's path with / as __.
+stamp = $(foreach file,$(1),$(LAYOUT_DIR)/stamps/$(subst /,__,$(file)).md5)
+$(LAYOUT_DIR)/stamps/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(subst __,/,$*) | cmp -s - $@ || md5sum $(subst __,/,$*) > $@
+
 floorplan: $(LAYOUT_DIR)/3_scan.odb
 
 place: $(LAYOUT_DIR)/4_place.odb
@@ -46,48 +55,48 @@ gds: $(LAYOUT_DIR)/final.gds
 
 picture: $(LAYOUT_DIR)/$(TOP).png
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) flow/settings.tcl flow/floorplan.tcl
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(call stamp,flow/settings.tcl flow/floorplan.tcl)
 	$(call layout_stage,1_floorplan,floorplan)
 	grep -E '^(bank|core|cells) |^Warning' $(LAYOUT_DIR)/1_floorplan.log
 
-$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/settings.tcl flow/pdn.tcl
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb $(call stamp,flow/settings.tcl flow/pdn.tcl)
 	$(call layout_stage,2_pdn,pdn)
 
-$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_pdn.odb flow/settings.tcl flow/scan_swap.tcl
+$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_pdn.odb $(call stamp,flow/settings.tcl flow/scan_swap.tcl)
 	$(call layout_stage,3_scan,scan_swap)
 
-$(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_SDC) flow/settings.tcl flow/place.tcl
+$(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/3_scan.odb $(call stamp,$(LAYOUT_SDC) flow/settings.tcl flow/place.tcl)
 	$(call layout_stage,4_place,place)
 	head -4 $(LAYOUT_DIR)/reports/4_place.rpt
 
-$(LAYOUT_DIR)/5_stitch.odb: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_SDC) flow/settings.tcl flow/scan_stitch.tcl tools/layout_hooks.tcl
+$(LAYOUT_DIR)/5_stitch.odb: $(LAYOUT_DIR)/4_place.odb $(call stamp,$(LAYOUT_SDC) flow/settings.tcl flow/scan_stitch.tcl tools/layout_hooks.tcl)
 	$(call layout_stage,5_stitch,scan_stitch)
 	grep -E '^chain|^scan_en' $(LAYOUT_DIR)/5_stitch.log
 
-$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_stitch.odb $(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/cts.tcl tools/layout_hooks.tcl
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_stitch.odb $(call stamp,$(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/cts.tcl tools/layout_hooks.tcl)
 	$(call layout_stage,6_cts,cts)
 	sed -n '/^after repair/,/^hold cells/p' $(LAYOUT_DIR)/reports/6_cts.rpt
 
-$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb $(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/route.tcl
+$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb $(call stamp,$(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/route.tcl)
 	$(call layout_stage,7_route,route)
 	sed -n '/^after detailed route/,$$p' $(LAYOUT_DIR)/reports/7_route.rpt | head -12
 
 # The ECO stage repairs the routed database on extracted wires; the final
 # views come from its result.
-$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/7_route.odb $(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/eco.tcl tools/layout_hooks.tcl
+$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/7_route.odb $(call stamp,$(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/eco.tcl tools/layout_hooks.tcl)
 	$(call layout_stage,8_eco,eco)
 
 FINISH_FROM ?= 8_eco
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/$(FINISH_FROM).odb $(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/finish.tcl
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/$(FINISH_FROM).odb $(call stamp,$(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/finish.tcl)
 	$(call layout_stage,final,finish)
 	head -8 $(LAYOUT_DIR)/reports/final.rpt
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb $(call stamp,flow/gds.py)
 	env $(LAYOUT_ENV) $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$@ > $(LAYOUT_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/gds.log; rm -f $@; exit 1; }
 
 PICTURE_DEF ?= $(if $(wildcard $(LAYOUT_DIR)/final.def),$(LAYOUT_DIR)/final.def,$(LAYOUT_DIR)/4_place.def)
-$(LAYOUT_DIR)/$(TOP).png: $(PICTURE_DEF) flow/picture.tcl
+$(LAYOUT_DIR)/$(TOP).png: $(PICTURE_DEF) $(call stamp,flow/picture.tcl)
 	env $(LAYOUT_ENV) PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	test -s $@
