@@ -64,14 +64,14 @@ foreach inst [$block getInsts] {
 puts $summary "$gates clock gates sized to $clock_gate_master"
 
 # HANG THE MACROS
-# Each macro clock pin gets a buffer of its own below, which stands in for one
-# tree level. So each wclk joins the net that feeds the nearest ungated leaf
-# driver, which puts it near the leaves' mean, and each rclk a net further up
-# by macro_read_lead_levels, so the read starts that many levels early. A
-# second level lands on the upper nets of the tree, where the buffers' wires
-# slowed every sink below them. One buffer for a whole bank, tried instead,
-# came out 55 ps late, since it drives four 25 fF pins at the end of a 60 um
-# wire.
+# Each macro clock pin gets a buffer of its own, which stands in for one tree
+# level and drives the long wire from the tree to the macro. Its delay and
+# that wire's put wclk at the leaves' mean when the buffer hangs one level
+# above the nearest ungated leaf driver's input, and rclk early when it hangs
+# one level higher still. Buffers placed at the macros instead, with long
+# stubs on the tree nets, slowed every sink below those nets, and one buffer
+# for a whole bank came out 55 ps late, driving four 25 fF pins at the end of
+# a 60 um wire.
 set macro_write_lead_levels 1
 set macro_read_lead_levels 2
 proc loads_of {net} {
