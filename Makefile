@@ -57,8 +57,9 @@ own-checks:
 	  CHECK_SPEF_SS=build/signoff/aplite_hse/parasitics/SS.spef CHECK_SPEF_FF=build/signoff/aplite_hse/parasitics/FF.spef
 
 # PICTURES
-# The README's picture is a reduced copy of the routed layout's.
-doc/layout.png: $(LAYOUT_DIR)/$(TOP).png
+# The README's picture is a reduced copy of the floorplan picture; the routed
+# picture goes with each run record.
+doc/layout.png: $(LAYOUT_DIR)/$(TOP)_floorplan.png
 	convert $< -resize 300x $@
 
 clean:
