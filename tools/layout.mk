@@ -101,6 +101,13 @@ $(LAYOUT_DIR)/$(TOP).png: $(PICTURE_DEF) $(call stamp,flow/picture.tcl)
 	  $(OPENROAD) -gui -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	test -s $@
 
+# The floorplan picture shows the placement without wires, each unit's
+# registers in a colour of its own.
+$(LAYOUT_DIR)/$(TOP)_floorplan.png: $(LAYOUT_DIR)/final.odb $(call stamp,flow/floorplan_picture.tcl)
+	env $(LAYOUT_ENV) PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_splash -exit flow/floorplan_picture.tcl > $(LAYOUT_DIR)/floorplan_picture.log 2>&1
+	test -s $@
+
 # CHECKS
 check-floorplan: $(LAYOUT_DIR)/4_place.odb
 	env $(LAYOUT_ENV) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
