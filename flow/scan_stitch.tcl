@@ -261,6 +261,10 @@ foreach chain $chains {
   [$in_buffer findITerm A] connect [$in_port getNet]
   set link [odb::dbNet_create $block scan_in_link_$index]
   [$in_buffer findITerm Y] connect $link
+  # Repair would otherwise rebuild the port net with inverters placed far
+  # inside, as it may with any port that it is free to touch.
+  $in_buffer setDoNotTouch 1
+  [$in_port getNet] setDoNotTouch 1
 
   foreach inst $flops {
     [$inst findITerm SI] connect $link

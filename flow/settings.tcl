@@ -141,6 +141,22 @@ proc ports_on_logic {} {
       lappend found [$bterm getName]
       continue
     }
+    # An input must meet one buffer, which placement keeps at the pin. An
+    # inverter or gate placed far inside left ahb_haddr[8] with 23 fF of port
+    # wire, and the timing view then read its hold 6.5 ps better than the
+    # block has it. Hold repair may size a scan_in buffer down to a delay
+    # cell, which serves as well.
+    if {[$bterm getIoType] eq "INPUT"} {
+      set loads [lmap iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock] || [$iterm isOutputSignal]} continue
+        set iterm
+      }]
+      if {[llength $loads] > 1
+          || ([llength $loads] == 1 && ![regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+        lappend found [$bterm getName]
+      }
+      continue
+    }
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if {[$master isBlock]} continue
