@@ -60,7 +60,7 @@ own-checks:
 # The README's picture is a reduced copy of the floorplan picture; the routed
 # picture goes with each run record.
 doc/layout.png: $(LAYOUT_DIR)/$(TOP)_floorplan.png
-	convert $< -resize 300x $@
+	convert $< -resize 300x -colors 32 $@
 
 clean:
 	rm -rf build/synth build/layout $(EQ_DIR) build/bench build/checks build/signoff build/handoff

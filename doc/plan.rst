@@ -376,6 +376,13 @@ The hclk tree is smaller (the same mux, three buffer levels and leaf
 gates) and sits near the registers in the south of the core. By the same
 figures it comes to about 200 ps at SS.
 
+As built (run 07, sign-off parasitics), the clk_core tree reaches its
+sinks at 263.6 ps on average and 295.1 ps at worst at SS, and the hclk
+tree at 189.8 and 192.5 ps. The worst sinks are tracker flops at the end
+of the longest branch, 31.6 ps after the mean, so the 320 ps budget holds
+with 25 ps to spare. In the two-lane layout the worst sinks were the macro
+write clocks, 65 ps after the mean behind their own buffers, at 337 ps.
+
 Port registers and useful skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -389,14 +396,60 @@ registers.
 
 Useful skew is applied only to internal flops and macro clock pins, and
 stays within the cap. The first schedule clocks each macro's rclk about 50
-ps early. Its drivers branch off above level 4 and skip the leaf gate, and
-the skew schedule sets the final offset. This costs nothing against the
-cap, adds margin to the read path, and covers the macros' 50 ps address
-hold without buffers. wclk stays at the mean, so a read and a write of one
-row at one nominal edge happen in a fixed order, and the forwarding covers
-that case anyway. The skew schedule report lists each flop and macro pin
-given an offset, the offset, and the slack on both sides of it at SS and
-FF, with the hold-buffer share of cell area.
+ps early. This costs nothing against the cap, adds margin to the read
+path, and covers the macros' 50 ps address hold without buffers. wclk
+stays at the mean, so a read and a write of one row at one nominal edge
+happen in a fixed order, and the forwarding covers that case anyway.
+
+Each macro clock pin has a buffer of its own, placed next to the driver of
+the tree net that it hangs on, so that net gains only a short stub and the
+buffer drives the wire to the macro. That buffer stands in for one tree
+level. wclk's buffer hangs one level above the input of the nearest
+ungated leaf driver and rclk's one level higher. A second level early for
+rclk would reach the upper nets of the H-tree, which feed thousands of
+flops, so the early offset was left at one level.
+
+The skew schedule report lists every macro clock pin and each flop given
+an offset, the offset, and the slack on both sides of it at SS and FF,
+with the hold-buffer share of cell area and the tree's own spread. The
+schedule as designed and as built (run 07, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - designed
+     - built, SS
+     - built, FF
+   * - wclk, 8 macro pins
+     - at the mean
+     - -4.6 to +11.9 ps
+     - +0.1 to +17.5 ps
+   * - rclk, 8 macro pins
+     - about 50 ps early
+     - 10.7 to 28.5 ps early
+     - 15.2 ps early to 3.7 ps late
+   * - flops with an offset
+     - none
+     - none
+     - none
+   * - port registers, clk_core
+     - within 25 ps of the mean
+     - spread of 35.3 ps
+     - spread of 26.5 ps
+   * - all other clk_core sinks
+     - within the tree's skew target of 30 ps
+     - -19.7 to +31.6 ps, 99 of 16,852 beyond 30 ps
+     - -13.7 to +25.0 ps
+   * - hclk sinks
+     - within the tree's skew target of 30 ps
+     - -3.0 to +2.8 ps
+     - -4.6 to +2.9 ps
+
+rclk is early by 11 to 29 ps rather than the planned 50, which is one
+level of the tree at this size. The read paths that it launches keep 99
+ps of setup slack or more at SS, and the paths that it captures keep 48.9
+ps of hold slack or more at FF (15.7 ps at wclk).
 
 Timing budgets
 --------------
@@ -845,10 +898,38 @@ M8 and M9 then have a fill of 0.296 (1.35 ohm a square for one net). At
 36 mA, M9 alone fed north and south gives 9.1 mV by I R H / 8W over the
 205 um core height, M8 alone 4.1 mV, and both fed on all four edges about
 2.6 mV by the sheet model. The 1.1 um gap between VDD and VSS straps is
-above the 1.0 um spacing for wide metal. An estimate on the placed layout,
-with cell power spread by area and 2 mW a macro, gives 3.4 mV (0.48%) at
-the planned 9 mW of cells and 6.7 mV (0.95%) at four times that. These are
-estimates; the sign-off drop replaces them.
+above the 1.0 um spacing for wide metal.
+
+The grid was derived again for the one-lane outline of 128.4 um by 194.4
+um, which keeps the aspect ratio of 1.5, so the sheet model's centre drop
+is still 0.97 mV at 36 mA for a fill of 1. The requirements count 2 mW
+for each macro. The sign-off power of the one-lane layout (run 07, at TT
+with the workload's activity) is 99.3 mW, of which 60 mW falls in the
+eight macros (the internal power of their typical view at the workload's
+access rate, plus the 2 mW each) and 39 mW in the cells. Each rail then
+carries 142 mA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - current
+     - centre drop at a fill of 0.296
+     - fill for 14 mV
+   * - cells, and 2 mW a macro
+     - 79 mA
+     - 7.2 mV (1.0%)
+     - 0.15
+   * - as signed off, macros at their view's power
+     - 142 mA
+     - 12.9 mV (1.8%)
+     - 0.27
+
+The grid of the table above, unchanged, keeps 2% at both loads. It meets
+the signed-off load with 8% more fill than it needs, and the 2 mW budget
+with half the fill to spare. The sign-off check measured 11.9 mV (1.70%)
+on the worse rail in run 07, against the model's 12.9 mV, with every
+strap end on the four edges fed.
 
 What has been run
 -----------------
