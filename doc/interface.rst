@@ -355,8 +355,11 @@ work in the pipeline and three lines in the line buffer. With records of
 two, so that buffer empties within a few cycles.
 
 Records shorter than 64 bytes make extra passes at one lane, so
-``ing_tready`` falls and the bound does not apply to them. Their measured
-latency is given in the Aplite-HSE verification document.
+``ing_tready`` falls and the bound does not apply to them. On the RTL,
+32-byte records in 1448-byte segments offered at line rate are taken at
+260 Gb/s and leave their lines at most 12 cycles after their beats, and a
+mix of records of 16 to 300 bytes at most 15 cycles after. The Aplite-HSE
+verification document gives the runs that measured these figures.
 
 Back-pressure on either output holds both. Lines and payload beats are
 never lost or repeated.
