@@ -376,12 +376,12 @@ The hclk tree is smaller (the same mux, three buffer levels and leaf
 gates) and sits near the registers in the south of the core. By the same
 figures it comes to about 200 ps at SS.
 
-As built (run 07, sign-off parasitics), the clk_core tree reaches its
-sinks at 263.6 ps on average and 295.1 ps at worst at SS, and the hclk
-tree at 189.8 and 192.5 ps. The worst sinks are tracker flops at the end
-of the longest branch, 31.6 ps after the mean, so the 320 ps budget holds
-with 25 ps to spare. In the two-lane layout the worst sinks were the macro
-write clocks, 65 ps after the mean behind their own buffers, at 337 ps.
+As built (run 08, sign-off parasitics), the clk_core tree reaches its
+sinks at 265.4 ps on average and 290.0 ps at worst at SS, and the hclk
+tree at 187.7 and 190.3 ps. The worst sinks are ordinary flops 24.6 ps
+after the mean, so the 320 ps budget holds with 30 ps to spare. In the
+two-lane layout the worst sinks were the macro write clocks, 65 ps after
+the mean behind their own buffers, at 337 ps.
 
 Port registers and useful skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -412,7 +412,7 @@ flops, so the early offset was left at one level.
 The skew schedule report lists every macro clock pin and each flop given
 an offset, the offset, and the slack on both sides of it at SS and FF,
 with the hold-buffer share of cell area and the tree's own spread. The
-schedule as designed and as built (run 07, SS):
+schedule as designed and as built (run 08):
 
 .. list-table::
    :header-rows: 1
@@ -423,33 +423,35 @@ schedule as designed and as built (run 07, SS):
      - built, FF
    * - wclk, 8 macro pins
      - at the mean
-     - -4.6 to +11.9 ps
-     - +0.1 to +17.5 ps
+     - -10.0 to +3.4 ps
+     - -3.7 to +9.8 ps
    * - rclk, 8 macro pins
      - about 50 ps early
-     - 10.7 to 28.5 ps early
-     - 15.2 ps early to 3.7 ps late
+     - 31.5 to 40.5 ps early
+     - 10.9 to 22.0 ps early
    * - flops with an offset
      - none
      - none
      - none
    * - port registers, clk_core
-     - within 25 ps of the mean
-     - spread of 35.3 ps
-     - spread of 26.5 ps
+     - within 25 ps of the mean, 80 ps spread at most
+     - spread of 42.3 ps
+     - spread of 30.7 ps
    * - all other clk_core sinks
      - within the tree's skew target of 30 ps
-     - -19.7 to +31.6 ps, 99 of 16,852 beyond 30 ps
-     - -13.7 to +25.0 ps
+     - -26.5 to +24.6 ps
+     - -18.9 to +16.9 ps
    * - hclk sinks
      - within the tree's skew target of 30 ps
-     - -3.0 to +2.8 ps
-     - -4.6 to +2.9 ps
+     - -3.4 to +2.6 ps
+     - -4.5 to +2.8 ps
 
-rclk is early by 11 to 29 ps rather than the planned 50, which is one
-level of the tree at this size. The read paths that it launches keep 99
-ps of setup slack or more at SS, and the paths that it captures keep 48.9
-ps of hold slack or more at FF (15.7 ps at wclk).
+rclk is early by 32 to 41 ps at SS rather than the planned 50, which is
+one level of the tree at this size. The read paths that it launches keep
+93.6 ps of setup slack or more at SS, and the paths that it captures keep
+59.3 ps of hold slack or more at FF (16.8 ps at wclk). The port registers
+spread over 42.3 ps, more than the 25 ps each side that we aimed for, and
+inside the 80 ps that the requirements allow.
 
 Timing budgets
 --------------
