@@ -234,26 +234,29 @@ from a segment held open by a 300-cycle gap while a command waits.
 Coverage and mutants
 --------------------
 
-The figures in this section are from the last sign-off run and will be
-replaced by those of the next one. That run reached 100% of lines and
-branches. Of the mutants drawn, 29 of 30 over all modules and 18 of 20 in
-control logic were caught, so the check passed, and three survived:
+In run 08 the bench reached 100% of lines (763) and branches (341). All 30
+mutants drawn over all modules and all 20 in control logic were caught,
+and one more was proved equivalent by the sign-off tool. The earlier
+two-lane runs left three survivors:
 
 - ``hse_stash_build``, the slot rotation of a notice line. A notice is made
   only in a join pass, which repeats the segment's last beat and never
-  carries another line, so the rotation step is always zero there. We take
-  this mutant as equivalent. A probe saw 80 notice passes, each alone.
+  carries another line, so the rotation step is always zero there. Run
+  08 drew this mutant again (line 55), and the sign-off tool proved it
+  equivalent.
 - ``hse_payload``, the reset term of the head clock gate's enable. With the
   term removed, the beat counters can keep a common offset through reset,
   which cancels because they are only used as differences. We take it as
-  equivalent from every state that reset reaches through the ports.
+  equivalent from every state that reset reaches through the ports. Run 08
+  did not draw it, so it stands as argued, not as caught.
 - ``hse_snapshot_cdc``, the term that stops the take pulse repeating
   (``!taking`` in ``core_idle``). Without it the copy is made four edges
   late. The interface now bounds the copy edge, and the snapshot timing
-  test of the regs run catches the mutant. In a private build with the
-  term removed, all 12 trials of the regs run fail (SEGMENTS copied at
-  edge 4, RECORDS at edge 2). With the ``!acknowledge`` term removed
-  instead, the copy is five edges late and all 12 trials fail as well. The
+  test of the regs run catches the mutant: run 08 drew it again (number
+  106, ``!taking`` stuck at 1) and the regs run caught it. In a private
+  build with the term removed, all 12 trials of the regs run fail
+  (SEGMENTS copied at edge 4, RECORDS at edge 2), and with the
+  ``!acknowledge`` term removed instead all 12 fail as well. The
   unchanged RTL passes.
 
 Unit tests and models
