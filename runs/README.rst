@@ -78,3 +78,24 @@ Area is standard-cell area in um2, macros excluded.
      - 0
      - 14,300
      - 93,837
+   * - 07
+     - 3d08514
+     - one lane, whole sign-off with record; crossings failed on a pattern
+     - +55.0
+     - 0
+     - +11.4 (FF)
+     - none
+     - 0
+     - 12,372
+     - 79,679
+   * - 08
+     - 35a2fb6
+     - every port on its own buffer, whole sign-off with record; crossings
+       failed on a cloned gate; read-back of the views passed
+     - +41.2
+     - 0
+     - +11.6 (FF)
+     - none
+     - 0
+     - 12,389
+     - 80,022
