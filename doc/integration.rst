@@ -1,8 +1,9 @@
 Aplite-HSE integration notes
 ============================
 
-Aplite-HSE is delivered to the DPU top level as one hard block, about
-112 um wide and 168 um tall until the first synthesis sets the outline.
+Aplite-HSE is delivered to the DPU top level as one hard block, 132.73 um
+wide and 198.72 um tall (26,376 um2), with a core of 128.41 um by 194.40
+um. It is built with one record lane.
 Ingress enters on the west edge, stash and payload leave on the east edge,
 and the register port, clocks, resets and scan ports are on the south
 edge. The ports, registers, framing and commands are specified in the
@@ -186,10 +187,38 @@ the south edge, just east of the bank 1 macro row.
 The insertion delay from the ``clk_core`` or ``hclk`` pin to any sink is at
 most 350 ps at SS, and the block's port registers lie within 80 ps of each
 other. The top-level tree delivers ``clk_core`` to this block and to both
-neighbours at one latency, so the top must balance its latency to the
-block's mean arrival, which the Liberty views give. Useful skew inside
-the block is applied only to internal flops and macro clock pins and
-stays within the cap.
+neighbours at one latency, so the top must balance its tree to the block's
+mean arrival. Useful skew inside the block is applied only to the macro
+clock pins and stays within the cap. The figures of the released layout
+(run 08, sign-off parasitics, late arrivals with the 5% derate) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion, mean over sinks, SS
+     - insertion, worst, SS
+     - mean, FF
+     - worst, FF
+     - port-register spread, SS
+   * - ``clk_core``
+     - 265.4 ps
+     - 290.0 ps
+     - 172.0 ps
+     - 188.9 ps
+     - 42.3 ps
+   * - ``hclk``
+     - 187.7 ps
+     - 190.3 ps
+     - 124.1 ps
+     - 126.9 ps
+     - 3.0 ps
+
+The skew schedule report (``doc/skew_schedule.txt``, generated) lists the
+16 macro clock pins with their offsets and the slack on both sides at SS
+and FF, the tree's own spread about the mean, and the hold-buffer share.
+wclk sits at the mean and rclk one tree level early. No flop carries an
+offset.
 
 Scan
 ----
@@ -197,60 +226,157 @@ Scan
 ``scan_mode`` is static. With it high, ``scan_clk`` clocks all flops of
 both domains and both internal resets are held inactive. ``scan_en`` is
 the shift enable and also opens the clock gates. There are 16 chains from
-``scan_in[15:0]`` to ``scan_out[15:0]``, of mux-D flops. Chain 15 holds
-the 880 hclk flops and the other fifteen the clk_core flops (about 1,260
-each). The chain list written when the chains are stitched names which
-is which. Every flop's scan path inverts, because the kit's scan flop has
-only an inverted output. The reset synchronizer flops are on no chain, and
-no chain ends on a synchronizer's first stage. ``scan_out`` is driven by
-the last flop of each chain in both modes, and is defined only in shift.
-In functional mode the scan ports are timed against both clocks at 20% of
-each clock, since either domain's chain may sit on any port.
+``scan_in[15:0]`` to ``scan_out[15:0]``, of mux-D flops, as stitched:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock in functional mode
+     - flops each
+   * - 0 to 14
+     - ``clk_core``
+     - 1,123 or 1,124 (16,850 in all)
+   * - 15
+     - ``hclk``
+     - 880
+
+The longest chain takes 1,124 shift cycles, 11.24 us at 100 MHz. The chain
+list written when the chains are stitched names every flop in order. Every
+flop's scan path inverts, because the kit's scan flop has only an inverted
+output. The four reset synchronizer flops are on no chain, and no chain
+ends on a synchronizer's first stage. ``scan_out`` is driven by the last
+flop of each chain in both modes, and is defined only in shift. In
+functional mode the scan ports are timed against both clocks at 20% of
+each clock, since either domain's chain may sit on any port. A shift
+simulation through every chain of the final netlist is part of the
+block's own checks. No test patterns are delivered.
 
 Power
 -----
 
-The block's M8 and M9 mesh ends at its four edges, and its supply pins are
-the strap ends there. The parent mesh must continue each strap. The
-block's static drop, from those points to its cells and macros, is
-held to 2% per rail. The parent's drop to the strap ends is the parent's
+The block has one supply, VDD, and its ground, VSS. The block's own mesh
+of 1.6 um straps at a 5.4 um pitch for each net on M8 (horizontal) and M9
+(vertical) ends at its four edges, and its supply pins are those strap
+ends, 120 for each net. The parent mesh must continue each strap across
+the block edge on the same layer, or meet the M9 straps from above. The
+block's static drop, from those points to its cells and macros, is held to
+2% per rail (1.64% on the worse rail in run 08, at 99.1 mW with the
+workload's activity). The parent's drop to the strap ends is the parent's
 share of the chip's budget and adds to it.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds these views from the routed database and a
-sign-off run's parasitics, under ``build/handoff``. The Liberty views are
-written one corner a session, from the functional constraints without
-their driving cells, so the fast view never takes the slow corner's delays.
-They have been built on the signed-off layout but not yet read by a parent
-level. The GDS holds the macros as black boxes, since the kit ships no
-layout for them.
+sign-off run's parasitics, under ``build/handoff``. Each timing view is
+written in a session of its own corner, so the fast view never takes the
+slow corner's delays.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 24 20 56
 
    * - view
-     - content
-   * - GDS
-     - the merged layout of the cells, the macros as black boxes
-   * - LEF
-     - outline, pins with their layers, obstructions on M1 to M9, supply
-       pins at the strap ends
-   * - Liberty, SS and FF
-     - timing abstract of the ports against the clock pins, in functional
-       mode, at each corner
-   * - netlist
+     - corner, mode
+     - content and source
+   * - ``final.gds``
+     - all
+     - the merged layout of the routed database. The kit has no layout for
+       the fakeregfile_128x64 macro, so its eight instances are empty cells
+       of that name, and the parent's merge must fill them from the memory
+       compiler's GDS of the same name, as it does at its own level.
+   * - ``aplite_hse.lef``
+     - all
+     - outline, pins with their layers, obstructions on M1 to M9, and the
+       supply pins at the strap ends, from the routed database
+   * - ``aplite_hse_SS.lib``, ``aplite_hse_FF.lib``
+     - SS, FF; functional
+     - timing abstract of the ports against the clock pins, written from
+       the routed database with the sign-off parasitics of that corner and
+       the stand-alone functional constraints without driving cells
+   * - ``final.v``
+     - all
      - the routed netlist with the scan chains stitched
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - the constraints of the functional and the shift mode
-   * - skew schedule report
-     - each flop and macro clock pin given an offset, the offset, the
-       slack on both sides at SS and FF, and the hold-buffer share of cell
-       area
+   * - ``SS.spef``, ``FF.spef``
+     - SS, FF
+     - the sign-off parasitics of the routed block
+   * - ``aplite_hse_func_SS.sdc`` and the other three
+     - SS, FF; functional, shift
+     - stand-alone constraints, below
+   * - ``skew_schedule.txt``
+     - SS, FF; functional
+     - the skew schedule report of the released layout
+
+Constraints and clock latency for the parent
+--------------------------------------------
+
+The hand-off folder holds the block's constraints once for each mode and
+corner. They are the constraints that the block was signed off with, with
+every port budget written out as a number, so they read in any timer that
+has the block's ports and need no helper script. Their first lines name
+the routed layout and the parasitics that the numbers were measured on.
+
+The budgets in the table of ports count from the mean clock arrival at the
+block's registers. In the files they are written against the clock pin:
+an input delay is the budget plus the mean arrival, and an output delay is
+the budget less it (the minimum delays are the mean and its negative). A
+parent that keeps the budgets as plain numbers must present each clock at
+our pin earlier than at the neighbours' registers by the mean arrival, and
+the top-level tree must be balanced to it. The files carry these means,
+measured on the released layout by the router's timer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - SS
+     - FF
+   * - ``clk_core``
+     - functional
+     - 239.4 ps
+     - 158.0 ps
+   * - ``hclk``
+     - functional
+     - 165.6 ps
+     - 112.6 ps
+   * - ``scan_clk``
+     - shift
+     - 265.8 ps
+     - 172.2 ps
+
+These means are midway between the early and late arrival, as the budgets
+count them, and so lie below the late insertion figures of the clock
+table. The sign-off timer gives 242.9 ps and 169.7 ps for ``clk_core`` and
+``hclk`` at SS on the same layout; the router's timer, which writes the
+views, sees a faster edge through the clock mux. The files carry the
+router's figures, so that they agree with the views.
+
+The Liberty views are written from the functional constraints of their
+corner without the driving cells. Their check arcs carry the block's 5%
+derates, but their clock-to-output arcs carry none. The parent must
+therefore time them under a global derate of 0.95 early and 1.05 late on
+cell and net delays and not on checks, which is what ``set_timing_derate
+-early 0.95`` and ``-late 1.05`` alone give. The derates on the table macro
+belong inside the block and are not applied again. Each input was signed
+off driven by a ``BUFx4_ASAP7_75t_L`` and each output with a 4 fF load.
+Every input other than the clocks and ``scan_en`` meets one buffer at its
+pin, and every output is driven by a buffer that drives nothing else, so
+a parent's driver and load change only the port's own arc.
+
+``make handoff`` reads the folder back as a parent would. A wrapper with
+the block's ports instantiates the LEF and the Liberty of each corner, the
+clocks run at their periods, and the budgets count from a virtual clock
+that is late by the mean arrival. The read-back fails on a read or link
+error, on a port that has a path in the block but no arc in the view, on a
+repeated arc set, and on an interface whose worst setup or hold slack
+differs from the flat block's by more than 5 ps either way. The tolerance
+covers the interpolation of the view's tables between the slews and loads
+that they were sampled at, and the port wire that the view lumps into one
+capacitance. On the released layout the largest difference was
+0.6 ps (stash output setup at SS). A copy of the slow view with one hold arc taken out is seen to
+fail it (``make check-readback-case``).
 
 Not checked by the block
 ------------------------
@@ -264,6 +390,8 @@ Not checked by the block
   core reads from the payload.
 * Timing between the ports and the neighbours, the top-level clock
   latency, and the parent's share of the static drop. These are checked
-  at the top level with the hand-off views.
+  at the top level with the hand-off views. The views are read back in a
+  wrapper against the block's own figures, but no parent level has yet
+  used them.
 * Scan patterns and fault coverage. The block is checked by a shift
   simulation through each chain only.
