@@ -939,7 +939,8 @@ What has been run
 The derivations above were made before the first layout, from the ASAP7
 Liberty at SS and FF, the macro's typical-only view, the platform's RC and
 the sheet model. The runs that replace them are recorded under runs/. The
-routed layout of run 04 measured +45.8 ps of setup slack at SS, 337 ps of
-worst insertion delay at SS, a port-register spread of 28 ps, 6.4% of cell
-area in hold buffers, 4.3% SLVT cells and 1.82% static drop; the last two
-timing figures and the drop rest on the typical-only macro views.
+routed one-lane layout of run 08 measured +41.2 ps of setup slack at SS,
++11.6 ps of hold slack at FF, 290.0 ps of worst insertion delay at SS, a
+port-register spread of 42.3 ps, 5.9% of cell area in hold buffers, 2.6%
+SLVT cells and 1.64% static drop. Paths through the macros, their clock
+offsets and the drop rest on the macro's typical-only views.
