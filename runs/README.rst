@@ -99,3 +99,13 @@ Area is standard-cell area in um2, macros excluded.
      - 0
      - 12,389
      - 80,022
+   * - 09
+     - ec27b9c
+     - make signoff from a clean checkout, SIGNOFF PASS; read-back passed
+     - +41.2
+     - 0
+     - +11.6 (FF)
+     - none
+     - 0
+     - 12,389
+     - 80,022
