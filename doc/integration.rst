@@ -314,7 +314,7 @@ Constraints and clock latency for the parent
 The hand-off folder holds the block's constraints once for each mode and
 corner. They are the constraints that the block was signed off with, with
 every port budget written out as a number, so they read in any timer that
-has the block's ports and need no helper script. Their first lines name
+has the block's ports and need no procedure file. Their first lines name
 the routed layout and the parasitics that the numbers were measured on.
 
 The budgets in the table of ports count from the mean clock arrival at the

@@ -45,7 +45,7 @@ foreach name $names {
 }
 
 # STAND-ALONE CONSTRAINTS
-# The helper, its calls and the variables go. A delay that counted from a mean
+# The arrival procedure file, its calls and the variables go. A delay that counted from a mean
 # arrival is written against the clock at its pin: an input delay as the budget
 # plus the mean, and an output delay as the budget less the mean, since the
 # outside register then captures that much after the pin's edge. Everything

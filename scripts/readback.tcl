@@ -86,7 +86,7 @@ proc finish {} {
 if {$role eq "block"} {
   # BLOCK
   # The routed block, flat, with the sign-off parasitics and the stand-alone
-  # constraints, read in a session that has no helper loaded.
+  # constraints, read in a session that has no arrival procedure loaded.
   source [file join [file dirname [info script]] .. flow settings.tcl]
   set mode [expr {[info exists ::env(READBACK_MODE)] ? $::env(READBACK_MODE) : "func"}]
   read_db $results_dir/final.odb
