@@ -214,11 +214,11 @@ clock pins and stays within the cap. The figures of the released layout
      - 126.9 ps
      - 3.0 ps
 
-The skew schedule report (``doc/skew_schedule.txt``, generated) lists the
-16 macro clock pins with their offsets and the slack on both sides at SS
-and FF, the tree's own spread about the mean, and the hold-buffer share.
-wclk sits at the mean and rclk one tree level early. No flop carries an
-offset.
+The skew schedule report, kept with these notes as a generated file and
+in the hand-off folder, lists the 16 macro clock pins with their offsets
+and the slack on both sides at SS and FF, the tree's own spread about the
+mean, and the hold-buffer share. wclk sits at the mean and rclk one tree
+level early. No flop carries an offset.
 
 Scan
 ----

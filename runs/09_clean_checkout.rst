@@ -30,8 +30,8 @@ All 58 own checks passed, the four-state run on the final netlist among
 them. The record check compared the figures with those of run 08 and
 passed. The lock check had nothing to compare in the fresh clone, which
 holds no copy of the locked files beside it; in the working tree the same
-commit's lock check passes. The skew schedule of this run is kept as
-``doc/skew_schedule.txt``.
+commit's lock check passes. The skew schedule report of this run is kept
+with the documents.
 
 Unchecked here, as in every run: the macro's timing and power views are
 typical only, so the paths through the macros, their clock offsets and the
