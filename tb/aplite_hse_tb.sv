@@ -1207,10 +1207,15 @@ module aplite_hse_tb;
   endfunction
 
   // REGISTER RESET OF THE MODEL
+  // Results of commands cut by a register reset are never read back, so they are
+  // dropped from every candidate, or the candidates would never merge again.
+  bit cut_ids [int];
+
   function automatic void mark_optional();
     foreach (candidates[i]) begin
       foreach (candidates[i].pending[j]) begin
         candidates[i].pending[j].optional = 1;
+        cut_ids[candidates[i].pending[j].id] = 1;
       end
     end
     inflight_id = -1;
@@ -1818,18 +1823,11 @@ module aplite_hse_tb;
           end
         end
       end
-      begin
-        int       ids [$];
-        candidate first = candidates[0];
-        foreach (first.pending[j]) begin
-          ids.push_back(first.pending[j].id);
-        end
-        // Results of commands cut by the reset cannot be read back.
-        foreach (ids[k]) begin
-          resolve_command(ids[k]);
-          forget_result(ids[k]);
-        end
+      foreach (cut_ids[id]) begin
+        resolve_command(id);
+        forget_result(id);
       end
+      cut_ids.delete();
     endtask
 
     // COMMANDS
@@ -1896,6 +1894,7 @@ module aplite_hse_tb;
           polls++;
         end while (status == AHB_OKAY && value[0] && polls < 400);
         if (status == AHB_CUT) begin
+          cut_ids[id] = 1;
           finish_command(-1);
           return;
         end
@@ -2398,9 +2397,14 @@ module aplite_hse_tb;
       end
     endtask
 
+    // The connection's own traffic is held until INIT is applied. A segment at CMD_SEQ
+    // taken ahead of INIT would leave the expected sequence behind for good.
     task automatic init_sender(sender source);
       int result;
+      bit paused = source.paused;
+      source.paused = 1;
       run_command(OP_INIT, source.conn, source.base + 32'(source.next), source.target, result);
+      source.paused = paused;
       if (result != RESULT_DONE) begin
         fail($sformatf("INIT of connection %0d gave result %0d", source.conn, result));
       end
@@ -3220,10 +3224,13 @@ module aplite_hse_tb;
       real stamp = $realtime;
       fork
         begin
+          bit paused = source.paused;
           if (op == OP_INIT) begin
             source.next = next_boundary(source, source.next);
+            source.paused = 1;
           end
           run_command(op, source.conn, source.base + 32'(source.next), source.target, result);
+          source.paused = paused;
         end
         begin
           while (!command_window) begin
