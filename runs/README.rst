@@ -109,3 +109,14 @@ Area is standard-cell area in um2, macros excluded.
      - 0
      - 12,389
      - 80,022
+   * - 10
+     - f968df4
+     - make signoff from a clean checkout after the bench fix, SIGNOFF
+       PASS; read-back passed
+     - +41.2
+     - 0
+     - +11.6 (FF)
+     - none
+     - 0
+     - 12,389
+     - 80,022
