@@ -75,3 +75,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_ingress_gbps"
 min = 512
+
+# Outline: a rectangle 1.5 times taller than wide at 52% starting
+# utilization, from the one-lane netlist with scan flops and the eight
+# macros counted (core 128.41 x 194.40 um, die 132.73 x 198.72 um).
+[[goal]]
+figure = "die_area_um2"
+max = 26377
