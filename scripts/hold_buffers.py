@@ -122,7 +122,10 @@ def main():
     # Each buffer's rows in each session.
     rows = {name: {session: [] for session in SESSIONS} for name in buffers}
     unknown = set()
+    absent = 0
     for session, session_rows in paths.items():
+        listed = {row["buffer"] for row in session_rows}
+        absent += sum(1 for name in buffers if name not in listed)
         for row in session_rows:
             if row["buffer"] not in rows:
                 unknown.add(row["buffer"])
@@ -139,6 +142,11 @@ def main():
     missing = [name for name in buffers if all(not rows[name][session] for session in SESSIONS)]
     if unknown:
         print(f"ERROR: {len(unknown)} buffers in the path tables are not in the buffer tables")
+        print("CHECK hold_buffer_report_inputs 0 1 FAIL")
+        return 1
+    # Every session lists every buffer, with a dash row where no path passes it.
+    if absent:
+        print(f"ERROR: {absent} buffer rows are missing from the session path tables")
         print("CHECK hold_buffer_report_inputs 0 1 FAIL")
         return 1
 
