@@ -10,3 +10,4 @@ Aplite-HSE
    design_review
    models
    verification
+   release

@@ -644,6 +644,46 @@ Most of the budget goes to useful skew. Each late offset on a capture flop
 costs hold margin on whatever launches into it, so we give offsets only
 where setup needs them and check the hold side at FF before adding more.
 
+As built, the released layout (run 11) has 11,328 hold buffers of 732.2
+um2 (5.91%), timed one by one in the hold-buffer report. Against the
+sources above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 18 15 15
+
+   * - source, as built
+     - buffers
+     - planned um2
+     - built um2
+   * - macro input pins
+     - 197
+     - 50
+     - 12.4
+   * - input ports into ingress
+     - 1,753
+     - 44
+     - 144.8
+   * - register to register data paths
+     - 1,438
+     - 330
+     - 87.1
+   * - scan shift links
+     - 7,856
+     - 58
+     - 482.9
+   * - register to output port
+     - 84
+     - 0
+     - 5.0
+
+The scan links are the surprise: a flop's output straight into its
+neighbour's scan input meets hold at FF by itself, but not by the 12 ps
+margin to which the flow repairs, and 5,641 of them take a buffer for that
+margin alone. The input ports take three buffers a bit where one was
+planned. Where each buffer sits and why is set out in the release notes
+(Aplite-HSE release 1.0, section Hold buffers).
+
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 

@@ -273,6 +273,13 @@ and hold-buffer share, clock insertion and port-register spread, and a
 shift through every scan chain. Their failing inputs are in
 ``tests/cases``.
 
+The hold-buffer report (``make hold-buffers``) is a report, not a check
+with a limit, but its join refuses a session table that is cut short, an
+unparsed line or a buffer missing from a session, and writes no report
+then. ``make check-hold-buffer-case`` cuts the last line of one table and
+expects that refusal; it was run once on run 11's build and failed as it
+must. It needs a sign-off build, so it is not part of CI.
+
 Known weaknesses
 ----------------
 

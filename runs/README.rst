@@ -120,3 +120,14 @@ Area is standard-cell area in um2, macros excluded.
      - 0
      - 12,389
      - 80,022
+   * - 11
+     - ffbcc45
+     - release 1.0: make signoff from a clean checkout with the outline
+       goal, SIGNOFF PASS; read-back passed; release run SIGNOFF PASS
+     - +41.2
+     - 0
+     - +11.6 (FF)
+     - none
+     - 0
+     - 12,389
+     - 80,022

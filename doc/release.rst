@@ -1,0 +1,365 @@
+Aplite-HSE release 1.0
+======================
+
+Release 1.0 is the block at commit ``ffbcc45``, built and signed off from
+a clean checkout in run 11 (run records, run 11). Its design files (RTL,
+constraints, layout scripts, synthesis and flow settings) are those that
+run 11 built; later commits add records and reports only. The RTL is the
+frozen RTL of commit ``6edd624``.
+
+What is released
+----------------
+
+Aplite-HSE, the record header stash engine, as one flat ASAP7 block:
+ingress of TCP segment data for 256 connections on a 512-bit stream, one
+64-byte stash line for each RPC record, and the segment data passed on
+unchanged to the payload stream, with an AHB-Lite register port (Aplite-HSE
+interface). It is built with one record lane (``RECORD_LANES = 1``, the top's
+default); two lanes remain a trial build and are not released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - released
+   * - outline
+     - die 132.73 x 198.72 um (26,376.5 um2), core 128.41 x 194.40 um
+   * - macros
+     - eight fakeregfile_128x64 register files (the connection table)
+   * - clocks
+     - clk_core 1.0 ns, hclk 2.0 ns (functional mode); scan_clk 10 ns
+       (shift mode)
+   * - corners signed off
+     - SS, TT and FF for timing; TT for power on the workload
+   * - routing
+     - signals on M1 to M7, supply straps up to M9
+   * - cells
+     - 58,934 synthesized, 80,022 placed, 17,734 registers in 16 scan
+       chains
+
+The hand-off views are built by ``make handoff`` from the routed database
+and the sign-off parasitics (Aplite-HSE integration notes, section
+Hand-off views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corners
+     - modes
+   * - GDS (macro cells empty, to be filled by the parent's merge)
+     - all
+     - all
+   * - LEF abstract
+     - all
+     - all
+   * - Liberty timing view, each corner written in a session of its own
+     - SS, FF
+     - functional
+   * - routed netlist with the scan chains stitched
+     - all
+     - all
+   * - SPEF
+     - SS, FF
+     - all
+   * - stand-alone SDC, budgets written as numbers
+     - SS, FF
+     - functional, shift
+   * - skew schedule report
+     - SS, FF
+     - functional
+
+The read-back in ``make handoff`` instantiates the block from its LEF and
+Liberty in a wrapper with the specification's budgets and holds every
+interface within 5 ps of the block's own timing. In run 11 it passed at SS
+and FF, 0.6 ps worst, and its case with one hold arc removed from the
+Liberty failed as it must.
+
+Sign-off of the release
+-----------------------
+
+Run 11 ran, from a fresh clone of ``ffbcc45`` with an empty ``build/`` at 8
+threads, ``make signoff``, ``make handoff``, ``make check-readback-case``
+and ``signoff run signoff/aplite_hse.toml --release``:
+
+- ``make signoff``: SIGNOFF PASS, 29 checks passed, the goal on
+  ``die_area_um2`` among them (26,376.5 um2, at most 26,377); frozen,
+  antenna, rebuilt, levels and faults are not applicable (nothing frozen,
+  no antenna rules in the kit, no committed view to rebuild, no hardened
+  block, no planted fault). All 58 own checks passed.
+- ``make handoff``: read-back PASS at SS and FF; the failing case failed.
+- ``--release``: SIGNOFF PASS with the release flag set; it barred nothing
+  and left nothing unrun.
+
+No figure moved since run 10: the layout is the same (the final DEF byte
+for byte, the GDS equal in every cell and shape), and only the goal on the
+outline is new.
+
+Targets and measured results
+----------------------------
+
+Every figure is from run 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured (run 11)
+     - by
+   * - clk_core setup, SS with 5% OCV and 30 ps uncertainty
+     - 1000 ps
+     - met, WNS +41.2 ps
+     - sign-off slack
+   * - hold, SS, TT and FF, both modes
+     - no violation
+     - met, WNS +11.6 ps (FF, shift)
+     - sign-off slack
+   * - hclk, scan_clk
+     - 2.0 ns, 10 ns
+     - met
+     - sign-off slack
+   * - clock insertion, clk_core and hclk sinks, SS
+     - 350 ps (320 ps by the plan's budget)
+     - 290.0 ps max, 265.4 ps mean (clk_core)
+     - own check
+   * - port registers of one clock
+     - within 80 ps
+     - 42.3 ps (clk_core), 3.0 ps (hclk)
+     - own check
+   * - hold buffers
+     - under 8% of cell area
+     - 5.91%
+     - own check
+   * - SLVT cells
+     - at most 25%
+     - 2.56%
+     - own check
+   * - static IR drop, each rail
+     - 2%
+     - 1.64% (11.5 mV, VSS), 1.58% (VDD)
+     - sign-off ir
+   * - ingress rate, 64-byte records in 1448-byte segments
+     - at least 512 Gb/s
+     - 512 Gb/s
+     - sign-off goal, bench workload
+   * - first beat of a record to its line, without back-pressure
+     - 11 cycles
+     - 9 cycles worst (8 on 64-byte records)
+     - bench assertion
+   * - outline
+     - die at most 26,377 um2
+     - 26,376.5 um2
+     - sign-off goal
+   * - standard cells
+     - about 50,000 (ceiling 100,000)
+     - 58,934 synthesized, 80,022 placed and routed
+     - sign-off size and placement
+   * - routing
+     - signals on M1 to M7, M8 and M9 power only
+     - no router violation, no open or short
+     - sign-off routing
+   * - DRC, LVS
+     - no error beyond a stock block's
+     - clean
+     - sign-off drc, lvs
+   * - coverage
+     - at least 90% of lines and branches
+     - 100% (763 lines, 341 branches)
+     - sign-off coverage
+   * - mutants
+     - at least 85% (control 70%)
+     - 30 of 30, control 20 of 20
+     - sign-off mutants
+   * - power
+     - reported
+     - 99.13 mW at TT on the workload, 60.1 mW of it in the macros
+     - sign-off power
+   * - hand-off views, read back in a wrapper
+     - every interface within 5 ps of the block
+     - 0.6 ps worst, at SS and FF
+     - read-back in ``make handoff``
+
+Hold buffers
+------------
+
+The released layout has 11,328 hold buffers, 732.2 um2 or 5.91% of the
+standard-cell area, but 14.2% of the 80,022 placed cells: about one cell in
+seven. The hold-buffer report (``make hold-buffers``, kept with the
+documents as a generated file) times each of them in both modes at SS and
+FF on run 11's sign-off parasitics. For every endpoint fed through hold
+buffers it takes the worst hold path through them and subtracts their cell
+delay, which estimates the path's slack without them (their wire and load
+stay in, so the estimate is rough by a few ps). A buffer is counted against
+the unit whose endpoint needs it most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - buffers
+     - um2
+     - needed at SS and FF
+     - needed at FF only
+     - kept for the margin
+     - not needed
+     - the paths
+   * - back half (stash build, payload, stash out, extract)
+     - 5,452
+     - 333.8
+     - 64
+     - 1,145
+     - 3,753
+     - 490
+     - 4,394 on scan shift links, 1,058 on clk_core register paths
+   * - front half (ingress, window, tracker, connection table)
+     - 5,092
+     - 349.4
+     - 1,795
+     - 708
+     - 2,193
+     - 396
+     - 1,752 from the ``ing_*`` input ports into ingress; 2,953 on scan
+       links; 197 on macro input pins
+   * - counters
+     - 404
+     - 24.1
+     - 12
+     - 48
+     - 312
+     - 32
+     - 385 on scan links
+   * - command crossing
+     - 231
+     - 16.1
+     - 168
+     - 3
+     - 58
+     - 2
+     - paths between the hclk and clk_core registers, which shift mode
+       clocks as one (scan_clk)
+   * - output ports
+     - 84
+     - 5.0
+     - 0
+     - 0
+     - 2
+     - 82
+     - register to output port, clk_core and hclk
+   * - snapshot crossing, registers, reset
+     - 65
+     - 3.9
+     - 2
+     - 0
+     - 62
+     - 1
+     - scan links, most on hclk
+   * - all
+     - 11,328
+     - 732.2
+     - 2,041
+     - 1,904
+     - 6,380
+     - 1,003
+     -
+
+Clocks: every path is on clk_core or hclk in the functional mode and on
+scan_clk in the shift mode. Paths between clk_core and hclk have no hold
+check in the functional mode: the two clocks are asynchronous (Aplite-HSE
+interface), and every such path enters a synchronizer or carries data that
+a handshake holds still. Corners:
+2,041 buffers are needed at SS as well as FF, 1,904 at FF only, and none at
+SS alone.
+
+Why they sit where they do:
+
+- 6,380 buffers (375.5 um2, 51% of the hold-buffer area) lie on paths that
+  would keep 0 to 12 ps of hold slack without them. The flow repairs hold
+  to a slack of 12 ps, because the extracted parasitics had given up to
+  11 ps less hold slack at FF than the flow's own estimate at routing.
+  Of these, 5,641 (332.1 um2) are on scan shift links, a flop's output
+  straight into its neighbour's scan input, which meet hold by themselves
+  but inside the margin. In all, 7,850 buffers sit on scan links: 1,805
+  needed, 5,641 for the margin, 404 not needed.
+- 1,752 buffers (144.7 um2) guard the ``ing_*`` inputs of ingress, about
+  three for each of the 635 input bits, at both corners. The budgets give
+  these inputs a minimum delay of 0 at the mean clock arrival, so their
+  data reach the port registers through only the port buffer, and without
+  the hold buffers the worst of these paths would miss hold by 33.6 ps at
+  SS and 35.1 ps at FF. A parent that can promise these inputs a minimum
+  delay of its own could let them go; the block does not count on it.
+- 197 guard the macros' input pins, whose typical view asks for hold time
+  at every corner; 130 of them are needed at FF.
+- 168 in the command crossing are needed at both corners, and all but one
+  only in the shift mode, where the hclk and clk_core registers share
+  scan_clk but keep their own trees' insertion.
+- 1,003 (58.5 um2) would keep 12 ps or more without them, 82 of them ahead
+  of output ports. The flow inserted them on its own parasitic estimates,
+  after the clock tree and after routing; the sign-off parasitics show
+  these paths no longer need them. Which estimate bought each one was not
+  traced.
+
+For the next area or power work this points at the scan links and the
+hold margin first: a lower margin on the scan inputs alone, or chains
+ordered so that each link crosses more wire, would address most of the
+5,641 margin buffers on scan links, and removing the 1,003 unneeded ones
+after routing would take another 58.5 um2. Neither was tried for this
+release.
+
+Rebuilding the release
+----------------------
+
+From the repository alone, on a machine with the ASAP7 kit and the tools
+named in ``tools/README.rst`` and the sign-off command ``signoff``::
+
+  git clone <repository> aplite_hse && cd aplite_hse
+  git checkout ffbcc45
+  make signoff THREADS=8
+  make handoff THREADS=8
+  make check-readback-case THREADS=8
+  signoff run signoff/aplite_hse.toml --release -j 8 --out build/signoff/release
+
+Results repeat exactly at a fixed thread count; the release was built at 8.
+The views land under ``build/handoff``. ``make hold-buffers RUN=NN`` then
+writes the hold-buffer report of the build (from a later commit, which
+holds its scripts, with ``COMMIT=ffbcc45`` to name the layout's commit).
+
+What was not checked
+--------------------
+
+- The macro's timing and power views are typical only. The paths through
+  the connection table, the macro pins' clock offsets, the power and the
+  drop are estimates; the constraints derate the macro's delays.
+- The sign-off DRC deck ran on 56 of the die's 280 windows, and 40,895
+  markers in 12 rules that stock blocks break too were not judged.
+- ASAP7 has no LVS deck here: the GDS's metal and vias were traced to the
+  cells' pins, and no device was extracted. The macros are black boxes
+  taken as their LEF pins.
+- One set of RC rules serves the slow and the fast corner.
+- Equivalence is proved with scan_en at 0; the scan outputs are not
+  compared, and the shift path is checked by the own scan-shift run.
+- The crossing of the raw core reset into ingress is listed with its
+  reason, and not verified by the sign-off.
+- Power leaves out glitches, since its activity comes from a run without
+  cell delays.
+- No parent level has read the hand-off views: only the read-back wrapper
+  has.
+
+What is open
+------------
+
+- 58,934 synthesized cells against the planned 50,000: the window, the
+  output slices and the payload delay do not shrink with the lane count
+  (Aplite-HSE design plan, section Size).
+- The port-register spread is 42.3 ps against the plan's aim of 25 ps,
+  inside the limit of 80.
+- The macro read clocks are early by 32 to 41 ps at SS against the 50 ps
+  planned.
+- At one lane, 32-byte records run at 260 Gb/s with 12 cycles of latency,
+  and the 11-cycle bound does not apply to them (Aplite-HSE verification,
+  section Measured results).
+- One survivor of earlier mutant draws, in the payload slice's reset,
+  stands as argued equivalent, not as caught; the bench's reference model
+  can reach 288 candidate orders in reset_ahb at some seeds, close to its
+  cap (Aplite-HSE verification, section Known weaknesses).
+- The hold buffers above: half of their area buys the 12 ps margin.
