@@ -4,7 +4,9 @@ Aplite-HSE release 1.0
 Release 1.0 is the block at commit ``ffbcc45``, built and signed off from
 a clean checkout in run 11 (run records, run 11). Its design files (RTL,
 constraints, layout scripts, synthesis and flow settings) are those that
-run 11 built; later commits add records and reports only. The RTL is the
+run 11 built; later commits add the run records, these notes, and the
+hold-buffer report with its scripts and make targets, and change no file
+that the build or the sign-off reads for the design. The RTL is the
 frozen RTL of commit ``6edd624``.
 
 What is released
