@@ -238,8 +238,8 @@ the unit whose endpoint needs it most.
      - 3
      - 58
      - 2
-     - paths between the hclk and clk_core registers, which shift mode
-       clocks as one (scan_clk)
+     - 170 on paths between the hclk and clk_core registers, which the
+       shift mode clocks as one (scan_clk); 61 on scan links
    * - output ports
      - 84
      - 5.0
@@ -269,9 +269,8 @@ Clocks: every path is on clk_core or hclk in the functional mode and on
 scan_clk in the shift mode. Paths between clk_core and hclk have no hold
 check in the functional mode: the two clocks are asynchronous (Aplite-HSE
 interface), and every such path enters a synchronizer or carries data that
-a handshake holds still. Corners:
-2,041 buffers are needed at SS as well as FF, 1,904 at FF only, and none at
-SS alone.
+a handshake holds still. Corners: 2,041 buffers are needed at SS as well
+as FF, 1,904 at FF only, and none at SS alone.
 
 Why they sit where they do:
 
@@ -284,7 +283,8 @@ Why they sit where they do:
   but inside the margin. In all, 7,850 buffers sit on scan links: 1,805
   needed, 5,641 for the margin, 404 not needed.
 - 1,752 buffers (144.7 um2) guard the ``ing_*`` inputs of ingress, about
-  three for each of the 635 input bits, at both corners. The budgets give
+  three for each of the 635 input bits, 1,743 of them needed at both
+  corners and 9 at FF only. The budgets give
   these inputs a minimum delay of 0 at the mean clock arrival, so their
   data reach the port registers through only the port buffer, and without
   the hold buffers the worst of these paths would miss hold by 33.6 ps at
