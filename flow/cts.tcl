@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 
 read_db $results_dir/5_stitch.odb
 read_corner_libraries
@@ -181,6 +182,158 @@ foreach net $trunk_nets {
 }
 puts $summary "[llength $trunk_nets] trunk nets at double width"
 
+# TREE BALANCE
+# Both balances are judged on the placed tree at SS, with the clocks
+# propagated through the first constraints.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc latencies {clock corner} {
+  set found [::clock_arrival::sinks $clock]
+  if {![dict exists $found $corner]} {
+    error "no $clock latency at $corner"
+  }
+  dict get $found $corner
+}
+
+proc mean_latency {clock corner} {
+  set times [dict values [latencies $clock $corner]]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# HCLK DELAY
+# In shift mode scan_clk reaches every register through both trees, and the
+# command crossing launches from the short hclk tree into the long clk_core
+# tree. A chain of buffers ahead of the hclk tree brings its mean to that of
+# clk_core, so shift-mode crossings need no hold buffers. In functional mode
+# the two clocks are asynchronous and the bus budgets count from hclk's own
+# mean, so nothing else moves.
+set delay_buffer [lindex $clock_buffers 0]
+set hclk_root [tree_root hclk]
+set hclk_feed [[[driver_inst $hclk_root] findITerm A] getNet]
+lassign [[driver_inst $hclk_root] getLocation] x y
+set hclk_location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+set core_mean [mean_latency clk_core slow]
+set hclk_gap [expr {$core_mean - [mean_latency hclk slow]}]
+set hclk_buffers 0
+if {$hclk_gap > 0} {
+  insert_buffer -buffer_cell $delay_buffer -net [$hclk_feed getName] -location $hclk_location \
+    -buffer_name hclk_delay_buffer -net_name hclk_delay_net
+  estimate_parasitics -placement
+  set step [expr {$hclk_gap - ($core_mean - [mean_latency hclk slow])}]
+  set wanted [expr {max(1, round($hclk_gap / $step))}]
+  if {$wanted > $hclk_delay_buffers_max} {
+    error [format "hclk is %.1f ps ahead of clk_core, %d delay buffers of %.1f ps" $hclk_gap $wanted $step]
+  }
+  for {set hclk_buffers 1} {$hclk_buffers < $wanted} {incr hclk_buffers} {
+    insert_buffer -buffer_cell $delay_buffer -net [$hclk_feed getName] -location $hclk_location \
+      -buffer_name hclk_delay_buffer -net_name hclk_delay_net
+  }
+  estimate_parasitics -placement
+}
+puts $summary [format "%d delay buffers ahead of the hclk tree: mean %.1f ps against clk_core %.1f ps at SS" \
+  $hclk_buffers [mean_latency hclk slow] $core_mean]
+
+# PORT REGISTERS
+# Port budgets count from the mean arrival, so every register on a port path
+# should sit near it. A leaf whose port registers are early gets a buffer
+# ahead of its driver. Where they are late, the clock gate above the leaf
+# hangs higher on a buffer of its own, placed next to the driver
+# of the net it joins, as the macro clock pins do. Other registers on the same
+# leaves move with them and are left to the timing repair.
+proc port_registers {} {
+  set inputs [get_ports -filter {direction == input} {ing_* stash_* pay_* ahb_*}]
+  set outputs [get_ports -filter {direction == output} {ing_* stash_* pay_* ahb_*}]
+  set found {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $outputs -startpoints_only]] {
+    dict set found [get_full_name [get_cells -of_objects $pin]]/CLK 1
+  }
+  return $found
+}
+
+proc port_leaves {corner} {
+  set ports [port_registers]
+  set mean [mean_latency clk_core $corner]
+  set leaves {}
+  dict for {pin time} [latencies clk_core $corner] {
+    set name [get_full_name $pin]
+    if {![dict exists $ports $name]} continue
+    set net [[[ord::get_db_block] findITerm $name] getNet]
+    dict lappend leaves [$net getName] [expr {$time - $mean}]
+  }
+  return $leaves
+}
+
+proc port_spread {corner} {
+  set offsets [concat {*}[dict values [port_leaves $corner]]]
+  expr {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets]}
+}
+
+puts $summary [format "port registers before the balance: spread %.1f ps at SS, %.1f ps at FF" \
+  [port_spread slow] [port_spread fast]]
+set raised 0
+set lowered 0
+set gate_feed_buffer [lindex $clock_buffers 2]
+set before [port_leaves slow]
+
+proc gate_above {inst} {
+  while {$inst ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+    set inst [driver_inst [[$inst findITerm A] getNet]]
+  }
+  return $inst
+}
+
+# Late gates first, judged by all their port registers
+set gate_offsets {}
+dict for {name offsets} $before {
+  set gate [gate_above [driver_inst [$block findNet $name]]]
+  if {$gate ne "NULL"} {
+    dict lappend gate_offsets [$gate getName] {*}$offsets
+  }
+}
+dict for {name offsets} $gate_offsets {
+  if {[tcl::mathop::+ {*}$offsets] / [llength $offsets] <= $port_leaf_late} continue
+  set input [[$block findInst $name] findITerm CLK]
+  set net [$input getNet]
+  for {set level 0} {$level < $port_gate_lead_levels} {incr level} {
+    set upper [driver_inst $net]
+    if {$upper eq "NULL" || ![string match BUF* [[$upper getMaster] getName]]} break
+    set tap_driver $upper
+    set net [[$upper findITerm A] getNet]
+  }
+  if {$level < $port_gate_lead_levels} continue
+  lassign [$tap_driver getLocation] x y
+  $input disconnect
+  $input connect $net
+  insert_buffer -buffer_cell $gate_feed_buffer -load_pins [get_pins $name/CLK] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name port_gate_buffer -net_name port_gate_net
+  incr raised
+}
+estimate_parasitics -placement
+
+# Then early leaves
+dict for {name offsets} [port_leaves slow] {
+  if {[tcl::mathop::+ {*}$offsets] / [llength $offsets] >= -$port_leaf_early} continue
+  set driver [driver_inst [$block findNet $name]]
+  set clock_pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+  lassign [$driver getLocation] x y
+  insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$driver getName]/$clock_pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name port_leaf_buffer -net_name port_leaf_net
+  incr lowered
+}
+estimate_parasitics -placement
+puts $summary [format "port registers after the balance: %d clock gates raised, %d leaves given a buffer, spread %.1f ps at SS, %.1f ps at FF" \
+  $raised $lowered [port_spread slow] [port_spread fast]]
+dict for {name offsets} [port_leaves slow] {
+  set old [dict get $before $name]
+  puts $summary [format "  %-40s %4d registers, %6.1f to %6.1f ps before, %6.1f to %6.1f ps after" $name [llength $offsets] \
+    [tcl::mathfunc::min {*}$old] [tcl::mathfunc::max {*}$old] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+flush $summary
+
 # TIMING BEHIND THE TREE
 # Port budgets count from the mean arrival at the registers, which exists only
 # now, so the constraints are read again.
@@ -194,6 +347,11 @@ puts $summary [clock_summary]
 puts $summary [cell_summary]
 flush $summary
 
+# SCAN ORDER
+# The chains were stitched by placement alone. Now that every flop has its
+# leaf, each chain runs leaf by leaf, so neighbours share a clock buffer.
+order_scan_chains $reports_dir/6_scan_order.rpt
+
 # REPAIR
 set_dont_use $repair_dont_use_cells
 unset_dont_use $hold_cells
@@ -202,7 +360,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $estimate_hold_margin {*}$hold_repair_extra_options
 detailed_placement
 check_placement
 

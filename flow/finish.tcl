@@ -38,15 +38,14 @@ foreach name [ports_on_logic] {
 }
 
 # FINAL VIEWS
-# The database and the DEF are written before extraction, which drops the
-# router's patches.
 write_db $results_dir/final.odb
 write_def $results_dir/final.def
 write_verilog $results_dir/final.v
 write_verilog -include_pwr_gnd $results_dir/final_pg.v
 
 # FINAL TIMING
-time_extracted $results_dir/final.spef
+# Fill adds no wire, so the extraction of the ECO's result stands.
+read_spef $::env(FINAL_SPEF)
 set report $reports_dir/final.rpt
 set summary [open $report w]
 puts $summary [slack_summary]

@@ -28,7 +28,7 @@ flush $summary
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $estimate_hold_margin {*}$hold_repair_extra_options
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports_dir/7_congestion_repaired.rpt

@@ -106,6 +106,8 @@ set clock_cell_pattern {^(BUF|INV|ICG)x}    ;# cells that a clock passes on its 
 set sync_first_stage_pattern {\.stage1\M}      ;# first flop of every synchronizer
 set scan_port_buffer BUFx2_ASAP7_75t_L
 set scan_enable_max_fanout 32
+set scan_order_rise_tolerance 2.0        ;# ps, a later leaf next in a chain at no cost
+set scan_order_rise_weight 20.0          ;# um of link per ps beyond it
 
 # PORT BUFFERS
 # Every port that switches must meet a buffer or an inverter first. The ready
@@ -193,13 +195,19 @@ set clock_sink_cluster 24
 set macro_clock_pins {rclk wclk}
 set trunk_rule clock_trunk
 set trunk_levels 2                       ;# nets from the root mux down that get the double-width rule
+set hclk_delay_buffers_max 12
+set port_leaf_early 5                    ;# ps at SS before the mean, beyond which a port leaf is delayed
+set port_leaf_late 8                     ;# ps at SS after the mean, beyond which its gate is raised
+set port_gate_lead_levels 1
 
 # REPAIR AFTER THE TREE
 # Repair may use SLVT and the hold cells, which placement leaves alone.
 set repair_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* *_ASAP7_75t_R}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set setup_margin 5
-set hold_margin 12                       ;# ps; extraction took 11 ps more hold at FF than the route estimate
+set hold_margin 6                        ;# ps, on the sign-off extraction; derived in the plan
+set estimate_hold_margin 0               ;# ps, on placement and global-route estimates
+set hold_removal_guard 2                 ;# ps
 set hold_area_limit 0.08                 ;# of cell area
 set slvt_share_limit 0.25
 
@@ -300,24 +308,17 @@ set route_setup_gate -30                 ;# ps, worst setup slack below which de
 # FINISH
 set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 
-# ECO
-# Repair on extracted wires, then an incremental route of what moved.
-proc repair_routed {} {
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $::setup_margin
-  repair_timing -hold -hold_margin $::hold_margin
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer [lindex [split $::signal_layers -] 0] -top_routing_layer [lindex [split $::signal_layers -] 1]
-}
-
 # ROUTER HOOKS
 # Options and reports that only the installed router has are kept with its
 # make include, which names the file. Without it the stages run on the plain
 # commands.
 set tree_extra_options {}
 set enable_repair_extra_options {}
+set hold_repair_extra_options {}
 proc report_path_causes {file} {}
+proc set_extraction_engine {version} {
+  error "no choice of extraction engine without the router's hooks"
+}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }

@@ -1,5 +1,7 @@
 set slvt_limit_pct 25.0
 set hold_limit_pct 8.0
+set hold_target_pct 2.5
+set hold_target_count [expr {[info exists ::env(CHECK_HOLD_COUNT)] ? $::env(CHECK_HOLD_COUNT) : 4000}]
 # The router's hold repair names every buffer it inserts hold<N>. A cell that
 # the repair only resized keeps its old name and is not counted.
 set hold_pattern {(^|/)hold[0-9]+$}
@@ -117,6 +119,18 @@ if {$verdict eq "FAIL"} {
 set hold_pct [expr {100.0 * $hold_area / $cell_area}]
 set verdict [expr {$hold_pct >= $hold_limit_pct ? "FAIL" : "PASS"}]
 puts [format "CHECK hold_buffer_area_pct %.2f %.0f %s" $hold_pct $hold_limit_pct $verdict]
+if {$verdict eq "FAIL"} {
+  incr failed
+}
+
+# Release 1.1 holds the hold buffers to at most 2.5% of the area and 4,000 cells.
+set verdict [expr {$hold_pct > $hold_target_pct ? "FAIL" : "PASS"}]
+puts [format "CHECK hold_buffer_target_pct %.2f %.1f %s" $hold_pct $hold_target_pct $verdict]
+if {$verdict eq "FAIL"} {
+  incr failed
+}
+set verdict [expr {$hold_count > $hold_target_count ? "FAIL" : "PASS"}]
+puts [format "CHECK hold_buffer_count %d %d %s" $hold_count $hold_target_count $verdict]
 if {$verdict eq "FAIL"} {
   incr failed
 }
