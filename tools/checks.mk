@@ -126,6 +126,8 @@ check-cases: $(check_models)
 	$(call expect,xcheck_unreset,$(check_sim) -f $(cases_dir)/xcheck_unreset.f --top xcheck_tb,fail); \
 	$(call expect,cells_good,env CHECK_NETLIST=tests/cases/clocks_good.v $(check_openroad) scripts/check_cells.tcl,pass); \
 	$(call expect,cells_bad,env CHECK_NETLIST=tests/cases/cells_bad.v $(check_openroad) scripts/check_cells.tcl,fail); \
+	$(call expect,cells_bad_count,env CHECK_NETLIST=tests/cases/cells_bad.v CHECK_HOLD_COUNT=1 $(check_openroad) scripts/check_cells.tcl,fail); \
+	grep -q '^CHECK hold_buffer_count 2 1 FAIL$$' $(cases_dir)/cells_bad_count.log || { echo "cells_bad_count: no failing count"; failed=1; }; \
 	for corner in SS FF; do \
 	  $(call expect,clocks_good_$$corner,env $(call case_clocks,clocks_good,$$corner) $(check_openroad) scripts/check_clocks.tcl,pass); \
 	  $(call expect,clocks_bad_$$corner,env $(call case_clocks,clocks_bad,$$corner) $(check_openroad) scripts/check_clocks.tcl,fail); \

@@ -22,11 +22,11 @@ LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= $(or $(THREADS),8)
 LAYOUT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports \
   SYNTH_NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) FINISH_DB=$(LAYOUT_DIR)/$(FINISH_FROM).odb \
-  LAYOUT_HOOKS=tools/layout_hooks.tcl
+  ECO_SPEF=$(LAYOUT_DIR)/7_route.spef FINAL_SPEF=$(LAYOUT_DIR)/8_eco.spef LAYOUT_HOOKS=tools/layout_hooks.tcl
 layout_stage = mkdir -p $(LAYOUT_DIR)/reports && env $(LAYOUT_ENV) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) \
   -log $(LAYOUT_DIR)/$(1).log -exit flow/$(2).tcl > /dev/null || { tail -20 $(LAYOUT_DIR)/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb; exit 1; }
 
-.PHONY: floorplan place stitch cts route eco finish gds picture early check-floorplan
+.PHONY: floorplan place stitch cts route eco finish gds picture early check-floorplan hold-correlation
 
 # CONTENT STAMPS
 # A stage depends on a stamp of each script and constraint file, rewritten only
@@ -73,7 +73,7 @@ $(LAYOUT_DIR)/5_stitch.odb: $(LAYOUT_DIR)/4_place.odb $(call stamp,$(LAYOUT_SDC)
 	$(call layout_stage,5_stitch,scan_stitch)
 	grep -E '^chain|^scan_en' $(LAYOUT_DIR)/5_stitch.log
 
-$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_stitch.odb $(call stamp,$(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/cts.tcl tools/layout_hooks.tcl)
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_stitch.odb $(call stamp,$(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/cts.tcl flow/scan_order.tcl tools/layout_hooks.tcl)
 	$(call layout_stage,6_cts,cts)
 	sed -n '/^after repair/,/^hold cells/p' $(LAYOUT_DIR)/reports/6_cts.rpt
 
@@ -81,13 +81,24 @@ $(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb $(call stamp,$(LAYOUT_SDC) $(
 	$(call layout_stage,7_route,route)
 	sed -n '/^after detailed route/,$$p' $(LAYOUT_DIR)/reports/7_route.rpt | head -12
 
-# The ECO stage repairs the routed database on extracted wires; the final
-# views come from its result.
-$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/7_route.odb $(call stamp,$(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/eco.tcl tools/layout_hooks.tcl)
+# The routed layout is extracted by OpenROAD, as the sign-off extracts it, and
+# the ECO stage repairs hold on those parasitics. The final timing reads the
+# extraction of the ECO's result.
+extract_stage = env $(LAYOUT_ENV) EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) $(OPENROAD) -no_splash -threads $(LAYOUT_THREADS) \
+  -exit flow/extract.tcl > $(2:.spef=_extract.log) 2>&1 || { tail -20 $(2:.spef=_extract.log); rm -f $(2); exit 1; }
+
+$(LAYOUT_DIR)/7_route.spef: $(LAYOUT_DIR)/7_route.odb $(call stamp,flow/settings.tcl flow/extract.tcl)
+	$(call extract_stage,$(LAYOUT_DIR)/7_route.def,$@)
+
+$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/7_route.spef $(call stamp,$(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/eco.tcl tools/layout_hooks.tcl)
 	$(call layout_stage,8_eco,eco)
+	cat $(LAYOUT_DIR)/reports/8_eco.rpt
+
+$(LAYOUT_DIR)/8_eco.spef: $(LAYOUT_DIR)/8_eco.odb $(call stamp,flow/settings.tcl flow/extract.tcl)
+	$(call extract_stage,$(LAYOUT_DIR)/8_eco.def,$@)
 
 FINISH_FROM ?= 8_eco
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/$(FINISH_FROM).odb $(call stamp,$(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/finish.tcl)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/$(FINISH_FROM).odb $(LAYOUT_DIR)/8_eco.spef $(call stamp,$(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/finish.tcl)
 	$(call layout_stage,final,finish)
 	head -8 $(LAYOUT_DIR)/reports/final.rpt
 
@@ -114,3 +125,17 @@ check-floorplan: $(LAYOUT_DIR)/4_place.odb
 
 early: $(LAYOUT_DIR)/4_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_DIR)/4_place.def
+
+# HOLD CORRELATION
+# After a sign-off run: the flow's hold slack under each parasitic model
+# against the sign-off's, endpoint by endpoint, on the final layout.
+correlation_dir := build/checks/hold_correlation
+hold-correlation:
+	rm -rf $(correlation_dir)
+	mkdir -p $(correlation_dir)
+	env $(LAYOUT_ENV) CORR_DB=$(LAYOUT_DIR)/final.odb CORR_SIGNOFF_SPEF=build/signoff/$(TOP)/parasitics/FF.spef \
+	  CORR_OUT=$(correlation_dir) CORR_SLACK_MAX=200 $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) \
+	  -exit scripts/hold_correlation.tcl > $(correlation_dir)/tables.log 2>&1 || { tail -20 $(correlation_dir)/tables.log; exit 1; }
+	grep '^NOTE' $(correlation_dir)/tables.log
+	$(PYTHON) scripts/hold_correlation.py --flow-dir $(correlation_dir) --signoff-dir build/signoff/$(TOP)/timing \
+	  --out $(correlation_dir)/report.txt

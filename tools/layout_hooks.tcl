@@ -7,16 +7,18 @@ set tree_extra_options [list -clone_clock_gates -max_skew $clock_max_skew]
 # laypnr leaves a port under case analysis unbuffered unless told.
 set enable_repair_extra_options {-case_ports}
 
+# HOLD REPAIR
+# laypnr pads endpoints that meet the hold margin narrowly, for coupling and
+# variation that the sign-off timing does not count. Only the margin is kept.
+set hold_repair_extra_options {-hold_missed_only}
+
 # REPORTS
 proc report_path_causes {file} {
   report_failing_paths -format tsv -file $file
 }
 
-# ECO
-# repair_routed_timing extracts, repairs, reroutes and undoes a round that
-# loses, which the plain sequence cannot.
-proc repair_routed {} {
-  repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
-    -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer [lindex [split $::signal_layers -] 0] -top_routing_layer [lindex [split $::signal_layers -] 1]]
+# EXTRACTION ENGINE
+# laypnr offers the extraction of older OpenROAD commits beside its own.
+proc set_extraction_engine {version} {
+  set_extraction_version $version
 }
