@@ -272,7 +272,13 @@ Scan
 ----
 
 Mux-D scan flops (SDFH) replace the plain flops after the floorplan, and
-16 chains are stitched by location after the first global placement. We
+16 chains are stitched by location after the first global placement. Once
+the clock tree is built they are stitched again, leaf by leaf: each chain
+walks the flops of one leaf net by placement before it moves to the
+nearest next leaf, and a leaf clocked more than 2 ps later than the last
+costs 20 um of link a ps, so that links between leaves mostly run from a
+later clock to an earlier one. This took the links between leaves from
+8,981 to 881 and the scan wire from 20.2 to 34.3 mm. We
 expect about 12,000 clk_core flops and 1,500 hclk flops. The hclk flops
 take two chains of their own (about 750 each), and the clk_core flops the
 other fourteen (about 860 each), so no chain crosses a domain and no
@@ -374,7 +380,14 @@ clones must be sized up to ICGx5 with SLVT to hold this budget.
 
 The hclk tree is smaller (the same mux, three buffer levels and leaf
 gates) and sits near the registers in the south of the core. By the same
-figures it comes to about 200 ps at SS.
+figures it comes to about 200 ps at SS, and as built it came to 165 ps.
+In shift mode ``scan_clk`` reaches both trees, so every path of the
+command crossing launched 75 ps early into the clk_core tree and took
+hold buffers. A chain of BUFx4 (SLVT) cells between the hclk mux and its
+tree now brings the hclk mean to within half a buffer of clk_core's (four
+buffers, 246.3 ps against 239.7 ps at SS in run 13). In functional mode
+the two clocks are asynchronous and the bus budgets count from hclk's own
+mean, so nothing else moves.
 
 As built (run 08, sign-off parasitics), the clk_core tree reaches its
 sinks at 265.4 ps on average and 290.0 ps at worst at SS, and the hclk
@@ -393,6 +406,16 @@ the output slices on the east are each 56 um from it, so both sides see
 the same branch length. We aim for each port register within 25 ps of
 the mean at SS. Port budgets count from the mean clock arrival at the
 registers.
+
+The tree builder left the port registers over 40 ps at SS: the stash
+output registers 12 to 24 ps early and the second ingress slot 5 to 15 ps
+late. After the tree, each leaf of port registers is judged by its mean
+offset at SS. A clock gate whose port registers sit more than 8 ps late on
+average hangs one level higher on a buffer of its own (BUFx12f), placed
+next to the driver of the net it joins, as the macro clock pins do. A leaf
+more than 5 ps early gets a BUFx4 ahead of its driver. In run 13 this
+raised two gates and delayed 44 leaves, and the port registers spread over
+15.2 ps at SS and 14.3 ps at FF.
 
 Useful skew is applied only to internal flops and macro clock pins, and
 stays within the cap. The first schedule clocks each macro's rclk about 50
@@ -679,10 +702,31 @@ sources above:
 
 The scan links are the surprise: a flop's output straight into its
 neighbour's scan input meets hold at FF by itself, but not by the 12 ps
-margin to which the flow repairs, and 5,641 of them take a buffer for that
-margin alone. The input ports take three buffers a bit where one was
+margin to which the flow repaired, and 5,641 of them took a buffer for that
+margin alone. The input ports took three buffers a bit where one was
 planned. Where each buffer sits and why is set out in the release notes
 (Aplite-HSE release 1.0, section Hold buffers).
+
+Hold margin
+~~~~~~~~~~~
+
+The margin covers what the flow's timing reads better than sign-off's on
+the same layout, endpoint by endpoint (run 12). The routed layout is
+extracted as sign-off extracts it, so the parasitics are the same. What
+remains is the timer. With both corners loaded, the input budgets count
+from one register for both corners, which at FF read the ingress inputs up
+to 4.6 ps better than sign-off. We add 1.4 ps for the ECO's new wires,
+which are timed before they are routed, and repair hold to 6 ps on the
+extracted layout only. The tree and routing stages repair to 0 ps on their
+estimates, which scatter by -15 to +35 ps about a mean of 0.4 ps, so a
+margin there buys buffers that routing does not need. On the layout of
+run 13 the flow read at most 2.6 ps more than sign-off at FF, and its worst
+hold slack (6.0 ps) was within 2 ps of sign-off's (5.9 ps in func mode,
+4.0 ps in shift mode).
+
+The ECO stage first removes every hold buffer whose paths keep the margin
+and 2 ps more at both corners in both modes without any hold buffer on
+them, then repairs what misses the margin.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~

@@ -131,3 +131,24 @@ Area is standard-cell area in um2, macros excluded.
      - 0
      - 12,389
      - 80,022
+   * - 12
+     - 8e89d53
+     - hold correlation on run 11's layout, no new layout
+     - +41.2
+     - 0
+     - +11.6 (FF)
+     - none
+     - 0
+     - 12,389
+     - 80,022
+   * - 13
+     - 369fc23
+     - hold repair on the sign-off extraction, scan order, tree balance;
+       sign-off passed but the record check, own checks passed
+     - +59.3
+     - 0
+     - +4.0 (FF, shift)
+     - none
+     - 0
+     - 11,818
+     - 71,167

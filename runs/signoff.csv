@@ -3,7 +3,7 @@ aplite_hse,bench_cycles,5507
 aplite_hse,bench_ingress_gbps,512
 aplite_hse,bench_short_ingress_gbps,260.2
 aplite_hse,bench_short_latency_cycles,12
-aplite_hse,cell_area_um2,12389.3
+aplite_hse,cell_area_um2,11818.1
 aplite_hse,core_area_um2,24963.3
 aplite_hse,die_area_um2,26376.5
 aplite_hse,excepted_endpoints,1678
