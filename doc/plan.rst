@@ -408,14 +408,17 @@ the mean at SS. Port budgets count from the mean clock arrival at the
 registers.
 
 The tree builder left the port registers over 40 ps at SS: the stash
-output registers 12 to 24 ps early and the second ingress slot 5 to 15 ps
-late. After the tree, each leaf of port registers is judged by its mean
-offset at SS. A clock gate whose port registers sit more than 8 ps late on
-average hangs one level higher on a buffer of its own (BUFx12f), placed
-next to the driver of the net it joins, as the macro clock pins do. A leaf
-more than 5 ps early gets a BUFx4 ahead of its driver. In run 13 this
-raised two gates and delayed 44 leaves, and the port registers spread over
-15.2 ps at SS and 14.3 ps at FF.
+output registers 12 to 24 ps early, the second ingress slot 5 to 15 ps
+late, and the flops at the ends of the scan chains, which face the scan
+ports, anywhere in the tree. After the tree and the new scan order, each
+leaf of port registers is judged by its mean offset at SS. A clock gate
+whose port registers sit more than 8 ps late on average, or the driver of
+such a leaf where no gate is above it, hangs one level higher on a buffer
+of its own (BUFx12f), placed next to the driver of the net it joins, as
+the macro clock pins do. A leaf more than 9 ps early, half the delay of a
+BUFx4 at a leaf driver's input, gets one ahead of its driver. In run 13, which left the scan ports out, the data-port
+registers came to within 16.1 ps at SS, but the chain ends set the spread
+at 40.3 ps.
 
 Useful skew is applied only to internal flops and macro clock pins, and
 stays within the cap. The first schedule clocks each macro's rclk about 50

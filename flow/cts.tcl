@@ -189,6 +189,13 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SCAN ORDER
+# The chains were stitched by placement alone. Now that every flop has its
+# leaf, each chain runs leaf by leaf, so neighbours share a clock buffer.
+# This comes ahead of the port-register balance, which must see the flops
+# that now face the scan ports.
+order_scan_chains $reports_dir/6_scan_order.rpt
+
 proc latencies {clock corner} {
   set found [::clock_arrival::sinks $clock]
   if {![dict exists $found $corner]} {
@@ -238,13 +245,16 @@ puts $summary [format "%d delay buffers ahead of the hclk tree: mean %.1f ps aga
 # PORT REGISTERS
 # Port budgets count from the mean arrival, so every register on a port path
 # should sit near it. A leaf whose port registers are early gets a buffer
-# ahead of its driver. Where they are late, the clock gate above the leaf
-# hangs higher on a buffer of its own, placed next to the driver
+# ahead of its driver. Where they are late, the clock gate above the leaf,
+# or an ungated leaf's own driver, hangs higher on a buffer of its own, placed next to the driver
 # of the net it joins, as the macro clock pins do. Other registers on the same
 # leaves move with them and are left to the timing repair.
+# The scan ports count too, as in the own clock check, so the first and last
+# flop of each chain are port registers.
+set port_register_ports {ing_* stash_* pay_* ahb_* scan_in* scan_out*}
 proc port_registers {} {
-  set inputs [get_ports -filter {direction == input} {ing_* stash_* pay_* ahb_*}]
-  set outputs [get_ports -filter {direction == output} {ing_* stash_* pay_* ahb_*}]
+  set inputs [get_ports -filter {direction == input} $::port_register_ports]
+  set outputs [get_ports -filter {direction == output} $::port_register_ports]
   set found {}
   foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $outputs -startpoints_only]] {
     dict set found [get_full_name [get_cells -of_objects $pin]]/CLK 1
@@ -287,14 +297,17 @@ proc gate_above {inst} {
 # Late gates first, judged by all their port registers
 set gate_offsets {}
 dict for {name offsets} $before {
-  set gate [gate_above [driver_inst [$block findNet $name]]]
-  if {$gate ne "NULL"} {
-    dict lappend gate_offsets [$gate getName] {*}$offsets
+  set driver [driver_inst [$block findNet $name]]
+  set gate [gate_above $driver]
+  if {$gate eq "NULL"} {
+    set gate $driver
   }
+  dict lappend gate_offsets [$gate getName] {*}$offsets
 }
 dict for {name offsets} $gate_offsets {
   if {[tcl::mathop::+ {*}$offsets] / [llength $offsets] <= $port_leaf_late} continue
-  set input [[$block findInst $name] findITerm CLK]
+  set inst [$block findInst $name]
+  set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
   set net [$input getNet]
   for {set level 0} {$level < $port_gate_lead_levels} {incr level} {
     set upper [driver_inst $net]
@@ -306,7 +319,7 @@ dict for {name offsets} $gate_offsets {
   lassign [$tap_driver getLocation] x y
   $input disconnect
   $input connect $net
-  insert_buffer -buffer_cell $gate_feed_buffer -load_pins [get_pins $name/CLK] \
+  insert_buffer -buffer_cell $gate_feed_buffer -load_pins [get_pins $name/[[$input getMTerm] getName]] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name port_gate_buffer -net_name port_gate_net
   incr raised
@@ -346,11 +359,6 @@ puts $summary [slack_summary]
 puts $summary [clock_summary]
 puts $summary [cell_summary]
 flush $summary
-
-# SCAN ORDER
-# The chains were stitched by placement alone. Now that every flop has its
-# leaf, each chain runs leaf by leaf, so neighbours share a clock buffer.
-order_scan_chains $reports_dir/6_scan_order.rpt
 
 # REPAIR
 set_dont_use $repair_dont_use_cells
