@@ -381,13 +381,15 @@ clones must be sized up to ICGx5 with SLVT to hold this budget.
 The hclk tree is smaller (the same mux, three buffer levels and leaf
 gates) and sits near the registers in the south of the core. By the same
 figures it comes to about 200 ps at SS, and as built it came to 165 ps.
-In shift mode ``scan_clk`` reaches both trees, so every path of the
-command crossing launched 75 ps early into the clk_core tree and took
-hold buffers. A chain of BUFx4 (SLVT) cells between the hclk mux and its
-tree now brings the hclk mean to within half a buffer of clk_core's (four
-buffers, 246.3 ps against 239.7 ps at SS in run 13). In functional mode
-the two clocks are asynchronous and the bus budgets count from hclk's own
-mean, so nothing else moves.
+In shift mode ``scan_clk`` reaches both trees, so the command crossing
+launches from the hclk tree about 75 ps before the clk_core tree captures,
+and its 168 shift-mode paths take hold buffers. We tried a chain of four
+BUFx4 delay buffers ahead of the hclk tree, which brought its mean 7 ps
+past clk_core's (run 13). That moved the problem to the other direction:
+the counter snapshot copies some 1,000 bits from clk_core registers into
+hclk registers, and with hclk no longer early, 1,048 buffers were needed on
+those paths in shift mode at FF. The hclk tree therefore stays early, and
+the command crossing keeps its hold buffers.
 
 As built (run 08, sign-off parasitics), the clk_core tree reaches its
 sinks at 265.4 ps on average and 290.0 ps at worst at SS, and the hclk

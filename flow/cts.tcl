@@ -183,7 +183,7 @@ foreach net $trunk_nets {
 puts $summary "[llength $trunk_nets] trunk nets at double width"
 
 # TREE BALANCE
-# Both balances are judged on the placed tree at SS, with the clocks
+# The balance is judged on the placed tree at SS, with the clocks
 # propagated through the first constraints.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -209,46 +209,14 @@ proc mean_latency {clock corner} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# HCLK DELAY
-# In shift mode scan_clk reaches every register through both trees, and the
-# command crossing launches from the short hclk tree into the long clk_core
-# tree. A chain of buffers ahead of the hclk tree brings its mean to that of
-# clk_core, so shift-mode crossings need no hold buffers. In functional mode
-# the two clocks are asynchronous and the bus budgets count from hclk's own
-# mean, so nothing else moves.
-set delay_buffer [lindex $clock_buffers 0]
-set hclk_root [tree_root hclk]
-set hclk_feed [[[driver_inst $hclk_root] findITerm A] getNet]
-lassign [[driver_inst $hclk_root] getLocation] x y
-set hclk_location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-set core_mean [mean_latency clk_core slow]
-set hclk_gap [expr {$core_mean - [mean_latency hclk slow]}]
-set hclk_buffers 0
-if {$hclk_gap > 0} {
-  insert_buffer -buffer_cell $delay_buffer -net [$hclk_feed getName] -location $hclk_location \
-    -buffer_name hclk_delay_buffer -net_name hclk_delay_net
-  estimate_parasitics -placement
-  set step [expr {$hclk_gap - ($core_mean - [mean_latency hclk slow])}]
-  set wanted [expr {max(1, round($hclk_gap / $step))}]
-  if {$wanted > $hclk_delay_buffers_max} {
-    error [format "hclk is %.1f ps ahead of clk_core, %d delay buffers of %.1f ps" $hclk_gap $wanted $step]
-  }
-  for {set hclk_buffers 1} {$hclk_buffers < $wanted} {incr hclk_buffers} {
-    insert_buffer -buffer_cell $delay_buffer -net [$hclk_feed getName] -location $hclk_location \
-      -buffer_name hclk_delay_buffer -net_name hclk_delay_net
-  }
-  estimate_parasitics -placement
-}
-puts $summary [format "%d delay buffers ahead of the hclk tree: mean %.1f ps against clk_core %.1f ps at SS" \
-  $hclk_buffers [mean_latency hclk slow] $core_mean]
-
 # PORT REGISTERS
 # Port budgets count from the mean arrival, so every register on a port path
 # should sit near it. A leaf whose port registers are early gets a buffer
 # ahead of its driver. Where they are late, the clock gate above the leaf,
-# or an ungated leaf's own driver, hangs higher on a buffer of its own, placed next to the driver
-# of the net it joins, as the macro clock pins do. Other registers on the same
-# leaves move with them and are left to the timing repair.
+# or an ungated leaf's own driver, hangs higher on a buffer of its own,
+# placed next to the driver of the net it joins, as the macro clock pins do.
+# Other registers on the same leaves move with them and are left to the
+# timing repair.
 # The scan ports count too, as in the own clock check, so the first and last
 # flop of each chain are port registers.
 set port_register_ports {ing_* stash_* pay_* ahb_* scan_in* scan_out*}
@@ -285,6 +253,7 @@ puts $summary [format "port registers before the balance: spread %.1f ps at SS, 
 set raised 0
 set lowered 0
 set gate_feed_buffer [lindex $clock_buffers 2]
+set leaf_delay_buffer [lindex $clock_buffers 0]
 set before [port_leaves slow]
 
 proc gate_above {inst} {
@@ -332,7 +301,7 @@ dict for {name offsets} [port_leaves slow] {
   set driver [driver_inst [$block findNet $name]]
   set clock_pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
   lassign [$driver getLocation] x y
-  insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$driver getName]/$clock_pin] \
+  insert_buffer -buffer_cell $leaf_delay_buffer -load_pins [get_pins [$driver getName]/$clock_pin] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name port_leaf_buffer -net_name port_leaf_net
   incr lowered

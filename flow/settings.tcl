@@ -195,7 +195,6 @@ set clock_sink_cluster 24
 set macro_clock_pins {rclk wclk}
 set trunk_rule clock_trunk
 set trunk_levels 2                       ;# nets from the root mux down that get the double-width rule
-set hclk_delay_buffers_max 12
 set port_leaf_early 9                    ;# ps at SS before the mean, beyond which a port leaf is delayed; half a BUFx4
 set port_leaf_late 8                     ;# ps at SS after the mean, beyond which its gate is raised
 set port_gate_lead_levels 1
