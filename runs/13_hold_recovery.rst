@@ -105,8 +105,16 @@ The own clock check lists the 1,776 port registers behind the balance
 buffers as sinks with added cells, as it does the macro clock pins. Their
 offsets from the mean are those above.
 
-Not checked here: the hold-buffer report and the skew schedule were not
-regenerated for this build, and no hand-off views were made.
+The hold-buffer report of this build (``make hold-buffers``, not kept
+among the documents) showed what the hclk delay chain cost. With the two
+trees level, the skew between them took hold buffers in both directions in
+shift mode at FF: 770 on the counter snapshot copy (clk_core into hclk)
+and 429 on the command crossing, against 44 and 231 in release 1.0, where
+hclk is early. The delay chain is taken out again for run 14. The same
+report gives 1,045 buffers on the ingress inputs and 90 on the macro pins.
+
+Not checked here: the skew schedule was not regenerated, and no hand-off
+views were made.
 
 .. image:: 13_layout.png
    :width: 400
