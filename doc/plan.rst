@@ -387,9 +387,10 @@ and its 168 shift-mode paths take hold buffers. We tried a chain of four
 BUFx4 delay buffers ahead of the hclk tree, which brought its mean 7 ps
 past clk_core's (run 13). That moved the problem to the other direction:
 the counter snapshot copies some 1,000 bits from clk_core registers into
-hclk registers, and with hclk no longer early, 1,048 buffers were needed on
-those paths in shift mode at FF. The hclk tree therefore stays early, and
-the command crossing keeps its hold buffers.
+hclk registers, and with the two trees level, the skew between them cost
+hold buffers in both directions: 770 in the snapshot copy and 429 in the
+command crossing, against 44 and 231 in release 1.0. The hclk tree
+therefore stays early, and the command crossing keeps its hold buffers.
 
 As built (run 08, sign-off parasitics), the clk_core tree reaches its
 sinks at 265.4 ps on average and 290.0 ps at worst at SS, and the hclk
@@ -710,7 +711,7 @@ neighbour's scan input meets hold at FF by itself, but not by the 12 ps
 margin to which the flow repaired, and 5,641 of them took a buffer for that
 margin alone. The input ports took three buffers a bit where one was
 planned. Where each buffer sits and why is set out in the release notes
-(Aplite-HSE release 1.0, section Hold buffers).
+(Aplite-HSE releases, section Release 1.0).
 
 Hold margin
 ~~~~~~~~~~~
@@ -732,6 +733,12 @@ hold slack (6.0 ps) was within 2 ps of sign-off's (5.9 ps in func mode,
 The ECO stage first removes every hold buffer whose paths keep the margin
 and 2 ps more at both corners in both modes without any hold buffer on
 them, then repairs what misses the margin.
+
+Release 1.1 (run 14) carries 1,543 hold buffers of 121.7 um2 (1.03% of
+cell area): 1,058 on the ingress inputs, 94 on the macro input pins, 85 on
+the command crossing in shift mode, 20 on scan links, and 201 that no
+path needs on the sign-off parasitics. The release notes give the reasons
+(Aplite-HSE releases, Release 1.1, section Hold buffers).
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -1031,5 +1038,8 @@ the sheet model. The runs that replace them are recorded under runs/. The
 routed one-lane layout of run 08 measured +41.2 ps of setup slack at SS,
 +11.6 ps of hold slack at FF, 290.0 ps of worst insertion delay at SS, a
 port-register spread of 42.3 ps, 5.9% of cell area in hold buffers, 2.6%
-SLVT cells and 1.64% static drop. Paths through the macros, their clock
-offsets and the drop rest on the macro's typical-only views.
+SLVT cells and 1.64% static drop. Release 1.1 (run 14) measured +48.5 ps
+of setup slack, +3.8 ps of hold slack, a port-register spread of 22.0 ps,
+1.0% of cell area in hold buffers and 1.59% static drop. Paths through the
+macros, their clock offsets and the drop rest on the macro's typical-only
+views.

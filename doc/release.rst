@@ -1,5 +1,234 @@
-Aplite-HSE release 1.0
-======================
+Aplite-HSE releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 is the block at commit ``6d86c96``, built and signed off from
+a clean checkout in run 14 (run records, run 14). It is the same design as
+release 1.0: the frozen RTL of ``6edd624``, the same outline, constraints,
+locked limits and testbench. Only the layout flow changed, to carry fewer
+hold buffers. Later commits add the run records, these notes and the
+regenerated reports, and change no file that the build or the sign-off
+reads for the design.
+
+What changed
+~~~~~~~~~~~~
+
+- The routed layout and the ECO result are extracted as the sign-off
+  extracts them, and hold is repaired to a margin of 6 ps on those
+  parasitics only. The tree and routing stages repair to 0 ps on their
+  estimates, and no repair pads endpoints beyond the margin. The margin is
+  derived in the plan (Aplite-HSE design plan, section Hold margin) from the
+  endpoint-by-endpoint comparison of run 12.
+- The ECO stage removes hold buffers that no path needs before it repairs.
+- The scan chains are stitched again after the clock tree, leaf by leaf.
+  Links between leaves fell from 8,981 to 882, and the scan wire grew from
+  20.2 to 34.1 mm.
+- Port-register leaves are balanced about the mean after the tree, the
+  scan ports included: five clock gates or leaf drivers hang one level
+  higher, and 45 early leaves get a buffer ahead of their driver.
+- The cell check also holds the hold buffers to 2.5% of cell area and to
+  4,000 cells.
+
+Sign-off of the release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 14 (run records, run 14) started from a fresh clone of ``6d86c96``
+with an empty ``build/``, at 8 threads. ``make signoff`` gave SIGNOFF PASS
+(29 passed; frozen, antenna, rebuilt, levels and faults not applicable,
+each for a stated reason), with the goals on ``die_area_um2`` and
+``bench_ingress_gbps`` met and the record of the main figures within its
+bounds. All 60 own checks passed. ``make handoff`` passed its read-back at
+SS and FF, and its failing case failed as it must. The release run
+(``--release``) is given in the run record. ``signoff lock`` passed: the
+testbench is the locked one, and no RTL or testbench file changed since
+release 1.0. The netlist was proved equal to the frozen RTL by sign-off's
+equivalence and RTL checks.
+
+Targets and measured results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure is from run 14 unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit or aim
+     - release 1.0 (run 11)
+     - release 1.1 (run 14)
+   * - hold buffers (own check, hold-buffer report)
+     - at most 4,000 and 2.5% of cell area
+     - 11,328, 732.2 um2 (5.91%)
+     - 1,543, 121.7 um2 (1.03%)
+   * - hold, SS and FF, both modes
+     - no violation
+     - +11.6 ps (FF, shift)
+     - +3.8 ps (FF, shift), +6.0 ps (FF, func)
+   * - clk_core setup, SS
+     - at least +30 ps for this release
+     - +41.2 ps
+     - +48.5 ps
+   * - clk_core port-register spread, SS and FF (own check)
+     - 25 ps (plan's aim), 80 ps limit
+     - 42.3 and 30.7 ps
+     - 22.0 and 20.0 ps
+   * - clk_core insertion, SS, max
+     - 320 ps (plan), 350 ps limit
+     - 290.0 ps
+     - 290.6 ps
+   * - SLVT cells
+     - at most 25%
+     - 2.56%
+     - 2.11%
+   * - static IR drop
+     - 2%
+     - 1.64%
+     - 1.59% (11.1 mV)
+   * - cell area, standard cells
+     - none
+     - 12,389 um2
+     - 11,762 um2 (627 um2 less)
+   * - power, TT, on the workload
+     - none
+     - 99.13 mW
+     - 98.70 mW (0.43 mW less)
+   * - placed cells
+     - ceiling 100,000
+     - 80,022
+     - 70,349
+   * - outline goal
+     - die at most 26,377 um2
+     - 26,376.5 um2
+     - 26,376.5 um2
+   * - ingress rate, 64-byte records
+     - at least 512 Gb/s
+     - 512 Gb/s
+     - 512 Gb/s
+   * - scan chains
+     - 16, one clock domain each, no chain ending on a first stage
+     - met
+     - met; the shift run passes through every chain
+   * - routing, DRC, LVS
+     - clean
+     - clean
+     - clean (0 router violations, 0 DRC in the sampled windows)
+   * - hand-off read-back
+     - every interface within 5 ps
+     - 0.6 ps
+     - 0.5 ps, at SS and FF
+   * - equivalence with the frozen RTL
+     - proved
+     - proved
+     - proved (sign-off equiv and rtl)
+
+Hold buffers
+~~~~~~~~~~~~
+
+The hold-buffer report of run 14 (``doc/hold_buffers.txt``, made by
+``make hold-buffers``) times every hold buffer in both modes at SS and FF
+on the sign-off parasitics. By class, against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.0
+     - release 1.1
+     - cause and fix
+   * - needed in no mode or corner
+     - 7,383
+     - 201
+     - the 12 ps margin, the router's padding and estimates; now a 6 ps
+       margin on the sign-off extraction, and the ECO removes what no path
+       needs
+   * - ingress inputs
+     - 1,752
+     - 1,058
+     - see below
+   * - scan links, needed
+     - 1,805
+     - 20
+     - neighbours on different leaves; the chains now run leaf by leaf
+   * - command crossing, shift mode
+     - 168
+     - 85
+     - hclk's tree is early in shift mode; it stays so (see below)
+   * - macro input pins
+     - 197
+     - 94
+     - the typical view's hold time at every corner with wclk at the mean
+
+The ingress inputs take 1,058 buffers, about 1.7 for each input bit,
+and their worst path would miss by 26.9 ps at SS and 30.6 ps
+at FF without them. The port registers now sit within 22 ps of one
+another, so the spread is no longer the cause. An input's hold check
+counts from a register at the mean arrival, whose clock path takes the
+early derate of 5%, against the capture register's clock path with the
+late derate of 5%, and the two share no path that could be credited back.
+Over some 160 ps at FF and 240 ps at SS that is 16 and 24 ps, to which the
+8 ps hold uncertainty and the flop's hold time of about 6 ps add, against
+the port buffer's delay of about 19 ps. Each bit therefore still needs
+10 to 30 ps, one or two HB cells. The specification gives the block no
+minimum input delay, and the minimum delay stays 0 at the mean arrival.
+
+The command crossing keeps 85 buffers in shift mode, where ``scan_clk``
+reaches the hclk tree about 75 ps before the clk_core tree. Levelling the
+two trees was tried in run 13 and moved the problem to the counter
+snapshot copy, some 1,000 bits that cross the other way (Aplite-HSE design
+plan, section Insertion budget).
+
+The macro input pins keep 94 buffers. The plan keeps wclk at the mean, so
+that a read and a write of one row at one edge happen in a fixed order,
+and the macro's typical view asks the same hold time at every corner,
+with a 10% derate on top. Neither was changed for this release.
+
+The skew schedule of run 14 (``doc/skew_schedule.txt``) lists 1,683 port
+registers with added cells: the balance buffers of their leaves, which
+bring them toward the mean rather than away from it.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- The macro's views are typical only, so macro paths, drop and offsets
+  remain estimates, as in release 1.0.
+- DRC ran on 56 of the die's 280 windows, as in release 1.0.
+- The timers of the flow and of sign-off still differ by up to 8 ps on
+  single endpoints, mostly with the flow pessimistic. Only two such paths
+  were traced.
+- No parent level has used the hand-off views.
+
+What is open
+~~~~~~~~~~~~
+
+- 58,934 synthesized cells against the planned 50,000, as in release 1.0.
+- rclk is early by about 32 to 41 ps rather than the planned 50.
+- The command crossing keeps its shift-mode hold buffers, because the hclk
+  tree stays early (Aplite-HSE design plan, section Insertion budget).
+- The ingress inputs still take hold buffers (see Hold buffers above).
+- The payload-reset mutant stays argued equivalent, and the reference
+  model's 288 candidate orders in reset_ahb stand, as in release 1.0.
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Check out ``6d86c96`` beside the locked files, with ``build/`` empty, and
+run in this order::
+
+  make signoff THREADS=8
+  make handoff THREADS=8
+  make check-readback-case THREADS=8
+  make hold-buffers RUN=14
+  make skew-schedule RUN=14
+  signoff run signoff/aplite_hse.toml --release -j 8 --out build/signoff/release
+
+Release 1.0 is rebuilt the same way from its own commit (section
+Rebuilding the release under Release 1.0).
+
+
+Release 1.0
+-----------
 
 Release 1.0 is the block at commit ``ffbcc45``, built and signed off from
 a clean checkout in run 11 (run records, run 11). Its design files (RTL,
@@ -10,7 +239,7 @@ that the build or the sign-off reads for the design. The RTL is the
 frozen RTL of commit ``6edd624``.
 
 What is released
-----------------
+~~~~~~~~~~~~~~~~
 
 Aplite-HSE, the record header stash engine, as one flat ASAP7 block:
 ingress of TCP segment data for 256 connections on a 512-bit stream, one
@@ -78,7 +307,7 @@ and FF, 0.6 ps worst, and its case with one hold arc removed from the
 Liberty failed as it must.
 
 Sign-off of the release
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Run 11 ran, from a fresh clone of ``ffbcc45`` with an empty ``build/`` at 8
 threads, ``make signoff``, ``make handoff``, ``make check-readback-case``
@@ -98,7 +327,7 @@ for byte, the GDS equal in every cell and shape), and only the goal on the
 outline is new.
 
 Targets and measured results
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every figure is from run 11.
 
@@ -183,7 +412,7 @@ Every figure is from run 11.
      - read-back in ``make handoff``
 
 Hold buffers
-------------
+~~~~~~~~~~~~
 
 The released layout has 11,328 hold buffers, 732.2 um2 or 5.91% of the
 standard-cell area, but 14.2% of the 80,022 placed cells: about one cell in
@@ -309,7 +538,7 @@ after routing would take another 58.5 um2. Neither was tried for this
 release.
 
 Rebuilding the release
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 From the repository alone, on a machine with the ASAP7 kit and the tools
 named in ``tools/README.rst`` and the sign-off command ``signoff``::
@@ -327,7 +556,7 @@ writes the hold-buffer report of the build (from a later commit, which
 holds its scripts, with ``COMMIT=ffbcc45`` to name the layout's commit).
 
 What was not checked
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - The macro's timing and power views are typical only. The paths through
   the connection table, the macro pins' clock offsets, the power and the
@@ -348,7 +577,7 @@ What was not checked
   has.
 
 What is open
-------------
+~~~~~~~~~~~~
 
 - 58,934 synthesized cells against the planned 50,000: the window, the
   output slices and the payload delay do not shrink with the lane count

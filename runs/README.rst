@@ -152,3 +152,14 @@ Area is standard-cell area in um2, macros excluded.
      - 0
      - 11,818
      - 71,167
+   * - 14
+     - 6d86c96
+     - release 1.1: make signoff from a clean checkout, SIGNOFF PASS;
+       read-back passed; release run SIGNOFF PASS
+     - +48.5
+     - 0
+     - +3.8 (FF, shift)
+     - none
+     - 0
+     - 11,762
+     - 70,349
