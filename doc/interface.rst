@@ -9,6 +9,10 @@ offset, on the payload stream. This page gives what is seen at the ports
 and registers, fully enough to build a testbench from. The plan gives the
 pipeline and the physical design.
 
+This page describes release 1.2. Releases 1.0 and 1.1 differ only in the
+register port: their ID reads revision 1 and they lack counter 9
+(KEY_SPLIT), as the register map and the counter table say.
+
 All data ports are on ``clk_core`` (1.0 GHz). The register port is on
 ``hclk`` (500 MHz), asynchronous to ``clk_core``. Byte *i* of a bus is bits
 ``[8i+7:8i]``, and byte 0 comes first in the stream.
@@ -419,7 +423,7 @@ read. Address and control are read only with ``ahb_hsel`` and
    * - 0x000
      - ID
      - RO
-     - 0x4853_4501
+     - 0x4853_4502 (revision 2, release 1.2); releases 1.0 and 1.1 read 0x4853_4501
    * - 0x004
      - CONFIG
      - RO
@@ -467,11 +471,11 @@ read. Address and control are read only with ``ahb_hsel`` and
    * - 0x100 + 8 n
      - COUNT\ *n*\ _LO
      - RO
-     - snapshot of counter *n*, bits 31:0
+     - snapshot of counter *n* (n = 0 to 9), bits 31:0
    * - 0x104 + 8 n
      - COUNT\ *n*\ _HI
      - RO
-     - snapshot of counter *n*, bits 47:32 in [15:0]
+     - snapshot of counter *n* (n = 0 to 9), bits 47:32 in [15:0]
 
 Commands
 ~~~~~~~~
@@ -523,8 +527,10 @@ the command.
 Counters and snapshot
 ~~~~~~~~~~~~~~~~~~~~~
 
-Nine 48-bit counters run on clk_core and are cleared by the core reset
-only. They wrap.
+Ten 48-bit counters run on clk_core and are cleared by the core reset
+only. They wrap. Counter 9 (KEY_SPLIT) is new in release 1.2: releases 1.0
+and 1.1 have counters 0 to 8 only, and there COUNT9_LO (0x148) and
+COUNT9_HI (0x14C) are unmapped and read zero.
 
 .. list-table::
    :header-rows: 1
@@ -559,15 +565,20 @@ only. They wrap.
    * - 8
      - NO_CONN
      - segments of connections that are not valid
+   * - 9
+     - KEY_SPLIT
+     - record lines made with flag KEY_SPLIT, HEADER_SPLIT or not; notice
+       lines never count (release 1.2)
 
-A write of CONTROL bit 0 takes a snapshot of all nine at one clk_core edge
+A write of CONTROL bit 0 takes a snapshot of all ten at one clk_core edge
 and sets STATUS snapshot busy until the copy is readable, then snapshot
-valid. All nine are copied at one clk_core edge, fixed by the write as
+valid. All ten are copied at one clk_core edge, fixed by the write as
 follows. Edge 0 is the last rising edge of clk_core before the hclk rising
 edge that ends the write's data phase. SEGMENTS and DISCARDED then hold
 every first beat and every discarded beat taken at edge 0 or earlier, and
-none taken later. The other seven counters count two stages further on,
-so while beats arrive back to back and both outputs are ready, they hold
+none taken later. The other eight counters, RECORDS and KEY_SPLIT among
+them, count two stages further on, so while beats arrive back to back and
+both outputs are ready, they hold
 the events of the beats taken at edge -2 or earlier, and none of later
 beats. Where the request's synchronizer resolves a cycle late, each of
 these edges is one later. READ of COUNT\ *n* then returns the copy until
