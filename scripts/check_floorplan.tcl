@@ -18,7 +18,9 @@ proc overlaps {box llx lly urx ury} {
   expr {[microns [$box xMin]] < $urx && [microns [$box xMax]] > $llx && [microns [$box yMin]] < $ury && [microns [$box yMax]] > $lly}
 }
 
-set placed_def [file join $results_dir 4_place.def]
+# A later layout of the same floorplan, such as an ECO's, may be checked in
+# place of the placement.
+set placed_def [expr {[info exists ::env(CHECK_PLACED_DEF)] ? $::env(CHECK_PLACED_DEF) : [file join $results_dir 4_place.def]}]
 set floorplan_def [file join $results_dir 3_scan.def]
 foreach file [list $placed_def $floorplan_def] {
   if {![file exists $file]} {
