@@ -583,6 +583,9 @@ the events of the beats taken at edge -2 or earlier, and none of later
 beats. Where the request's synchronizer resolves a cycle late, each of
 these edges is one later. READ of COUNT\ *n* then returns the copy until
 the next snapshot starts.
+A record line is counted in RECORDS and, with flag KEY_SPLIT, in KEY_SPLIT
+at the same edge, with or without back-pressure, so no snapshot holds a
+line in one of the two and not the other.
 
 A write to CONTROL gets an ERROR response while the core domain is in
 reset or a snapshot is busy, whatever its data. A core reset during a

@@ -1,4 +1,3 @@
-diff -ruN a/tb/aplite_hse_tb.sv b/tb/aplite_hse_tb.sv
 --- a/tb/aplite_hse_tb.sv
 +++ b/tb/aplite_hse_tb.sv
 @@ -29,7 +29,7 @@
@@ -292,7 +291,7 @@ diff -ruN a/tb/aplite_hse_tb.sv b/tb/aplite_hse_tb.sv
  
        power_on(real'(pick(16, 30)) * period_ns);
        read_config();
-@@ -3487,6 +3605,183 @@
+@@ -3487,6 +3605,248 @@
        check_counters_quiet();
      endtask
  
@@ -460,6 +459,71 @@ diff -ruN a/tb/aplite_hse_tb.sv b/tb/aplite_hse_tb.sv
 +      end
 +    endtask
 +
++    // STALLED SNAPSHOTS
++    // Every line of the burst is a KEY_SPLIT line, so a snapshot taken while the
++    // stash port stalls must show RECORDS and KEY_SPLIT moved by the same amount.
++    task automatic key_split_stall_snapshots(int segments);
++      sender burst [$];
++      bit    ok;
++      bit    sending = 1;
++      longint base_difference;
++      int    checked = 0;
++      int    unequal = 0;
++      repeat (8) begin
++        sender source = add_sender(unused_conn());
++        source.min_length   = 64;
++        source.max_length   = 64;
++        source.key_shortest = 32;
++        init_sender(source);
++        send_next(source, 30);
++        burst.push_back(source);
++      end
++      wait_ingress_idle();
++      settle_outputs(16);
++      check_counters_quiet();
++      base_difference = longint'(snapshot[CNT_RECORDS]) - longint'(snapshot[CNT_KEY_SPLIT]);
++      queue_depth = 16;
++      stash_ready_percent = 35;
++      fork
++        begin
++          for (int n = 0; n < segments; n++) begin
++            send_next(burst[n % burst.size()], 64);
++          end
++          wait_ingress_idle();
++          sending = 0;
++        end
++        begin
++          while (sending) begin
++            take_snapshot(ok);
++            if (ok) begin
++              checked++;
++              if (longint'(snapshot[CNT_RECORDS]) - longint'(snapshot[CNT_KEY_SPLIT]) != base_difference) begin
++                unequal++;
++                fail($sformatf("stalled snapshot: RECORDS %0d KEY_SPLIT %0d, difference %0d, expected %0d",
++                               snapshot[CNT_RECORDS], snapshot[CNT_KEY_SPLIT],
++                               longint'(snapshot[CNT_RECORDS]) - longint'(snapshot[CNT_KEY_SPLIT]), base_difference));
++              end
++            end
++          end
++        end
++      join
++      $display("NOTE stall probe: %0d snapshots checked, %0d with RECORDS and KEY_SPLIT apart", checked, unequal);
++      if (checked < 10) begin
++        fail("stall probe: fewer than 10 snapshots");
++      end
++      stash_ready_percent = 100;
++      queue_depth = 4;
++      drain();
++      check_counters_quiet();
++      retire(burst);
++    endtask
++
++    task automatic test_key_split_stall();
++      power_on(16.0 * period_ns);
++      read_config();
++      key_split_stall_snapshots(600);
++    endtask
++
 +    task automatic test_key_split();
 +      key_split_wanted       = 1;
 +      snapshot_timing_wanted = 1;
@@ -476,7 +540,7 @@ diff -ruN a/tb/aplite_hse_tb.sv b/tb/aplite_hse_tb.sv
      // Everything at once
      task automatic test_random();
        power_on(real'(pick(16, 30)) * period_ns);
-@@ -3542,7 +3837,7 @@
+@@ -3542,7 +3902,7 @@
        expect_entry(model, "after a key split", 3, 1110, 42, 0, 0);
        expect_value("payload beats", model.beats.size(), 3);
        expect_value("offset of the third segment", model.beats[2].offset, 1090);
@@ -485,7 +549,7 @@ diff -ruN a/tb/aplite_hse_tb.sv b/tb/aplite_hse_tb.sv
  
        // Join with a notice
        model = new;
-@@ -3556,7 +3851,7 @@
+@@ -3556,7 +3916,7 @@
        expect_line(model, "record at 2100", 2100, 5, 4, 0, 4, 8'h33);
        expect_line(model, "notice", 2200, 5, 0, FLAG_NOTICE, 0, 8'h33);
        expect_entry(model, "after a notice", 5, 2300, -1, 1, 0);
@@ -494,7 +558,7 @@ diff -ruN a/tb/aplite_hse_tb.sv b/tb/aplite_hse_tb.sv
  
        // RESYNC window
        outcome = model.command(OP_RESYNC, 5, 2200, 0);
-@@ -3599,7 +3894,7 @@
+@@ -3599,7 +3959,7 @@
        feed(model, 6, 3000, stream, 1000, 1100);
        feed(model, 6, 3000, stream, 1050, 1150);
        expect_entry(model, "after an overlap", 6, 4150, -1, 1, 0);
@@ -503,7 +567,7 @@ diff -ruN a/tb/aplite_hse_tb.sv b/tb/aplite_hse_tb.sv
  
        // Malformed kinds
        model = new;
-@@ -3634,7 +3929,7 @@
+@@ -3634,7 +3994,7 @@
          end
          expect_entry(model, $sformatf("after malformed %0d", kind), 8'(10 + kind), 64, -1, 1, 0);
        end
@@ -512,7 +576,7 @@ diff -ruN a/tb/aplite_hse_tb.sv b/tb/aplite_hse_tb.sv
  
        // Stray beat and three-part header
        model = new;
-@@ -3657,7 +3952,7 @@
+@@ -3657,7 +4017,7 @@
        feed(model, 8, 5000, stream, 10, 60);
        expect_line(model, "three-part header", 5000, 8, 10, FLAG_HEADER_SPLIT, 10, 8'h66);
        expect_line(model, "record at 5040", 5040, 8, 10, FLAG_KEY_SPLIT, 4, 8'h66);
@@ -521,7 +585,7 @@ diff -ruN a/tb/aplite_hse_tb.sv b/tb/aplite_hse_tb.sv
  
        // Second range
        model = new;
-@@ -3667,14 +3962,49 @@
+@@ -3667,14 +4027,49 @@
        feed(model, 14, 0, stream, 200, 300);
        feed(model, 14, 0, stream, 500, 600);
        expect_entry(model, "after a second range", 14, 600, -1, 1, 0);
@@ -573,17 +637,17 @@ diff -ruN a/tb/aplite_hse_tb.sv b/tb/aplite_hse_tb.sv
          "selftest":     model_selftest();
          "workload":     test_workload();
          "records32":    test_records32();
-@@ -3688,7 +4018,8 @@
+@@ -3688,7 +4083,9 @@
          "reset_ahb":    test_reset_ahb();
          "reset_both":   test_reset_both();
          "random":       test_random();
 -        default:        fail($sformatf("unknown test %s", test_name));
 +        "key_split":    test_key_split();
++        "key_split_stall": test_key_split_stall();
 +        default:        fail($sformatf("unknown test %s", name));
        endcase
      endtask
  
-diff -ruN a/tb/hse_ref_model.sv b/tb/hse_ref_model.sv
 --- a/tb/hse_ref_model.sv
 +++ b/tb/hse_ref_model.sv
 @@ -1,7 +1,7 @@
@@ -611,7 +675,6 @@ diff -ruN a/tb/hse_ref_model.sv b/tb/hse_ref_model.sv
        end
        if (was_split) begin
          flags |= FLAG_HEADER_SPLIT;
-diff -ruN a/tb/unit/back_tb.sv b/tb/unit/back_tb.sv
 --- a/tb/unit/back_tb.sv
 +++ b/tb/unit/back_tb.sv
 @@ -16,11 +16,13 @@
@@ -718,7 +781,6 @@ diff -ruN a/tb/unit/back_tb.sv b/tb/unit/back_tb.sv
      if (rate_stalls != 0) begin
        $error("pipe_en fell %0d times at line rate", rate_stalls);
        errors++;
-diff -ruN a/tb/unit/counters_tb.sv b/tb/unit/counters_tb.sv
 --- a/tb/unit/counters_tb.sv
 +++ b/tb/unit/counters_tb.sv
 @@ -0,0 +1,458 @@
@@ -1180,7 +1242,6 @@ diff -ruN a/tb/unit/counters_tb.sv b/tb/unit/counters_tb.sv
 +  end
 +
 +endmodule
-diff -ruN a/tb/unit/regs_tb.sv b/tb/unit/regs_tb.sv
 --- a/tb/unit/regs_tb.sv
 +++ b/tb/unit/regs_tb.sv
 @@ -232,8 +232,8 @@
@@ -1230,7 +1291,6 @@ diff -ruN a/tb/unit/regs_tb.sv b/tb/unit/regs_tb.sv
      expect_register(12'h004, 32'h2, "CONFIG");
      expect_register(12'h008, 32'h0, "CONTROL");
      expect_register(12'h00C, 32'h0, "STATUS");
-diff -ruN a/tb/unit/run_counters.sh b/tb/unit/run_counters.sh
 --- a/tb/unit/run_counters.sh
 +++ b/tb/unit/run_counters.sh
 @@ -0,0 +1,41 @@

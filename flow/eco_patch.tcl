@@ -368,8 +368,29 @@ foreach inst $new_registers {
     error "every leaf of clock branch $branch is full"
   }
   [$inst findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
-  [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
   dict set clock_neighbour [$inst getName] $neighbour
+}
+
+# SCAN ENABLE
+# A new register takes the enable net of the nearest released scan flop whose
+# net drives fewer pins than the enable tree's fan-out limit.
+proc loads_on {net} {
+  llength [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]
+}
+foreach inst $new_registers {
+  set branch [branch_name [dict get $register_clocks [$inst getName]]]
+  set enable ""
+  foreach candidate [by_distance $inst [dict get $branch_flops $branch]] {
+    set net [[$candidate findITerm SE] getNet]
+    if {[loads_on $net] < $scan_enable_max_fanout} {
+      set enable $net
+      break
+    }
+  }
+  if {$enable eq ""} {
+    error "no scan enable net with room near [$inst getName]"
+  }
+  [$inst findITerm SE] connect $enable
 }
 # A new register goes beside the released flop whose leaf it shares, so its
 # clock wire stays as short as its neighbours'; the gates are placed again
@@ -385,38 +406,25 @@ first_places [lmap inst $new_cells {if {$inst in $new_registers} continue; set i
 puts $summary "[llength $new_registers] new registers on [dict size $leaf_sinks] leaves of [llength [lsort -unique [dict values $register_clocks]]] clock branches"
 
 # SCAN
-# The new registers of each clock root form one stretch, ordered by a walk
-# from the one nearest the root's released flops, and go into the chain just
-# ahead of the released flop nearest the stretch's end.
-set root_registers {}
+# Each new register goes into the chain just ahead of the released flop whose
+# leaf it shares, so its links stay on that leaf and the new registers spread
+# over the chains of their own domain. Several ahead of one flop follow each
+# other in the order the cones made them.
+set ahead {}
 foreach inst $new_registers {
-  dict lappend root_registers [root_of [dict get $clock_neighbour [$inst getName]]] $inst
+  dict lappend ahead [[dict get $clock_neighbour [$inst getName]] getName] $inst
 }
-set root_flops {}
-dict for {name inst} $released {
-  if {[regexp $scan_cell_pattern [[$inst getMaster] getName]]} {
-    dict lappend root_flops [root_of $inst] $inst
-  }
-}
-dict for {root registers} $root_registers {
-  set order {}
-  set left $registers
-  set current [nearest [dict get $clock_neighbour [[lindex $registers 0] getName]] $left]
-  while {[llength $left] > 0} {
-    set current [nearest $current $left]
-    lappend order $current
-    set left [lsearch -all -inline -not -exact $left $current]
-  }
-  set next [nearest [lindex $order end] [dict get $root_flops $root]]
+dict for {name registers} $ahead {
+  set next [dict get $released [plain $name]]
   set scan_in [[$next findITerm SI] getNet]
   [$next findITerm SI] disconnect
-  foreach inst $order {
+  foreach inst $registers {
     [$inst findITerm SI] connect $scan_in
     set scan_in [pin_net $inst QN]
   }
   [$next findITerm SI] connect $scan_in
-  puts $summary "root $root: [llength $order] registers ahead of [$next getName]"
 }
+puts $summary "new registers go ahead of [dict size $ahead] released flops"
 
 # LEGAL PLACES
 # Released cells are locked while the new ones are legalized, so only new

@@ -56,6 +56,59 @@ detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
 
 write_db $results_dir/2_repair.odb
 write_def $results_dir/2_repair.def
+# CHAIN LIST
+# Each chain is traced from its scan_in port through buffers and SI pins to
+# scan_out, in the format of the release's chain list.
+proc next_on_chain {net} {
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp $::scan_cell_pattern $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop $inst]
+      }
+      if {[regexp {^(BUFx|HB[0-9]|INVx)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  error "chain lost after net [$net getName]"
+}
+set chains_file [open $reports_dir/chains.txt w]
+puts $chains_file "# Every SDFH has only QN, so each flop inverts: a bit that passes an odd number of flops leaves scan_out inverted."
+puts $chains_file "# chain scan_in scan_out flops, then the flops from scan_in to scan_out"
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set flops {}
+  set step [next_on_chain [[$block findBTerm "scan_in\[$index\]"] getNet]]
+  while {[lindex $step 0] eq "flop"} {
+    set inst [lindex $step 1]
+    lappend flops [$inst getName]
+    set step [next_on_chain [[$inst findITerm QN] getNet]]
+  }
+  puts $chains_file "chain $index scan_in\[$index\] [lindex $step 1] [llength $flops]"
+  foreach name $flops {
+    puts $chains_file "  $name"
+  }
+  puts $summary "chain $index: [llength $flops] flops"
+}
+close $chains_file
+
 puts $summary "\nafter repair, before extraction"
 puts $summary [slack_summary]
 puts $summary [cell_summary]

@@ -172,6 +172,11 @@ max = 0
 figure = "cells_removed"
 max = 0
 
+# Released cells keep their size as well as their place.
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 [[goal]]
 figure = "cells_added"
 max = 1500
