@@ -13,7 +13,7 @@ ECO_DESIGN_JSON := eco/design.json
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_SIGNOFF_DIR := build/signoff/aplite_hse_eco
 
-.PHONY: eco-src eco-synth eco-cones eco eco-picture eco-signoff eco-signoff-run eco-own-checks eco-handoff eco-skew-schedule eco-hold-buffers
+.PHONY: eco-src eco-synth eco-cones eco eco-picture eco-signoff eco-signoff-run eco-own-checks eco-handoff eco-skew-schedule eco-hold-buffers eco-check-taps-case
 
 # CONTENT STAMPS
 eco_stamp = $(foreach file,$(1),$(ECO_DIR)/stamps/$(subst /,__,$(file)).md5)
@@ -144,8 +144,21 @@ eco-own-checks:
 	$(MAKE) checks CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_DEF=$(ECO_LAYOUT_DIR)/final.def \
 	  CHECK_NETLIST_FINAL=$(ECO_LAYOUT_DIR)/final.v XCHECK_NETLIST=$(ECO_LAYOUT_DIR)/final.v \
 	  CHECK_SPEF_SS=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef CHECK_SPEF_FF=$(ECO_SIGNOFF_DIR)/parasitics/FF.spef
+	$(PYTHON) scripts/check_eco_taps.py --released $(LAYOUT_DIR)/final.def --eco $(ECO_LAYOUT_DIR)/final.def
+	$(MAKE) eco-check-taps-case
 	env $(LAYOUT_ENV) CHECK_PLACED_DEF=$(ECO_LAYOUT_DIR)/final.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(ECO_CHECKS_DIR)/floorplan.log 2>&1; status=$$?; grep -E '^(MISS|check_floorplan)|utilization|scan flops' $(ECO_CHECKS_DIR)/floorplan.log; exit $$status
+
+# The sign-off's frozen placement does not count tap cells, so an own check
+# compares them, and must fail on a copy of the ECO layout with one tap moved.
+eco-check-taps-case:
+	mkdir -p $(ECO_CHECKS_DIR)/cases
+	awk '!done && /^ *- PHY_EDGE_ROW_.* TAPCELL_.* FIXED \( / {sub(/FIXED \( [0-9]+/, "FIXED ( 1"); done = 1} {print}' \
+	  $(ECO_LAYOUT_DIR)/final.def > $(ECO_CHECKS_DIR)/cases/tap_moved.def
+	if $(PYTHON) scripts/check_eco_taps.py --released $(LAYOUT_DIR)/final.def --eco $(ECO_CHECKS_DIR)/cases/tap_moved.def \
+	  > $(ECO_CHECKS_DIR)/cases/tap_moved.log 2>&1; then result=pass; else result=fail; fi; \
+	grep -q '^CHECK eco_tap_cells_changed 1 0 FAIL$$' $(ECO_CHECKS_DIR)/cases/tap_moved.log || result=crash; \
+	echo "eco_tap_moved: $$result, expected fail"; test $$result = fail
 
 eco-handoff:
 	$(MAKE) handoff LAYOUT_DIR=$(ECO_LAYOUT_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics \
