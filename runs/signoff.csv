@@ -16,3 +16,20 @@ aplite_hse,setup_slack_ns,0.041161
 aplite_hse,synth_cells,58934
 aplite_hse,timed_endpoints,75853
 aplite_hse,wire_length_um,738211
+aplite_hse_eco,bench_cycles,5511
+aplite_hse_eco,bench_ingress_gbps,512
+aplite_hse_eco,bench_short_ingress_gbps,260.2
+aplite_hse_eco,bench_short_latency_cycles,12
+aplite_hse_eco,cell_area_um2,11855.5
+aplite_hse_eco,core_area_um2,24963.3
+aplite_hse_eco,die_area_um2,26376.5
+aplite_hse_eco,excepted_endpoints,1774
+aplite_hse_eco,exceptions,13
+aplite_hse_eco,hold_slack_ns,0.003819
+aplite_hse_eco,max_delays_ns,13
+aplite_hse_eco,period_ns,1
+aplite_hse_eco,power_mw,98.844
+aplite_hse_eco,setup_slack_ns,0.048381
+aplite_hse_eco,synth_cells,59519
+aplite_hse_eco,timed_endpoints,76449
+aplite_hse_eco,wire_length_um,749698
