@@ -4,7 +4,10 @@ Aplite-HSE design review
 The plan was reviewed against the requirements before design work began
 (R1 to R12), a second reading of the plan found six more cases (S1 to
 S6), and the protocol models found two more (M1, M2). The change to one
-record lane after trial synthesis brought four more (L1 to L4). Each
+record lane after trial synthesis brought four more (L1 to L4). Release
+1.2's change (counter 9 and the ID revision, made as an ECO) was reviewed
+by an engineer with no part in it, from the interface, the plan and the
+change alone, who found four more (E1 to E4, graded medium or low). Each
 finding held on its failing case, and the plan carries the fix.
 No requirement was eased. Bench runs are named as in the testbench, and
 the two protocol models are the segment protocol model and the pipeline
@@ -231,3 +234,49 @@ model.
      - Rewritten for one lane, with two lanes noted as a build option.
      - read of the interface, plan, integration and verification
        documents against the RTL
+   * - E1
+     - The bench never compared KEY_SPLIT with RECORDS in a snapshot taken
+       under back-pressure. A mutant that counts KEY_SPLIT when a pass
+       enters S3 (``parse_valid && pipe_en`` for ``parse_loaded``) keeps
+       every total and passed the key_split, backpressure and random runs;
+       a probe with every line a KEY_SPLIT line and the stash port ready
+       35% of the time read ``RECORDS 51 KEY_SPLIT 50``.
+     - medium
+     - No logic change: the RTL counts both at the same edge. The bench
+       adds the stalled-snapshot test (chained in the random run), and the
+       interface states the rule.
+     - random run of the release 1.2 bench, which fails on that mutant
+   * - E2
+     - The ECO's [frozen] table let a released cell change size (a BUFx2
+       made BUFx3 in a copy of the ECO layout) and a tap cell move: the
+       frozen check passed both, with cells_resized 1 and no move counted.
+     - medium
+     - A goal bounds cells_resized at 0, and an own check holds every tap
+       cell to its released master, place and orientation. The ECO
+       resizes and moves neither.
+     - goals of the ECO's sign-off, own tap check and its failing case
+   * - E3
+     - All 101 new clk_core registers went into one chain, 1,224 flops
+       long against 1,124, and the ECO wrote no chain list. The
+       integration notes gave release 1.1's chain lengths only.
+     - low
+     - Each new register goes into the chain ahead of the released flop on
+       its own leaf, which spreads them (longest 1,175 flops), the ECO's
+       repair stage writes the chain list, and the integration notes give
+       both releases.
+     - scan trace and shift simulation of the ECO layout
+   * - E4
+     - The ECO loaded released nets beyond the release's own figures: two
+       scan enable nets drove 34 pins against the tree's limit of 32, 13
+       leaves of the hclk copy gate went from 24 to 27 or 28 sinks, and
+       the new chain stretches added 43 links between leaves of different
+       clock gates.
+     - low
+     - New registers take an enable net below 32 pins (32 at most, as in
+       release 1.1), and each goes in ahead of a flop on its own leaf, so
+       the links between leaves stay at release 1.1's 882. The leaf loads
+       stay: the copy gate's leaves hold 24
+       sinks each and the 48 new copies need a place, so each takes up to
+       four, and the clock slew, insertion and skew checks pass on them.
+     - clocks check of the ECO's sign-off, own clock checks
+

@@ -1029,6 +1029,117 @@ with half the fill to spare. The sign-off check measured 11.9 mV (1.70%)
 on the worse rail in run 07, against the model's 12.9 mV, with every
 strap end on the four edges fed.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds counter 9 (KEY_SPLIT) and ID revision 2 to the routed
+layout of release 1.1 as a functional ECO. The RTL, testbench and flow of
+release 1.1 stay as they are, so ``make`` still rebuilds its database. The
+RTL and testbench changes are patches in ``eco/``, applied to a copy under
+``build/eco/src``.
+
+Where the count is made
+~~~~~~~~~~~~~~~~~~~~~~~
+
+RECORDS is counted at the tracker's S2 stage and reaches the counters'
+increment register two edges later. The tracker decides KEY_SPLIT only at
+the extract stage, from its own output register, so a count at S2 must
+repeat the extract stage's test on the S2 window: the window byte at the
+lane's offset and the whole offset logic behind it. Synthesized, that cone
+was 1,332 gates, against a budget of 1,500 cells for the whole ECO.
+
+We count instead as the pass enters S3's inputs, one edge after S2, and
+feed the counters' increment register directly, so counter 9 enters the
+increment register at the same edge as RECORDS and is copied by the same
+snapshot edge. A new register (``parse_loaded``) marks the first cycle of a
+pass at S3's inputs, so a stalled pass is counted once. The lane's flag is
+the extract stage's own S3 input, and the split line's flag, which its
+extract stage decides at S4, is given a stage early from the same inputs.
+The count is exact with or without back-pressure.
+
+Cone size
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - registers
+     - gates
+   * - synthesized patched netlist against release 1.1's
+     - +149 (17,883)
+     - +436 (59,519 cells in all)
+   * - fan-in cones of the new registers in the patched netlist
+     - 149
+     - 344
+   * - read merge, synthesized on its own
+     - 0
+     - 96
+   * - added by repair on the ECO layout
+     - 0
+     - 12
+   * - cells added to the layout (sign-off figure)
+     - 149
+     - 452
+
+The new registers are the pass flag, counter 9's increment (2 bits),
+carries (2), count (48), its core snapshot (48, on the three released
+snapshot gates) and its hclk copy (48, on the released copy gate). Counter
+9 takes the top indices of the packed counter arrays, so every released
+register keeps its name.
+
+The cone walk stops at ports, released registers and macros, and at the D
+net of a released register whose function the patch keeps, which carries
+the same function in both netlists. It does not stop at the read data
+registers, which change, nor at a synchronizer's first stage, nor at the
+split line's S3 inputs. Those settle about 1.0 ns after the clock at SS,
+and the comparison and sum behind them missed setup by 33 ps in the first
+trial, so the count takes its own copy of that logic from the registers.
+
+Read path
+~~~~~~~~~
+
+Release 1.1 reads zero at COUNT9, and its ID differs from revision 2 in the
+two low bits. The read merge ORs counter 9's copy into the released read
+data at COUNT9 and sets ID bits 1:0 to 10, in front of each read data
+register's D pin. The released read mux is left as it is, and no released
+cell is removed.
+
+Placement, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every released cell is locked while the new ones are placed and legalized.
+A new cell starts at the mean of what it connects to, nets of more than 16
+pins left out. A new register takes a leaf of its own clock branch (the
+released clock gate above it, or the root mux), that of the nearest
+released flop whose leaf has room: at most two new sinks a leaf or a
+quarter more than the branch's even share, so no leaf is loaded much
+beyond the tree's cluster of 24. It then sits beside that flop. A gate that
+taps a released D net of a few pins sits beside the net's driver. After
+legalization, the new cells of every path that misses 40 ps of setup slack
+at SS on the placement estimate move to the last released cell ahead of
+them. In the first trials without this step the count's increment missed
+setup by up to 70 ps.
+
+Each new register goes into the chain just ahead of the released flop whose
+leaf it took, so every new link stays on one leaf, no chain mixes domains,
+and the new registers spread over the chains: the longest clk_core chain
+grows from 1,124 to 1,175 flops and the hclk chain from 880 to 928. A first
+version put all 101 clk_core registers in one stretch ahead of one flop,
+which made one chain 1,224 flops long and added 43 links between leaves of
+different clock gates. A new register takes the scan enable net of the
+nearest released flop whose net drives fewer than 32 pins, the enable
+tree's limit.
+
+Repair
+~~~~~~
+
+After routing the patch, the layout is extracted as sign-off extracts it,
+and repair holds every released cell in size and place. It may size the new
+cells and add buffers, to 35 ps of setup slack at SS and the release's
+hold margin of 6 ps. The release's own finish stage then fills the rows and
+writes the views.
+
 What has been run
 -----------------
 

@@ -259,6 +259,62 @@ two-lane runs left three survivors:
   ``!acknowledge`` term removed instead all 12 fail as well. The
   unchanged RTL passes.
 
+Release 1.2 bench
+-----------------
+
+Release 1.2's bench is a patch (``eco/tb.patch``) applied with the RTL
+patch to a copy of the tree, and ``eco/design.json`` names the copies; the
+released ``tb/`` stays as it is. The reference model keeps ten counters.
+Counter 9 counts record lines with flag KEY_SPLIT, HEADER_SPLIT or not, and
+never notices or malformed records, and is sampled at RECORDS' snapshot
+edge. Every run that checks counters reads COUNT9, and the ID check expects
+revision 2. The figures in the section Measured results are release 1.1's:
+each snapshot now reads two more registers, so the traffic after it shifts
+(the workload run takes 5,511 cycles against 5,507, at the same 512 Gb/s).
+
+A design holds at most 12 bench runs, so two new tests are chained after
+the random run (``+test=random,key_split,key_split_stall``).
+
+- key_split: KEY_SPLIT lines back to back at line rate and under stash
+  stalls, so two leave in one stash beat; a held header completed in the
+  beat of a KEY_SPLIT record line; lines with both split flags; the snapshot
+  timing trials with KEY_SPLIT moving at every edge; and twelve core,
+  register and combined resets during a snapshot, each followed by exact
+  counter checks. The run fails if any of these cases is never seen.
+- key_split_stall: every line is a KEY_SPLIT line and the stash port is
+  ready 35% of the time, and every snapshot must move RECORDS and KEY_SPLIT
+  alike (design review E1). A count made one stage later fails it
+  (``RECORDS 59 KEY_SPLIT 58``) while passing every other run.
+
+Two KEY_SPLIT lines cannot leave in one pass: a line whose key runs past
+its segment's end is the segment's last record, so no lane record follows
+it. The bench covers the nearest cases instead, and the back half's unit
+bench drives two such lines in one pass.
+
+A unit bench of the counters (``tb/unit/run_counters.sh``, in the patch)
+deposits counter 9 just below 2^16, 2^32 and 2^48, counts across each
+boundary and the wrap, and checks the copy through the register port and
+both resets. The back half's and the registers' unit benches follow the new
+ports and map. Like the released unit benches, it is run by hand; neither
+make nor CI runs the unit benches.
+
+On the patched RTL every run passes, coverage is 773 of 773 lines and 344 of
+345 branches (the missed branch is the command path's ``CMD_APPLY`` else in
+the tracker, release 1.1 logic), and 30 of 30 mutants (20 of 20 in control
+logic) are caught. Further draws at seeds 2 to 4 caught every mutant of the
+new logic but one proved equivalent; their survivors lie in release 1.1
+logic, and the draw at seed 3 caught 24 of 30. On the release 1.1 RTL the
+patched bench fails every run, with ``register 000 reads 48534501, expected
+48534502`` and ``KEY_SPLIT copy 0, expected 697 (edge -2) or 698
+(edge -1)`` among the errors, and the counters unit bench stops with
+``9 counters, so KEY_SPLIT is missing``.
+
+The registers' unit bench failed on release 1.1 as released: its model
+took CMD_EXPECTED as written by READ and RESYNC only, where the interface
+has every command write it. The patch corrects that model in release 1.2's
+copy; ``tb/`` keeps the old one. The front half's unit bench fails its rate
+test at one lane (``ingress waited 617 cycles``) in both releases.
+
 Unit tests and models
 ---------------------
 
