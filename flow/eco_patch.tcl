@@ -371,27 +371,6 @@ foreach inst $new_registers {
   dict set clock_neighbour [$inst getName] $neighbour
 }
 
-# SCAN ENABLE
-# A new register takes the enable net of the nearest released scan flop whose
-# net drives fewer pins than the enable tree's fan-out limit.
-proc loads_on {net} {
-  llength [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]
-}
-foreach inst $new_registers {
-  set branch [branch_name [dict get $register_clocks [$inst getName]]]
-  set enable ""
-  foreach candidate [by_distance $inst [dict get $branch_flops $branch]] {
-    set net [[$candidate findITerm SE] getNet]
-    if {[loads_on $net] < $scan_enable_max_fanout} {
-      set enable $net
-      break
-    }
-  }
-  if {$enable eq ""} {
-    error "no scan enable net with room near [$inst getName]"
-  }
-  [$inst findITerm SE] connect $enable
-}
 # A new register goes beside the released flop whose leaf it shares, so its
 # clock wire stays as short as its neighbours'; the gates are placed again
 # between the registers.
@@ -404,6 +383,30 @@ foreach inst $new_registers {
 }
 first_places [lmap inst $new_cells {if {$inst in $new_registers} continue; set inst}] $register_places
 puts $summary "[llength $new_registers] new registers on [dict size $leaf_sinks] leaves of [llength [lsort -unique [dict values $register_clocks]]] clock branches"
+
+# SCAN ENABLE
+# A new register takes the enable net of the released flop beside it, or,
+# where that net already drives as many pins as the enable tree's fan-out
+# limit, that of the nearest released flop of its branch with room.
+proc loads_on {net} {
+  llength [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]
+}
+foreach inst $new_registers {
+  set branch [branch_name [dict get $register_clocks [$inst getName]]]
+  set enable ""
+  set candidates [concat [list [dict get $clock_neighbour [$inst getName]]] [by_distance $inst [dict get $branch_flops $branch]]]
+  foreach candidate $candidates {
+    set net [[$candidate findITerm SE] getNet]
+    if {[loads_on $net] < $scan_enable_max_fanout} {
+      set enable $net
+      break
+    }
+  }
+  if {$enable eq ""} {
+    error "no scan enable net with room near [$inst getName]"
+  }
+  [$inst findITerm SE] connect $enable
+}
 
 # SCAN
 # Each new register goes into the chain just ahead of the released flop whose
