@@ -1,6 +1,205 @@
 Aplite-HSE releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with counter 9 (KEY_SPLIT) and ID revision 2,
+made as a functional ECO on release 1.1's routed database (Aplite-HSE
+design plan, section Release 1.2 ECO). It is commit ``f816e4f``, built and
+signed off from a clean checkout in run 15 (run records, run 15). The RTL,
+testbench and flow of release 1.1 are unchanged, so the same build makes
+release 1.1's database first. The RTL and testbench changes are the patches
+in ``eco/``, applied to a copy, and the ECO has its own sign-off
+configuration, ``signoff/aplite_hse_eco.toml``, with the same locked
+limits. Releases 1.0 and 1.1 read ID revision 1 and have no counter 9.
+Later commits add the run record, these notes and the ECO's reports, and
+change no file that the build or the sign-off reads for the design.
+
+What changed
+~~~~~~~~~~~~
+
+- Counter 9 counts record lines with flag KEY_SPLIT, HEADER_SPLIT or not,
+  and is read at COUNT9_LO (0x148) and COUNT9_HI (0x14C). It is counted as
+  a pass enters S3's inputs and reaches the counters' increment register
+  at the same edge as RECORDS, so one snapshot edge copies both, with or
+  without back-pressure. ID reads 0x4853_4502.
+- The ECO adds 601 cells (149 registers) to the released layout and
+  moves, removes and resizes none. The read data of COUNT9 and the ID are
+  merged into the released read path, whose mux stays as it is.
+- New registers sit on leaves of their own clock branch and go into the
+  chain of a released flop on the same leaf: the longest chain grows from
+  1,124 to 1,175 flops, and the hclk chain from 880 to 928.
+- The bench adds the key_split and stalled-snapshot tests and a counters
+  unit bench; the review of the change found four points (E1 to E4 in the
+  design review), all fixed or stated there.
+
+Sign-off of the release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 15 (run records, run 15) started from a fresh clone of ``f816e4f``
+with an empty ``build/``, at 8 threads. ``make signoff`` rebuilt release
+1.1 and gave SIGNOFF PASS for its configuration with run 14's figures and
+all 60 own checks passing, then built the ECO and gave SIGNOFF PASS for
+``signoff/aplite_hse_eco.toml`` (30 passed, the frozen check and the
+ECO's goals among them; antenna, rebuilt, levels and faults not
+applicable, each for a stated reason), with all 61 own checks of the ECO
+layout passing. Sign-off's equivalence check proved the ECO's netlist equal
+to the patched RTL's synthesis, and its RTL check equal to the patched RTL.
+``make eco-handoff`` read the ECO's views back within 0.5 ps at SS and FF,
+and its failing case failed as it must. The release run (``--release``)
+of the ECO configuration is given in the run record. ``signoff lock``
+passed.
+
+Frozen layout
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - run 15
+   * - cells added
+     - at most 1,500 (the patch's own cones are 589 cells)
+     - 601
+   * - cells removed
+     - 0
+     - 0
+   * - cells resized
+     - 0
+     - 0
+   * - cells moved
+     - 0
+     - 0
+   * - nets rerouted
+     - none
+     - 1,117
+
+Ports, pins, pin order, outline, placement and the clock tree are kept; the
+clock tree's only changes are the 149 new registers as sinks, each listed
+under ``except`` with its reason. The sign-off's frozen check does not
+count tap cells, so an own check holds all 2,848 to their released places.
+
+Targets and measured results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure is from run 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit or aim
+     - release 1.1 (run 14)
+     - release 1.2 (run 15)
+   * - clk_core setup, SS
+     - at least +30 ps
+     - +48.5 ps
+     - +48.3 ps
+   * - hold, SS and FF, both modes
+     - no violation
+     - +3.8 ps (FF, shift), +6.0 ps (FF, func)
+     - +4.1 ps (FF, shift), +6.1 ps (FF, func)
+   * - hold buffers (own check)
+     - at most 4,000 and 2.5% of cell area
+     - 1,543, 121.7 um2 (1.03%)
+     - 1,555, 122.4 um2 (1.03%)
+   * - clk_core insertion, SS, max (own check)
+     - 320 ps (plan), 350 ps limit
+     - 290.6 ps
+     - 291.8 ps
+   * - clk_core port-register spread, SS and FF (own check)
+     - 25 ps (plan's aim), 80 ps limit
+     - 22.0 and 20.0 ps
+     - 22.1 and 20.1 ps
+   * - SLVT cells
+     - at most 25%
+     - 2.11%
+     - 2.17%
+   * - static IR drop
+     - 2%
+     - 1.59% (11.1 mV)
+     - 1.59% (11.1 mV)
+   * - power, TT, on the workload
+     - none
+     - 98.70 mW
+     - 98.84 mW
+   * - cell area, standard cells
+     - none
+     - 11,762 um2
+     - 11,855 um2
+   * - placed cells
+     - ceiling 100,000
+     - 70,349
+     - 70,950
+   * - ingress rate, 64-byte records
+     - at least 512 Gb/s
+     - 512 Gb/s
+     - 512 Gb/s
+   * - scan chains
+     - 16, one clock domain each, no chain ending on a first stage
+     - met
+     - met; the shift run passes through every chain
+   * - routing, DRC, LVS
+     - clean
+     - clean
+     - clean (0 router violations, 0 DRC in the sampled windows)
+   * - hand-off read-back
+     - every interface within 5 ps
+     - 0.5 ps
+     - 0.5 ps, at SS and FF
+   * - equivalence
+     - proved
+     - proved with the frozen RTL
+     - proved with the patched RTL and its synthesis
+
+The hold-buffer report and the skew schedule of the ECO layout are
+``doc/hold_buffers_1.2.txt`` and ``doc/skew_schedule_1.2.txt``. The ECO
+added 12 hold buffers (1,555 against 1,543).
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- As in release 1.1: the macro's views are typical only, DRC ran on 56 of
+  280 windows, the flow's and sign-off's timers differ by up to 8 ps on
+  single endpoints, and no parent level has used the hand-off views.
+- The unit benches, the counters one included, are run by hand; neither
+  make nor CI runs them.
+- The ECO's cones stop at released D nets on the strength of the same RTL
+  in both netlists. Sign-off's equivalence and RTL checks prove the result.
+
+What is open
+~~~~~~~~~~~~
+
+- As in release 1.1: 59,519 synthesized cells (58,934 in release 1.1)
+  against the planned 50,000, rclk early by 32 to 41 ps rather than 50,
+  the ingress and command-crossing hold buffers, the payload-reset mutant
+  argued equivalent and reset_ahb's 288 candidate orders.
+- Thirteen leaves of the hclk copy gate carry 27 or 28 sinks against the
+  tree's cluster of 24 (design review, E4).
+- The chains are no longer balanced: 1,123 to 1,175 flops on clk_core.
+
+Rebuilding release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Check out ``f816e4f`` beside the locked files, with ``build/`` empty, and
+run in this order::
+
+  make signoff THREADS=8          # release 1.1, then the ECO and its sign-off
+  make handoff THREADS=8          # release 1.1's views
+  make check-readback-case THREADS=8
+  make eco-handoff THREADS=8      # release 1.2's views
+  make check-readback-case LAYOUT_DIR=build/eco/layout HANDOFF_DIR=build/eco/handoff \
+    HANDOFF_SPEF_DIR=build/signoff/aplite_hse_eco/parasitics
+  make eco-hold-buffers RUN=15
+  make eco-skew-schedule RUN=15
+  signoff run signoff/aplite_hse_eco.toml --release -j 8 --out build/signoff/eco_release
+
+Release 1.1 is rebuilt from ``6d86c96`` and release 1.0 from ``ffbcc45``
+as their own sections say. At this commit, ``make signoff`` also rebuilds
+release 1.1's database and sign-off with run 14's figures.
+
 Release 1.1
 -----------
 

@@ -163,3 +163,15 @@ Area is standard-cell area in um2, macros excluded.
      - 0
      - 11,762
      - 70,349
+   * - 15
+     - f816e4f
+     - release 1.2: the KEY_SPLIT ECO on release 1.1's database; make
+       signoff from a clean checkout, SIGNOFF PASS for both configurations;
+       both read-backs passed; release run of the ECO configuration
+     - +48.3
+     - 0
+     - +4.1 (FF, shift)
+     - none
+     - 0
+     - 11,855
+     - 70,950
