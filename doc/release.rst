@@ -48,8 +48,8 @@ layout passing. Sign-off's equivalence check proved the ECO's netlist equal
 to the patched RTL's synthesis, and its RTL check equal to the patched RTL.
 ``make eco-handoff`` read the ECO's views back within 0.5 ps at SS and FF,
 and its failing case failed as it must. The release run (``--release``)
-of the ECO configuration is given in the run record. ``signoff lock``
-passed.
+of the ECO configuration gave SIGNOFF PASS with the release flag set and
+nothing left unrun. ``signoff lock`` passed.
 
 Frozen layout
 ~~~~~~~~~~~~~

@@ -45,10 +45,21 @@ Release 1.2, the ECO::
            nets_rerouted=1117 synth_cells=59519 cell_area_um2=11855
            power_mw=98.843 setup_slack_ns=0.048344 hold_slack_ns=0.004082
 
+Release run of the ECO configuration, ``--release`` (24 minutes)::
+
+  SIGNOFF PASS aplite_hse_eco: 30 passed; not applicable: antenna, rebuilt,
+  levels, faults
+  report: verdict PASS, release true, nothing left unrun
+
 All 61 own checks of the ECO layout passed, the tap check among them, and
 the tap check's failing case failed as it must (``eco_tap_moved: fail,
 expected fail``). Both layouts read back within 0.5 ps at SS and FF, and
 both read-back cases failed as they must.
+
+The landing checks (``.ci/run`` in a fresh clone of ``aac59e5`` with an
+empty ``HOME``) passed 7 of 7 steps in 11.4 minutes, the ECO
+configuration's bench, coverage and mutants on the patched copy among
+them.
 
 How the ECO got here
 --------------------
