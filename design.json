@@ -77,7 +77,7 @@
       "+test=reset_core +seed=8",
       "+test=reset_ahb +seed=9",
       "+test=reset_both +seed=10",
-      "+test=random +seed=11"
+      "+test=random,key_split,key_split_stall +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -90,6 +90,8 @@ module aplite_hse #(
   hse_pkg::split_t                            parse_split;
   hse_pkg::notice_t                           parse_notice;
   logic [hse_pkg::COUNTERS-1:0][1:0]          count_inc;
+  logic                                       parse_loaded;
+  logic [1:0]                                 key_split_count;
 
   logic                                       cmd_valid;
   hse_pkg::cmd_op_t                           cmd_op;
@@ -124,7 +126,8 @@ module aplite_hse #(
     .parse_lane      (parse_lane),
     .parse_split     (parse_split),
     .parse_notice    (parse_notice),
-    .count_inc       (count_inc),
+    .count_inc       (count_inc[hse_pkg::TRACKER_COUNTERS-1:0]),
+    .parse_loaded    (parse_loaded),
     .cmd_valid       (cmd_valid),
     .cmd_op          (cmd_op),
     .cmd_conn        (cmd_conn),
@@ -140,31 +143,35 @@ module aplite_hse #(
   hse_back #(
     .RECORD_LANES (RECORD_LANES)
   ) u_back (
-    .clk          (core_clk),
-    .rst_n        (rst_n),
-    .test_enable  (scan_en),
-    .parse_valid  (parse_valid),
-    .parse_beat   (parse_beat),
-    .parse_lane   (parse_lane),
-    .parse_split  (parse_split),
-    .parse_notice (parse_notice),
-    .pipe_en      (pipe_en),
-    .stash_tvalid (stash_tvalid),
-    .stash_tready (stash_tready),
-    .stash_tdata  (stash_tdata),
-    .stash_tkeep  (stash_tkeep),
-    .stash_tuser  (stash_tuser),
-    .pay_tvalid   (pay_tvalid),
-    .pay_tready   (pay_tready),
-    .pay_tdata    (pay_tdata),
-    .pay_tkeep    (pay_tkeep),
-    .pay_tlast    (pay_tlast),
-    .pay_conn     (pay_conn),
-    .pay_offset   (pay_offset),
-    .pay_unparsed (pay_unparsed)
+    .clk             (core_clk),
+    .rst_n           (rst_n),
+    .test_enable     (scan_en),
+    .parse_valid     (parse_valid),
+    .parse_beat      (parse_beat),
+    .parse_lane      (parse_lane),
+    .parse_split     (parse_split),
+    .parse_notice    (parse_notice),
+    .parse_loaded    (parse_loaded),
+    .pipe_en         (pipe_en),
+    .key_split_count (key_split_count),
+    .stash_tvalid    (stash_tvalid),
+    .stash_tready    (stash_tready),
+    .stash_tdata     (stash_tdata),
+    .stash_tkeep     (stash_tkeep),
+    .stash_tuser     (stash_tuser),
+    .pay_tvalid      (pay_tvalid),
+    .pay_tready      (pay_tready),
+    .pay_tdata       (pay_tdata),
+    .pay_tkeep       (pay_tkeep),
+    .pay_tlast       (pay_tlast),
+    .pay_conn        (pay_conn),
+    .pay_offset      (pay_offset),
+    .pay_unparsed    (pay_unparsed)
   );
 
   // COUNTERS
+  assign count_inc[hse_pkg::CNT_KEY_SPLIT] = key_split_count;
+
   logic                                       snapshot_take;
   logic                                       snapshot_done;
   logic [hse_pkg::COUNTERS-1:0][47:0]         snapshot_count;

@@ -12,7 +12,9 @@ module hse_back #(
   input  hse_pkg::lane_t    parse_lane [RECORD_LANES],
   input  hse_pkg::split_t   parse_split,
   input  hse_pkg::notice_t  parse_notice,
+  input  logic              parse_loaded,
   output logic              pipe_en,
+  output logic [1:0]        key_split_count,  // KEY_SPLIT lines of the pass that S2 took at the last edge
 
   // STASH
   output logic              stash_tvalid,
@@ -44,6 +46,7 @@ module hse_back #(
   logic [SLOTS-1:0] load_s3;
   logic [SLOTS-1:0] load_s4;
   hse_pkg::line_t   slot_line [SLOTS];
+  logic [SLOTS-1:0] slot_key_split;
 
   assign parse_slots[SLOT_SPLIT]  = parse_split.valid;
   assign parse_slots[SLOT_NOTICE] = parse_notice.valid;
@@ -61,25 +64,41 @@ module hse_back #(
       .bytes_to_end (parse_beat.bytes_to_end),
       .conn         (parse_beat.conn),
       .lane         (parse_lane[i]),
-      .line         (slot_line[1 + i])
+      .line         (slot_line[1 + i]),
+      .key_split    (slot_key_split[1 + i])
     );
   end
 
   hse_extract_split u_extract_split (
-    .clk            (clk),
-    .test_enable    (test_enable),
-    .load_split_s3  (load_s3[SLOT_SPLIT]),
-    .load_split_s4  (load_s4[SLOT_SPLIT]),
-    .load_notice_s3 (load_s3[SLOT_NOTICE]),
-    .load_notice_s4 (load_s4[SLOT_NOTICE]),
-    .head           (parse_beat.window[383:0]),
-    .bytes_to_end   (parse_beat.bytes_to_end),
-    .conn           (parse_beat.conn),
-    .split          (parse_split),
-    .notice         (parse_notice),
-    .split_line     (slot_line[SLOT_SPLIT]),
-    .notice_line    (slot_line[SLOT_NOTICE])
+    .clk             (clk),
+    .test_enable     (test_enable),
+    .load_split_s3   (load_s3[SLOT_SPLIT]),
+    .load_split_s4   (load_s4[SLOT_SPLIT]),
+    .load_notice_s3  (load_s3[SLOT_NOTICE]),
+    .load_notice_s4  (load_s4[SLOT_NOTICE]),
+    .head            (parse_beat.window[383:0]),
+    .bytes_to_end    (parse_beat.bytes_to_end),
+    .conn            (parse_beat.conn),
+    .split           (parse_split),
+    .notice          (parse_notice),
+    .split_line      (slot_line[SLOT_SPLIT]),
+    .notice_line     (slot_line[SLOT_NOTICE]),
+    .split_key_split (slot_key_split[SLOT_SPLIT])
   );
+
+  // KEY_SPLIT LINES
+  // Counted as the pass enters S3's inputs, one edge behind the tracker's own
+  // counts, which their output register delays by the same edge.
+  assign slot_key_split[SLOT_NOTICE] = 1'b0;
+
+  always_comb begin
+    key_split_count = '0;
+    if (parse_loaded) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        key_split_count = key_split_count + 2'(parse_slots[slot] && slot_key_split[slot]);
+      end
+    end
+  end
 
   // S3: PAYLOAD
   logic [1:0] pay_count;

@@ -8,7 +8,8 @@ module hse_extract (
   input  logic [6:0]      bytes_to_end,
   input  logic [7:0]      conn,
   input  hse_pkg::lane_t  lane,
-  output hse_pkg::line_t  line
+  output hse_pkg::line_t  line,
+  output logic            key_split        // flag KEY_SPLIT of the line that S3 loads next
 );
 
   import hse_pkg::*;
@@ -30,6 +31,7 @@ module hse_extract (
   assign key_start = 8'(lane.offset) + 8'(HDR_BYTES);
   assign room_left = 8'(bytes_to_end) - key_start;
   assign key_len   = window[{7'(lane.offset) + 7'd4, 3'b0} +: 8];
+  assign key_split = !lane.malformed && key_len > 8'(room);
 
   always_comb begin
     if (8'(bytes_to_end) < key_start) begin
@@ -81,7 +83,7 @@ module hse_extract (
     s3_key_mask  <= key_mask;
     s3_key_len   <= key_len;
     s3_present   <= present;
-    s3_key_split <= !lane.malformed && key_len > 8'(room);
+    s3_key_split <= key_split;
     s3_seq       <= lane.seq;
     s3_malformed <= lane.malformed;
     s3_conn      <= conn;

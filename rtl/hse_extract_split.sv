@@ -12,7 +12,8 @@ module hse_extract_split (
   input  hse_pkg::split_t   split,
   input  hse_pkg::notice_t  notice,
   output hse_pkg::line_t    split_line,
-  output hse_pkg::line_t    notice_line
+  output hse_pkg::line_t    notice_line,
+  output logic              split_key_split  // flag KEY_SPLIT of the line that S3 loads next
 );
 
   import hse_pkg::*;
@@ -38,6 +39,10 @@ module hse_extract_split (
   assign key_start = 5'(HDR_BYTES) - {1'b0, split.count};
   assign key_bytes = 256'(head >> {key_start, 3'b0});
   assign room_left = 8'(bytes_to_end) - 8'(key_start);
+
+  // KEY_SPLIT is decided at S4 from S3's copies of these, and is given here a
+  // stage early for the counter.
+  assign split_key_split = !split.malformed && header[39:32] > 8'(room);
 
   always_comb begin
     if (8'(bytes_to_end) < 8'(key_start)) begin

@@ -27,7 +27,8 @@ module hse_front
   output lane_t                    parse_lane [RECORD_LANES],
   output split_t                   parse_split,
   output notice_t                  parse_notice,
-  output logic [COUNTERS-1:0][1:0] count_inc,
+  output logic [TRACKER_COUNTERS-1:0][1:0] count_inc,
+  output logic                     parse_loaded,
 
   // COMMANDS
   input  logic                     cmd_valid,
@@ -241,7 +242,8 @@ module hse_front
     .parse_notice    (parse_notice),
     .count_segment   (count_segment),
     .count_discard   (count_discard),
-    .count_inc       (count_inc)
+    .count_inc       (count_inc),
+    .parse_loaded    (parse_loaded)
   );
 
 endmodule

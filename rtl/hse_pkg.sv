@@ -87,7 +87,8 @@ package hse_pkg;
   localparam int FLAG_HEADER_SPLIT = 3;
 
   // EVENT COUNTERS
-  localparam int COUNTERS = 9;
+  localparam int COUNTERS = 10;
+  localparam int TRACKER_COUNTERS = 9;    // counted in the tracker; KEY_SPLIT is counted behind it
   localparam int CNT_SEGMENTS   = 0;
   localparam int CNT_RECORDS    = 1;
   localparam int CNT_AHEAD      = 2;
@@ -97,5 +98,6 @@ package hse_pkg;
   localparam int CNT_NOTICES    = 6;
   localparam int CNT_DISCARDED  = 7;
   localparam int CNT_NO_CONN    = 8;
+  localparam int CNT_KEY_SPLIT  = 9;
 
 endpackage

@@ -49,7 +49,7 @@ module hse_regs #(
   localparam logic [11:0] ADDR_CMD_STATUS   = 12'h020;
   localparam logic [11:0] ADDR_CMD_EXPECTED = 12'h024;
   localparam logic [11:0] ADDR_ENTRY_VALID  = 12'h028;
-  localparam logic [31:0] ID_VALUE          = 32'h4853_4501;
+  localparam logic [31:0] ID_VALUE          = 32'h4853_4502;
 
   logic        access;
   logic        write_pending;       // data phase of an accepted write

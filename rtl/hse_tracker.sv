@@ -71,7 +71,8 @@ module hse_tracker
   // COUNTERS
   input  logic                     count_segment,
   input  logic                     count_discard,
-  output logic [COUNTERS-1:0][1:0] count_inc
+  output logic [TRACKER_COUNTERS-1:0][1:0] count_inc,
+  output logic                     parse_loaded
 );
 
   function automatic logic ahead(input logic [31:0] a, input logic [31:0] b);
@@ -597,7 +598,7 @@ module hse_tracker
   end
 
   // COUNTERS
-  logic [COUNTERS-1:0][1:0] count_now;
+  logic [TRACKER_COUNTERS-1:0][1:0] count_now;
 
   always_comb begin
     count_now = '0;
@@ -620,6 +621,15 @@ module hse_tracker
       count_inc <= '0;
     end else begin
       count_inc <= count_now;
+    end
+  end
+
+  // The S2 output register took a pass at the last edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parse_loaded <= 1'b0;
+    end else begin
+      parse_loaded <= leave;
     end
   end
 

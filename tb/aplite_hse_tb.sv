@@ -29,7 +29,7 @@ module aplite_hse_tb;
   localparam bit [11:0] REG_ENTRY_VALID  = 12'h028;
   localparam bit [11:0] REG_ENTRY0       = 12'h040;
   localparam bit [11:0] REG_COUNT0       = 12'h100;
-  localparam bit [31:0] ID_VALUE         = 32'h4853_4501;
+  localparam bit [31:0] ID_VALUE         = 32'h4853_4502;
 
   localparam int AHB_OKAY  = 0;
   localparam int AHB_ERROR = 1;
@@ -164,6 +164,13 @@ module aplite_hse_tb;
   int     snapshot_timing_late = 0;
   bit     snapshot_timing_wanted = 0;
   int     candidates_peak = 1;
+  int     key_split_lines = 0;
+  int     key_split_back_to_back = 0;    // from beats taken at consecutive edges
+  int     key_split_same_beat = 0;       // with the line of a held header from the same beat
+  int     key_split_held_header = 0;     // HEADER_SPLIT and KEY_SPLIT on one line
+  int     key_split_pairs = 0;           // two KEY_SPLIT lines in one stash beat
+  int     key_split_moving = 0;          // snapshot trials with KEY_SPLIT moving at edges -3 to 0
+  bit     key_split_wanted = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -644,10 +651,41 @@ module aplite_hse_tb;
     if (data[432 +: 8] == FLAG_NOTICE) begin
       notices_out++;
     end
+    count_key_split(matched);
     if (matched.header_tag >= 0 && matched.header_tag > payload_tag) begin
       fail($sformatf("stash line %s left before the payload beat holding its header", line_text(data, target)));
     end
     check_latency(matched);
+  endfunction
+
+  // KEY_SPLIT CASES
+  int       previous_line_tag = -1;
+  bit [7:0] previous_line_flags = 0;
+  longint   previous_key_split_edge = -10;
+
+  function automatic void count_key_split(line_t line);
+    bit [7:0] flags = line.data[432 +: 8];
+    bit       key_split = (flags & FLAG_KEY_SPLIT) != 0;
+
+    if (line.latency_tag >= 0 && line.latency_tag == previous_line_tag &&
+        (key_split || (previous_line_flags & FLAG_KEY_SPLIT) != 0) &&
+        ((flags | previous_line_flags) & FLAG_HEADER_SPLIT) != 0) begin
+      key_split_same_beat++;
+    end
+    if (key_split) begin
+      key_split_lines++;
+      if ((flags & FLAG_HEADER_SPLIT) != 0) begin
+        key_split_held_header++;
+      end
+      if (line.latency_tag >= 0) begin
+        if (take_cycle[line.latency_tag] == previous_key_split_edge + 1) begin
+          key_split_back_to_back++;
+        end
+        previous_key_split_edge = take_cycle[line.latency_tag];
+      end
+    end
+    previous_line_tag   = line.latency_tag;
+    previous_line_flags = flags;
   endfunction
 
   // LATENCY BOUND
@@ -973,6 +1011,9 @@ module aplite_hse_tb;
         fail("stash beat with one line has upper data or target bits set");
       end
       if (stash_tready) begin
+        if (two && (stash_tdata[432 +: 8] & FLAG_KEY_SPLIT) != 0 && (stash_tdata[944 +: 8] & FLAG_KEY_SPLIT) != 0) begin
+          key_split_pairs++;
+        end
         check_line(stash_tdata[511:0], stash_tuser[7:0]);
         if (two) begin
           check_line(stash_tdata[1023:512], stash_tuser[15:8]);
@@ -1102,6 +1143,7 @@ module aplite_hse_tb;
   // RESET PULSES
   real  core_fall_ns = -1.0e9;
   real  core_rise_ns = -1.0e9;
+  real  ahb_fall_ns = -1.0e9;
   event core_reset_start;
   event ahb_reset_start;
   real  core_reset_ns = 16.0;
@@ -1116,7 +1158,8 @@ module aplite_hse_tb;
   end
 
   always @(ahb_reset_start) begin
-    hresetn = 0;
+    hresetn     = 0;
+    ahb_fall_ns = $realtime;
     #(ahb_reset_ns);
     hresetn = 1;
   end
@@ -1227,6 +1270,8 @@ module aplite_hse_tb;
   // SNAPSHOTS
   longint unsigned snapshot [COUNTERS];
   longint          snapshot_edge = 0;    // edge 0 of the last CONTROL write
+  real             snapshot_asked_ns = -1.0e9;
+  bit              snapshot_every_beat = 0;
 
   function automatic string counters_text(longint unsigned values [COUNTERS]);
     string text = "";
@@ -1252,6 +1297,7 @@ module aplite_hse_tb;
     bit           beat_offsets = 0;     // record starts at offsets 40 to 63 of a beat
     bit           fixed_32 = 0;
     int           next_kind = 0;       // malformed kind of the next record, 0 for a random one
+    int           key_shortest = 0;
     bit           paused = 0;
   endclass
 
@@ -1284,6 +1330,9 @@ module aplite_hse_tb;
       length = pick(source.min_length, source.max_length);
     end
     key_length    = pick(0, smaller(32, length - 16));
+    if (source.key_shortest > 0) begin
+      key_length = pick(smaller(source.key_shortest, length - 16), smaller(32, length - 16));
+    end
     header_length = 32'(length);
 
     case (kind)
@@ -1352,6 +1401,7 @@ module aplite_hse_tb;
   int gap_percent = 0;
   int gap_longest = 1;
   int stray_first_percent = 0;
+  int key_cut_percent = 0;
 
   function automatic segment_item make_segment(sender source, int from, int length);
     segment_item item = new;
@@ -1414,7 +1464,14 @@ module aplite_hse_tb;
   // SEGMENT SIZES
   // With some chance a segment ends inside the next record's length field, header or key.
   function automatic int segment_length(sender source, int longest);
-    int choice = pick(0, 99);
+    int choice;
+    if (key_cut_percent > 0 && chance(key_cut_percent)) begin
+      int cut = key_cut(source);
+      if (cut - source.next <= longest) begin
+        return cut - source.next;
+      end
+    end
+    choice = pick(0, 99);
     if (choice < 25) begin
       int record = record_after(source, source.next);
       int cut;
@@ -1434,6 +1491,34 @@ module aplite_hse_tb;
       return pick(25, 256);
     end
     return pick(257, longest);
+  endfunction
+
+  // A cut inside the key of one of the next three records, or now and then inside a header
+  function automatic int key_cut(sender source);
+    int record = record_after(source, source.next);
+    int key_length;
+    repeat (pick(0, 2)) begin
+      record = record_after(source, record);
+    end
+    key_length = int'(source.bytes[record + 4]);
+    if (key_length < 2 || chance(20)) begin
+      return record + pick(1, 15);
+    end
+    return record + 16 + pick(1, key_length - 1);
+  endfunction
+
+  function automatic void retire(sender gone [$]);
+    sender kept [$];
+    foreach (senders[i]) begin
+      bit found = 0;
+      foreach (gone[j]) begin
+        found |= senders[i] == gone[j];
+      end
+      if (!found) begin
+        kept.push_back(senders[i]);
+      end
+    end
+    senders = kept;
   endfunction
 
   // Active connection, or -1
@@ -1462,6 +1547,15 @@ module aplite_hse_tb;
     if (latency_cases_wanted && (checked_crossing == 0 || checked_split == 0 || checked_end_split == 0 ||
                                  checked_split_end == 0)) begin
       fail("a case of the latency bound was never checked");
+    end
+    if (key_split_wanted) begin
+      $display("NOTE key_split lines %0d back_to_back %0d same_beat %0d held_header %0d pairs %0d moving %0d",
+               key_split_lines, key_split_back_to_back, key_split_same_beat, key_split_held_header, key_split_pairs,
+               key_split_moving);
+      if (key_split_back_to_back == 0 || key_split_same_beat == 0 || key_split_held_header == 0 ||
+          key_split_pairs == 0 || key_split_moving == 0) begin
+        fail("a KEY_SPLIT case was never checked");
+      end
     end
     if (snapshot_timing_wanted) begin
       $display("NOTE snapshot timing checked %0d late %0d", snapshot_timing_checked, snapshot_timing_late);
@@ -2027,6 +2121,7 @@ module aplite_hse_tb;
       if (view == 2) begin
         fail("CONTROL write got OKAY while the core domain was in reset");
       end
+      snapshot_asked_ns = $realtime;
 
       begin
         int polls = 0;
@@ -2165,19 +2260,29 @@ module aplite_hse_tb;
     // One connection of 64-byte records, one record to a beat, keeps RECORDS moving at every
     // clk_core edge around a CONTROL write, with first beats and a discarded beat placed at
     // chosen edges from edge 0. Each trial first moves hclk so that its rising edges fall a
-    // set fraction of a cycle after the clk_core edges.
-    task automatic snapshot_timing();
+    // set fraction of a cycle after the clk_core edges. With key_split set, every record has a
+    // 32-byte key, the stream is cut 30 bytes into a record and every beat is a segment of its
+    // own, so that each beat ends inside a key and KEY_SPLIT moves at every edge as well. A
+    // longer segment is avoided there because its records would straddle beats, and the
+    // interface does not say which of the two beats such a record's count belongs to.
+    task automatic snapshot_timing(bit key_split = 0);
       real   phases [6] = '{0.04, 0.2, 0.35, 0.62, 0.8, 0.96};
       sender probe = add_sender(unused_conn());
       probe.min_length = 64;
       probe.max_length = 64;
+      probe.key_shortest = key_split ? 32 : 0;
       init_sender(probe);
+      if (key_split) begin
+        send_next(probe, 30);
+      end
       ahb_noise   = 0;
       queue_depth = 64;
+      snapshot_every_beat = key_split;
       foreach (phases[i]) begin
         snapshot_trial(probe, phases[i], 1, 0);
         snapshot_trial(probe, phases[i], 0, i % 4 - 1);
       end
+      snapshot_every_beat = 0;
       queue_depth = 4;
       ahb_noise   = 1;
     endtask
@@ -2216,6 +2321,13 @@ module aplite_hse_tb;
         kind[at_write + offset]     = 1;
         kind[at_write + offset + 1] = 2;
         kind[at_write + offset + 2] = 1;
+      end
+      if (snapshot_every_beat) begin
+        foreach (kind[k]) begin
+          if (kind[k] == 0) begin
+            kind[k] = 1;
+          end
+        end
       end
       drive_hold = 1;
       for (int k = 0; k < kind.size(); k++) begin
@@ -2291,11 +2403,16 @@ module aplite_hse_tb;
         end
       end
       log_keep_from = -1;
+      if (history[SNAPSHOT_LOOK - 3][CNT_KEY_SPLIT] < history[SNAPSHOT_LOOK - 2][CNT_KEY_SPLIT] &&
+          history[SNAPSHOT_LOOK - 2][CNT_KEY_SPLIT] < history[SNAPSHOT_LOOK - 1][CNT_KEY_SPLIT] &&
+          history[SNAPSHOT_LOOK - 1][CNT_KEY_SPLIT] < history[SNAPSHOT_LOOK][CNT_KEY_SPLIT]) begin
+        key_split_moving++;
+      end
       judge_snapshot(base, history, phase);
     endtask
 
-    // SEGMENTS and DISCARDED must hold the beats taken up to edge 0 and the other seven those
-    // taken up to edge -2, or all nine one edge later where the request's synchronizer
+    // SEGMENTS and DISCARDED must hold the beats taken up to edge 0 and the other eight those
+    // taken up to edge -2, or all ten one edge later where the request's synchronizer
     // resolved late.
     task automatic judge_snapshot(candidate base, longint unsigned history [2 * SNAPSHOT_LOOK + 1][COUNTERS],
                                   real phase);
@@ -2350,7 +2467,7 @@ module aplite_hse_tb;
 
     function automatic string counter_name(int n);
       string names [COUNTERS] = '{"SEGMENTS", "RECORDS", "AHEAD", "DUPLICATES", "RESYNCS", "MALFORMED", "NOTICES",
-                                  "DISCARDED", "NO_CONN"};
+                                  "DISCARDED", "NO_CONN", "KEY_SPLIT"};
       return names[n];
     endfunction
 
@@ -2995,8 +3112,9 @@ module aplite_hse_tb;
       int        result;
       sender     source;
       bit [11:0] read_only [$] = '{REG_ID, REG_CONFIG, REG_STATUS, REG_CMD_STATUS, REG_CMD_EXPECTED, REG_ENTRY_VALID,
-                                   REG_ENTRY0, 12'h05C, REG_COUNT0, 12'h104, 12'h140, 12'h144};
-      bit [11:0] unmapped [$] = '{12'h02C, 12'h030, 12'h03C, 12'h060, 12'h0FC, 12'h148, 12'h14C, 12'h200, 12'h7FC, 12'hFFC};
+                                   REG_ENTRY0, 12'h05C, REG_COUNT0, 12'h104, 12'h140, 12'h144,
+                                   12'h148, 12'h14C};
+      bit [11:0] unmapped [$] = '{12'h02C, 12'h030, 12'h03C, 12'h060, 12'h0FC, 12'h150, 12'h154, 12'h200, 12'h7FC, 12'hFFC};
 
       power_on(real'(pick(16, 30)) * period_ns);
       read_config();
@@ -3487,6 +3605,248 @@ module aplite_hse_tb;
       check_counters_quiet();
     endtask
 
+    // KEY_SPLIT
+    // Every one-beat segment ends inside a 32-byte key, so each beat makes one KEY_SPLIT line.
+    // With stalls, the stash port drops ready now and then, and the lines that wait leave two
+    // to a stash beat.
+    task automatic key_split_burst(int segments, bit stalls);
+      sender burst [$];
+      repeat (8) begin
+        sender source = add_sender(unused_conn());
+        source.min_length   = 64;
+        source.max_length   = 64;
+        source.key_shortest = 32;
+        init_sender(source);
+        send_next(source, 30);
+        burst.push_back(source);
+      end
+      wait_ingress_idle();
+      settle_outputs(16);
+
+      queue_depth = 16;
+      rate_check  = !stalls;
+      for (int n = 0; n < segments; n++) begin
+        if (stalls && n % 20 == 10) begin
+          drop_which = 1;
+          drop_start = cycle + pick(2, 6);
+          drop_stop  = drop_start + pick(2, 6);
+        end
+        send_next(burst[n % burst.size()], 64);
+      end
+      wait_ingress_idle();
+      rate_check  = 0;
+      queue_depth = 4;
+      drop_start  = -1;
+      drop_stop   = -1;
+      drain();
+      check_counters_quiet();
+      retire(burst);
+    endtask
+
+    // A held header is completed by a one-beat segment that ends inside the next record's key,
+    // so the beat makes a HEADER_SPLIT line and a KEY_SPLIT line, or the completing segment ends
+    // inside the held record's own key. The completing segments of six connections are sent
+    // back to back.
+    task automatic key_split_held_headers(int rounds);
+      sender group [$];
+      int    held_at [6];
+      repeat (6) begin
+        sender source = add_sender(unused_conn());
+        source.min_length   = 24;
+        source.max_length   = 40;
+        source.key_shortest = 8;
+        init_sender(source);
+        group.push_back(source);
+      end
+      queue_depth = 16;
+      for (int round = 0; round < rounds; round++) begin
+        foreach (group[i]) begin
+          held_at[i] = record_after(group[i], group[i].next);
+          send_next(group[i], held_at[i] + pick(1, 15) - group[i].next);
+        end
+        wait_ingress_idle();
+        drive_hold = 1;
+        foreach (group[i]) begin
+          sender source = group[i];
+          int    cut;
+          if ((i + round) % 2 == 0) begin
+            int record = record_after(source, held_at[i]);
+            int key_length = int'(source.bytes[record + 4]);
+            int room = source.next + 64 - (record + 16);
+            cut = record + 16 + pick(1, room >= 1 ? smaller(key_length - 1, room) : key_length - 1);
+          end else begin
+            cut = held_at[i] + 16 + pick(1, int'(source.bytes[held_at[i] + 4]) - 1);
+          end
+          send_next(source, cut - source.next);
+        end
+        @(negedge clk_core);
+        drive_hold = 0;
+      end
+      wait_ingress_idle();
+      queue_depth = 4;
+      drain();
+      check_counters_quiet();
+      retire(group);
+    endtask
+
+    // Each reset alone and both together, each landing during a snapshot, in traffic whose
+    // segments mostly end inside keys.
+    task automatic key_split_resets();
+      int kinds_in_snapshot [3] = '{0, 0, 0};
+      repeat (5) begin
+        sender source = add_sender(unused_conn());
+        source.min_length   = 40;
+        source.max_length   = 160;
+        source.key_shortest = 4;
+        init_sender(source);
+      end
+      key_cut_percent = 70;
+      traffic_longest = 400;
+      start_traffic();
+      repeat (200) @(negedge clk_core);
+      check_counters_busy();
+
+      for (int step = 0; step < 12; step++) begin
+        int  kind = step % 3;    // 0 core, 1 register, 2 both
+        real delay = real'(2 + 4 * (step / 3) + pick(0, 3)) * period_ns;
+        real lock_ns = 0.0;
+        real finished_ns = 0.0;
+        bit  ok;
+        fork
+          begin
+            take_snapshot(ok);
+            finished_ns = $realtime;
+          end
+          begin
+            while (!ahb_lock) begin
+              @(negedge clk_core);
+            end
+            lock_ns = $realtime;
+            #(delay);
+            fork
+              if (kind != 1) core_reset_pulse(16.0 * period_ns);
+              if (kind != 0) begin
+                #(real'(pick(0, 3)) * period_ns);
+                ahb_reset_pulse(16.0 * period_ns);
+              end
+            join
+          end
+        join
+        if ((kind == 1 || (core_fall_ns > snapshot_asked_ns && core_fall_ns < finished_ns)) &&
+            (kind == 0 || (ahb_fall_ns > snapshot_asked_ns && ahb_fall_ns < finished_ns)) && snapshot_asked_ns > lock_ns) begin
+          kinds_in_snapshot[kind]++;
+        end
+        if (kind != 0) begin
+          check_cleared_registers();
+        end
+        stop_traffic();
+        if (kind != 1) begin
+          restart_all();
+        end
+        drain();
+        check_counters_quiet();
+        start_traffic();
+        repeat (pick(60, 160)) @(negedge clk_core);
+      end
+
+      first_access_after_core_reset();
+      access_at_register_release();
+      stop_traffic();
+      restart_all();
+      start_traffic();
+      repeat (300) @(negedge clk_core);
+      check_counters_busy();
+      stop_traffic();
+      drain();
+      check_counters_quiet();
+      key_cut_percent = 0;
+      $display("NOTE key_split resets in a snapshot: core %0d register %0d both %0d", kinds_in_snapshot[0],
+               kinds_in_snapshot[1], kinds_in_snapshot[2]);
+      foreach (kinds_in_snapshot[k]) begin
+        if (kinds_in_snapshot[k] == 0) begin
+          fail($sformatf("no reset of kind %0d landed during a snapshot", k));
+        end
+      end
+    endtask
+
+    // STALLED SNAPSHOTS
+    // Every line of the burst is a KEY_SPLIT line, so a snapshot taken while the
+    // stash port stalls must show RECORDS and KEY_SPLIT moved by the same amount.
+    task automatic key_split_stall_snapshots(int segments);
+      sender burst [$];
+      bit    ok;
+      bit    sending = 1;
+      longint base_difference;
+      int    checked = 0;
+      int    unequal = 0;
+      repeat (8) begin
+        sender source = add_sender(unused_conn());
+        source.min_length   = 64;
+        source.max_length   = 64;
+        source.key_shortest = 32;
+        init_sender(source);
+        send_next(source, 30);
+        burst.push_back(source);
+      end
+      wait_ingress_idle();
+      settle_outputs(16);
+      check_counters_quiet();
+      base_difference = longint'(snapshot[CNT_RECORDS]) - longint'(snapshot[CNT_KEY_SPLIT]);
+      queue_depth = 16;
+      stash_ready_percent = 35;
+      fork
+        begin
+          for (int n = 0; n < segments; n++) begin
+            send_next(burst[n % burst.size()], 64);
+          end
+          wait_ingress_idle();
+          sending = 0;
+        end
+        begin
+          while (sending) begin
+            take_snapshot(ok);
+            if (ok) begin
+              checked++;
+              if (longint'(snapshot[CNT_RECORDS]) - longint'(snapshot[CNT_KEY_SPLIT]) != base_difference) begin
+                unequal++;
+                fail($sformatf("stalled snapshot: RECORDS %0d KEY_SPLIT %0d, difference %0d, expected %0d",
+                               snapshot[CNT_RECORDS], snapshot[CNT_KEY_SPLIT],
+                               longint'(snapshot[CNT_RECORDS]) - longint'(snapshot[CNT_KEY_SPLIT]), base_difference));
+              end
+            end
+          end
+        end
+      join
+      $display("NOTE stall probe: %0d snapshots checked, %0d with RECORDS and KEY_SPLIT apart", checked, unequal);
+      if (checked < 10) begin
+        fail("stall probe: fewer than 10 snapshots");
+      end
+      stash_ready_percent = 100;
+      queue_depth = 4;
+      drain();
+      check_counters_quiet();
+      retire(burst);
+    endtask
+
+    task automatic test_key_split_stall();
+      power_on(16.0 * period_ns);
+      read_config();
+      key_split_stall_snapshots(600);
+    endtask
+
+    task automatic test_key_split();
+      key_split_wanted       = 1;
+      snapshot_timing_wanted = 1;
+      power_on(16.0 * period_ns);
+      read_config();
+      key_split_burst(240, 0);
+      key_split_burst(240, 1);
+      key_split_held_headers(30);
+      snapshot_timing(1);
+      check_counters_quiet();
+      key_split_resets();
+    endtask
+
     // Everything at once
     task automatic test_random();
       power_on(real'(pick(16, 30)) * period_ns);
@@ -3542,7 +3902,7 @@ module aplite_hse_tb;
       expect_entry(model, "after a key split", 3, 1110, 42, 0, 0);
       expect_value("payload beats", model.beats.size(), 3);
       expect_value("offset of the third segment", model.beats[2].offset, 1090);
-      expect_counts(model, "split records", '{3, 3, 0, 0, 0, 0, 0, 0, 0});
+      expect_counts(model, "split records", '{3, 3, 0, 0, 0, 0, 0, 0, 0, 1});
 
       // Join with a notice
       model = new;
@@ -3556,7 +3916,7 @@ module aplite_hse_tb;
       expect_line(model, "record at 2100", 2100, 5, 4, 0, 4, 8'h33);
       expect_line(model, "notice", 2200, 5, 0, FLAG_NOTICE, 0, 8'h33);
       expect_entry(model, "after a notice", 5, 2300, -1, 1, 0);
-      expect_counts(model, "notice", '{2, 2, 1, 0, 1, 0, 1, 0, 0});
+      expect_counts(model, "notice", '{2, 2, 1, 0, 1, 0, 1, 0, 0, 0});
 
       // RESYNC window
       outcome = model.command(OP_RESYNC, 5, 2200, 0);
@@ -3599,7 +3959,7 @@ module aplite_hse_tb;
       feed(model, 6, 3000, stream, 1000, 1100);
       feed(model, 6, 3000, stream, 1050, 1150);
       expect_entry(model, "after an overlap", 6, 4150, -1, 1, 0);
-      expect_counts(model, "covered join", '{6, 2, 1, 1, 1, 0, 0, 0, 0});
+      expect_counts(model, "covered join", '{6, 2, 1, 1, 1, 0, 0, 0, 0, 0});
 
       // Malformed kinds
       model = new;
@@ -3634,7 +3994,7 @@ module aplite_hse_tb;
         end
         expect_entry(model, $sformatf("after malformed %0d", kind), 8'(10 + kind), 64, -1, 1, 0);
       end
-      expect_counts(model, "malformed", '{5, 4, 0, 0, 4, 4, 0, 0, 0});
+      expect_counts(model, "malformed", '{5, 4, 0, 0, 4, 4, 0, 0, 0, 0});
 
       // Stray beat and three-part header
       model = new;
@@ -3657,7 +4017,7 @@ module aplite_hse_tb;
       feed(model, 8, 5000, stream, 10, 60);
       expect_line(model, "three-part header", 5000, 8, 10, FLAG_HEADER_SPLIT, 10, 8'h66);
       expect_line(model, "record at 5040", 5040, 8, 10, FLAG_KEY_SPLIT, 4, 8'h66);
-      expect_counts(model, "three parts", '{3, 2, 0, 0, 0, 0, 0, 1, 0});
+      expect_counts(model, "three parts", '{3, 2, 0, 0, 0, 0, 0, 1, 0, 1});
 
       // Second range
       model = new;
@@ -3667,14 +4027,49 @@ module aplite_hse_tb;
       feed(model, 14, 0, stream, 200, 300);
       feed(model, 14, 0, stream, 500, 600);
       expect_entry(model, "after a second range", 14, 600, -1, 1, 0);
-      expect_counts(model, "second range", '{2, 0, 2, 0, 1, 0, 0, 0, 0});
+      expect_counts(model, "second range", '{2, 0, 2, 0, 1, 0, 0, 0, 0, 0});
 
       $display("SUMMARY model self-test: %0d errors", errors);
     endtask
 
     // DISPATCH
+    // Several tests can share a run (+test=random,key_split). Each later one starts from
+    // its own power-on with the bench settings back at their defaults.
     task automatic run_test();
-      case (test_name)
+      string names [$];
+      int    from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+      foreach (names[i]) begin
+        if (i > 0) begin
+          bench_defaults();
+        end
+        run_one(names[i]);
+      end
+    endtask
+
+    task automatic bench_defaults();
+      senders.delete();
+      gap_percent         = 0;
+      gap_longest         = 1;
+      key_cut_percent     = 0;
+      stray_first_percent = 0;
+      stash_ready_percent = 100;
+      pay_ready_percent   = 100;
+      traffic_longest     = 1500;
+      queue_depth         = 4;
+      rate_check          = 0;
+      ahb_noise           = 1;
+      drop_start          = -1;
+      drop_stop           = -1;
+    endtask
+
+    task automatic run_one(string name);
+      case (name)
         "selftest":     model_selftest();
         "workload":     test_workload();
         "records32":    test_records32();
@@ -3688,7 +4083,9 @@ module aplite_hse_tb;
         "reset_ahb":    test_reset_ahb();
         "reset_both":   test_reset_both();
         "random":       test_random();
-        default:        fail($sformatf("unknown test %s", test_name));
+        "key_split":    test_key_split();
+        "key_split_stall": test_key_split_stall();
+        default:        fail($sformatf("unknown test %s", name));
       endcase
     endtask
 

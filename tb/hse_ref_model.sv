@@ -1,7 +1,7 @@
 package hse_ref_model_pkg;
 
   // COUNTERS
-  localparam int COUNTERS       = 9;
+  localparam int COUNTERS       = 10;
   localparam int CNT_SEGMENTS   = 0;
   localparam int CNT_RECORDS    = 1;
   localparam int CNT_AHEAD      = 2;
@@ -11,6 +11,7 @@ package hse_ref_model_pkg;
   localparam int CNT_NOTICES    = 6;
   localparam int CNT_DISCARDED  = 7;
   localparam int CNT_NO_CONN    = 8;
+  localparam int CNT_KEY_SPLIT  = 9;
 
   // COMMANDS AND RESULTS
   localparam bit [1:0] OP_INIT    = 2'd0;
@@ -388,6 +389,7 @@ package hse_ref_model_pkg;
         count[CNT_MALFORMED]++;
       end else if (present < int'(header[39:32])) begin
         flags |= FLAG_KEY_SPLIT;
+        count[CNT_KEY_SPLIT]++;
       end
       if (was_split) begin
         flags |= FLAG_HEADER_SPLIT;

@@ -16,11 +16,13 @@ module back_tb;
   logic             clk;
   logic             rst_n;
   logic             parse_valid;
+  logic             parse_loaded;
   beat_t            parse_beat;
   lane_t            parse_lane [RECORD_LANES];
   split_t           parse_split;
   notice_t          parse_notice;
   logic             pipe_en;
+  logic [1:0]       key_split_count;
   logic             stash_tvalid;
   logic             stash_tready;
   logic [1023:0]    stash_tdata;
@@ -38,28 +40,30 @@ module back_tb;
   hse_back #(
     .RECORD_LANES (RECORD_LANES)
   ) dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .test_enable  (1'b0),
-    .parse_valid  (parse_valid),
-    .parse_beat   (parse_beat),
-    .parse_lane   (parse_lane),
-    .parse_split  (parse_split),
-    .parse_notice (parse_notice),
-    .pipe_en      (pipe_en),
-    .stash_tvalid (stash_tvalid),
-    .stash_tready (stash_tready),
-    .stash_tdata  (stash_tdata),
-    .stash_tkeep  (stash_tkeep),
-    .stash_tuser  (stash_tuser),
-    .pay_tvalid   (pay_tvalid),
-    .pay_tready   (pay_tready),
-    .pay_tdata    (pay_tdata),
-    .pay_tkeep    (pay_tkeep),
-    .pay_tlast    (pay_tlast),
-    .pay_conn     (pay_conn),
-    .pay_offset   (pay_offset),
-    .pay_unparsed (pay_unparsed)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_enable     (1'b0),
+    .parse_valid     (parse_valid),
+    .parse_beat      (parse_beat),
+    .parse_lane      (parse_lane),
+    .parse_split     (parse_split),
+    .parse_notice    (parse_notice),
+    .parse_loaded    (parse_loaded),
+    .pipe_en         (pipe_en),
+    .key_split_count (key_split_count),
+    .stash_tvalid    (stash_tvalid),
+    .stash_tready    (stash_tready),
+    .stash_tdata     (stash_tdata),
+    .stash_tkeep     (stash_tkeep),
+    .stash_tuser     (stash_tuser),
+    .pay_tvalid      (pay_tvalid),
+    .pay_tready      (pay_tready),
+    .pay_tdata       (pay_tdata),
+    .pay_tkeep       (pay_tkeep),
+    .pay_tlast       (pay_tlast),
+    .pay_conn        (pay_conn),
+    .pay_offset      (pay_offset),
+    .pay_unparsed    (pay_unparsed)
   );
 
   initial clk = 1'b0;
@@ -99,6 +103,7 @@ module back_tb;
   int     idle_cycles;
   int     two_line_beats;
   int     flag_count [4];
+  int     key_split_total;
   int     stall_cycles;
 
   function automatic logic [7:0] window_byte(input logic [1023:0] window, input int index);
@@ -445,6 +450,8 @@ module back_tb;
     end
 
     // Front half model: the S2 register loads only while pipe_en is high.
+    key_split_total <= key_split_total + int'(key_split_count);
+    parse_loaded    <= rst_n && pipe_en;
     if (rst_n && pipe_en) begin
       case (phase)
         1: begin
@@ -508,6 +515,8 @@ module back_tb;
     two_line_beats   = 0;
     stall_cycles     = 0;
     for (int f = 0; f < 4; f++) flag_count[f] = 0;
+    key_split_total  = 0;
+    parse_loaded     = 1'b0;
     random_left      = RANDOM_PASSES;
     have_beat = 1'b0;
     stash_percent    = 100;
@@ -551,6 +560,10 @@ module back_tb;
         || beats_checked != beats_made) begin
       $error("checked %0d of %0d lines and %0d of %0d payload beats", lines_checked, lines_made,
              beats_checked, beats_made);
+      errors++;
+    end
+    if (key_split_total != flag_count[1]) begin
+      $error("KEY_SPLIT count %0d, but %0d lines had the flag", key_split_total, flag_count[1]);
       errors++;
     end
     if (rate_stalls != 0) begin

@@ -232,8 +232,8 @@ module regs_tb;
     applied_seq    = cmd_seq;
     applied_target = cmd_target;
 
-    // Results of INIT and DISABLE are junk, which the hclk side must not take.
-    cmd_expected    <= $urandom;
+    // The entry of INIT, RESYNC and DISABLE is junk, which the hclk side must not take.
+    cmd_expected    <= entry.expected;
     cmd_entry       <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     cmd_entry_valid <= 1'($urandom);
     cmd_result      <= RESULT_DONE;
@@ -244,6 +244,7 @@ module regs_tb;
         entry.expected         = cmd_seq;
         entry.target           = cmd_target;
         table_entry[cmd_conn]  = entry;
+        cmd_expected          <= cmd_seq;
         conn_valid[cmd_conn]  <= 1'b1;
       end
       CMD_RESYNC: begin
@@ -599,10 +600,8 @@ module regs_tb;
       fail($sformatf("%s: tracker got op %0d conn %0h seq %0h target %0h", what, applied_op, applied_conn, applied_seq, applied_target));
     end
 
-    model_result = cmd_result;
-    if (op == CMD_READ || op == CMD_RESYNC) begin
-      model_expected = cmd_expected;
-    end
+    model_result   = cmd_result;
+    model_expected = cmd_expected;
     if (op == CMD_READ) begin
       model_entry       = cmd_entry;
       model_entry_valid = cmd_entry_valid;
@@ -713,10 +712,11 @@ module regs_tb;
   // TESTS
   task automatic test_register_map();
     logic [31:0] value;
-    logic [11:0] read_only [10] = '{12'h000, 12'h004, 12'h00C, 12'h020, 12'h024, 12'h028, 12'h040, 12'h05C, 12'h100, 12'h144};
-    logic [11:0] unmapped [11] = '{12'h02C, 12'h030, 12'h03C, 12'h060, 12'h0FC, 12'h148, 12'h14C, 12'h1FC, 12'h200, 12'h800, 12'hFFC};
+    logic [11:0] read_only [12] = '{12'h000, 12'h004, 12'h00C, 12'h020, 12'h024, 12'h028, 12'h040, 12'h05C, 12'h100, 12'h144,
+                                    12'h148, 12'h14C};
+    logic [11:0] unmapped [11] = '{12'h02C, 12'h030, 12'h03C, 12'h060, 12'h0FC, 12'h150, 12'h154, 12'h1FC, 12'h200, 12'h800, 12'hFFC};
 
-    expect_register(12'h000, 32'h4853_4501, "ID");
+    expect_register(12'h000, 32'h4853_4502, "ID");
     expect_register(12'h004, 32'h2, "CONFIG");
     expect_register(12'h008, 32'h0, "CONTROL");
     expect_register(12'h00C, 32'h0, "STATUS");
