@@ -1029,6 +1029,148 @@ with half the fill to spare. The sign-off check measured 11.9 mV (1.70%)
 on the worse rail in run 07, against the model's 12.9 mV, with every
 strap end on the four edges fed.
 
+Spare cells
+-----------
+
+From release 1.3 the base layout carries spare cells, so that a late fix
+can be made in metal alone. They sit in clusters on a regular grid, each
+cluster a small set of the gates that the likely fixes need, with its own
+tie cells. In the base every spare input is tied low and every output is
+open, so the spares take no part in the function, the scan chains or the
+clock trees.
+
+Cluster mix
+~~~~~~~~~~~
+
+The fixes we expect are a counter or register field, a term of the
+register read mux, and a state-machine or flag condition in the tracker,
+the counters, the register file or the stash build. The mix of one
+cluster follows from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Reason
+   * - SDFHx1 (LVT)
+     - 3
+     - a register bit of a field or flag, in the design's own scan flop
+   * - XOR2x1
+     - 2
+     - a counter's increment bit, a parity or compare bit
+   * - XNOR2x1
+     - 1
+     - an equality bit of a compare
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - a condition term, and an enable or clear of a flag
+   * - NAND3x1
+     - 1
+     - a three-way condition, such as a decode of a register address
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - a set-or-hold term of a flag in one cell
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - a two-way select in one cell, inverted
+   * - AO22x1
+     - 2
+     - a read-mux term or, with an inverter on its select, a MUX2 (the kit
+       has no MUX2 outside the barred weak cells)
+   * - AND2x2, OR2x2
+     - 1 each
+     - a gated term without an inversion
+   * - INVx1
+     - 2
+     - a select or polarity inversion
+   * - INVx3, BUFx2, BUFx4
+     - 1 each
+     - a stronger driver for a fix with a larger load, or hold delay
+   * - TIEHIx1
+     - 1
+     - a constant one for a fix, its output open in the base
+   * - TIELOx1
+     - 3
+     - the ties of the cluster's own inputs
+
+Every cell is LVT, as the logic around it, since a metal-only fix cannot
+change a cell's threshold. A cluster holds 28 cells and 3.6 um2, in three
+rows of about 4.7 um. Its 60 inputs go on the TIELOs at most 24 a tie:
+the flops' 12 inputs (D, SI, SE and CLK) on the first, the gates' 48 on
+the other two.
+
+Grid
+~~~~
+
+The cluster centres stand on a grid of 6 columns and 9 rows, evenly
+spaced at 21.7 um in x and 20.6 um in y, so no two neighbouring clusters
+are more than 30 um apart. The columns keep 8.8 um clear of the core's
+west edge and 12.1 um of its east edge, where the ingress and the stash
+and payload port registers stand (within 6 and 7 um of the edges in
+release 1.1). A grid point whose cluster would meet a macro, its halo or
+its pin channel is left out. That removes the three western columns'
+first two and last two rows, 12 of 54 points, which leaves 42 clusters,
+1,176 cells and 126 spare flops. Their area is 151.3 um2, about 1.3% of
+the cell area, inside the range of 1 to 3% that we aimed for. They count
+in the utilization, and the outline stays the locked one.
+
+The spare-cell report gives the largest distance from any row site to the
+nearest spare flop, and for each spare flop the nearest clock leaf of
+each domain. The hclk logic (register file and AHB side) stands in the
+west, between the two macro banks, and the western three columns serve
+it.
+
+Placement
+~~~~~~~~~
+
+The clusters are created at the placement stage, after global placement
+and the first repair, set in rows about their centres and legalized
+together with the logic. From then on they are locked. The gates, the
+tie cells and the tie nets are also held with dont_touch, so that repair,
+buffer removal and fill leave them as they are. Without the hold, repair
+gave each tied flop pin a tie cell of its own. The flops are locked but
+not held, because the tree builder stops on a held flop. A
+spare has no timing path (its inputs are constant and its outputs open),
+so no repair step resizes or moves it. The stage writes each spare's
+name, cell, place and cluster as the plan of record, and an own check
+holds the final layout to it.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only fix uses a spare as follows.
+
+- Each input that the fix needs is cut from its tie by removing the wire
+  from the tie net to that pin, and is wired to its new net. Inputs that
+  the fix does not need stay tied. The tie cell stays, with its other
+  loads.
+- A spare flop's clock pin is cut from its tie and wired to the nearest
+  leaf net of its domain that has room under the cluster size of 24. The
+  spare-cell report names the nearest leaf of each domain. The new sink
+  is an entry under the clock tree of the fix's [frozen] table.
+- The flop joins the chain of a flop on the same leaf: it is wired between
+  that flop and its successor (SI from the flop's QN, the successor's SI
+  from the spare's QN), and its SE joins the scan enable net of that
+  flop. Every SDFH inverts, so the chain's parity changes, which the scan
+  trace reports.
+- Hold on a new path is met with the spare buffers and inverters of the
+  nearest clusters, since a metal-only fix adds no cell.
+- The fix then runs sign-off with its own configuration: equivalence
+  against the new RTL, the [frozen] table with no cell added or moved,
+  timing, DRC and LVS. The own scan trace and shift simulation must then
+  find the used flop on its chain, and the spare-cell check is given the
+  list of spares that the fix used.
+
+Scan and clocks
+~~~~~~~~~~~~~~~
+
+The mission's rule that ``scan_clk`` drives every flop in scan shift
+holds for every functional flop. The spare flops are outside the function
+until a fix uses them. Their clocks are tied low, so no clock reaches
+them, and they are on no chain. The scan check and the clock check list
+them separately from the functional flops.
+
 Release 1.2 ECO
 ---------------
 

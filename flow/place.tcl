@@ -83,8 +83,176 @@ foreach bterm [$block getBTerms] {
 estimate_parasitics -placement
 repair_design
 
+# SPARE CELLS
+# Clusters on the plan's grid, created after global placement and repair, set
+# in rows about their centre, legalized with the logic and then locked. Every
+# input of a cluster is tied low by a tie cell of its own cluster, outputs stay
+# open. Gates, ties and tie nets are held with dont_touch, or repair gives each
+# tied pin a tie cell of its own. The flops are left free of it, since a held
+# flop stops the tree builder, and the lock keeps them in place.
+set spares {}
+if {$spares_on} {
+  set site_w [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
+  set cx0 [expr {[$core xMin] / double($dbu)}]
+  set cy0 [expr {[$core yMin] / double($dbu)}]
+  set cx1 [expr {[$core xMax] / double($dbu)}]
+  set cy1 [expr {[$core yMax] / double($dbu)}]
+  proc spare_grid {lo hi pitch} {
+    set count [expr {int(ceil(($hi - $lo) / $pitch - 1e-9)) + 1}]
+    lmap index [lsearch -all [lrepeat $count x] x] {expr {$lo + $index * ($hi - $lo) / ($count - 1)}}
+  }
+  set columns [spare_grid [expr {$cx0 + $spare_clear_west}] [expr {$cx1 - $spare_clear_east}] $spare_pitch_max]
+  set grid_rows [spare_grid [expr {$cy0 + $spare_clear_south}] [expr {$cy1 - $spare_clear_north}] $spare_pitch_max]
+
+  # One cluster's cells in order, flops first, then its tie cells.
+  set members {}
+  set input_pins 0
+  foreach {master count} $spare_mix {
+    set m [[ord::get_db] findMaster $master]
+    if {$m eq "NULL"} { error "spare master $master not in the libraries" }
+    for {set i 0} {$i < $count} {incr i} {
+      lappend members $m
+      foreach mterm [$m getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+          incr input_pins
+        }
+      }
+    }
+  }
+  set tie_count [expr {int(ceil(double($input_pins) / $spare_tie_pins))}]
+  set tie_master [[ord::get_db] findMaster $spare_tie_master]
+  set width_total 0
+  foreach m $members {
+    incr width_total [$m getWidth]
+  }
+  incr width_total [expr {$tie_count * [$tie_master getWidth]}]
+  set row_target [expr {int(ceil(double($width_total) / $spare_cluster_rows))}]
+  set box_w [expr {($row_target + 4 * $site_w) / double($dbu)}]
+  set box_h [expr {$spare_cluster_rows * $row_h / double($dbu)}]
+
+  # Macros with their halo, and their pin channel on the west, are kept clear.
+  set keepouts {}
+  lassign $macro_halo halo_x halo_y
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set b [$inst getBBox]
+    lappend keepouts [list [expr {[$b xMin] / double($dbu) - $macro_channel - $halo_x}] [expr {[$b yMin] / double($dbu) - $halo_y}] \
+      [expr {[$b xMax] / double($dbu) + $halo_x}] [expr {[$b yMax] / double($dbu) + $halo_y}]]
+  }
+
+  set clusters 0
+  set col_index 0
+  foreach x $columns {
+    set row_index 0
+    foreach y $grid_rows {
+      set cluster c${col_index}_r${row_index}
+      incr row_index
+      set bx0 [expr {$x - $box_w / 2}]
+      set by0 [expr {$y - $box_h / 2}]
+      set bx1 [expr {$x + $box_w / 2}]
+      set by1 [expr {$y + $box_h / 2}]
+      set blocked 0
+      foreach k $keepouts {
+        lassign $k kx0 ky0 kx1 ky1
+        if {$bx0 < $kx1 && $bx1 > $kx0 && $by0 < $ky1 && $by1 > $ky0} {
+          set blocked 1
+        }
+      }
+      if {$blocked} {
+        puts "spare cluster $cluster at [format %.2f $x] [format %.2f $y] left out: it meets a macro keep-out"
+        continue
+      }
+      incr clusters
+      # Cells in rows from the box's south-west corner, on the site and row grid.
+      set row_y [expr {[$core yMin] + int(round(($by0 - $cy0) * $dbu / $row_h)) * $row_h}]
+      set start_x [expr {[$core xMin] + int(round(($bx0 - $cx0) * $dbu / $site_w)) * $site_w}]
+      set pos_x $start_x
+      set row 0
+      set names {}
+      set counts [dict create]
+      set insts {}
+      set all_members [concat $members [lrepeat $tie_count $tie_master]]
+      foreach m $all_members {
+        if {$pos_x + [$m getWidth] > $start_x + $row_target + 2 * $site_w && $row < $spare_cluster_rows - 1} {
+          incr row
+          set pos_x $start_x
+        }
+        set kind [string tolower [regsub {_ASAP7_75t_\w+$} [$m getName] {}]]
+        dict incr counts $kind
+        set name ${spare_prefix}${cluster}_${kind}_[expr {[dict get $counts $kind] - 1}]
+        set inst [odb::dbInst_create $block $m $name]
+        $inst setLocation $pos_x [expr {$row_y + $row * $row_h}]
+        $inst setPlacementStatus PLACED
+        lappend insts $inst
+        incr pos_x [$m getWidth]
+      }
+      # Ties: the flops' inputs on the first tie cell, the gates' on the rest.
+      set ties [lmap inst $insts {expr {[$inst getMaster] eq $tie_master ? $inst : [continue]}}]
+      set tie_nets {}
+      foreach tie $ties {
+        set net [odb::dbNet_create $block [$tie getName]_net]
+        [$tie findITerm L] connect $net
+        lappend tie_nets $net
+      }
+      set tie_index 0
+      set on_tie 0
+      set flop_inputs 1
+      foreach inst $insts {
+        set master [$inst getMaster]
+        if {$master eq $tie_master} continue
+        set is_flop [regexp $scan_cell_pattern [$master getName]]
+        if {!$is_flop && $flop_inputs} {
+          set flop_inputs 0
+          incr tie_index
+          set on_tie 0
+        }
+        foreach iterm [$inst getITerms] {
+          set mterm [$iterm getMTerm]
+          if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+          if {$on_tie >= $spare_tie_pins} {
+            incr tie_index
+            set on_tie 0
+          }
+          if {$tie_index >= [llength $tie_nets]} { error "cluster $cluster needs more than $tie_count tie cells" }
+          $iterm connect [lindex $tie_nets $tie_index]
+          incr on_tie
+        }
+      }
+      foreach inst $insts {
+        if {![regexp $scan_cell_pattern [[$inst getMaster] getName]]} {
+          $inst setDoNotTouch 1
+        }
+        lappend spares [list $inst $cluster]
+      }
+      foreach net $tie_nets {
+        $net setDoNotTouch 1
+      }
+    }
+    incr col_index
+  }
+  puts [format "spare cells: %d clusters of %d cells (%d tie cells each), columns %s, rows %s" $clusters \
+    [llength [concat $members [lrepeat $tie_count x]]] $tie_count \
+    [join [lmap v $columns {format %.2f $v}] " "] [join [lmap v $grid_rows {format %.2f $v}] " "]]
+}
+
 detailed_placement
 check_placement
+
+# The spares keep their legal places from here on, and the stage writes them
+# as the plan of record for the spare-cell check.
+if {$spares_on} {
+  set planned [open $reports_dir/spares_planned.tsv w]
+  puts $planned "# name\tcell\tx_um\ty_um\torient\tcluster"
+  foreach record $spares {
+    lassign $record inst cluster
+    $inst setPlacementStatus LOCKED
+    lassign [$inst getLocation] lx ly
+    puts $planned [format "%s\t%s\t%.3f\t%.3f\t%s\t%s" [$inst getName] [[$inst getMaster] getName] \
+      [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}] [$inst getOrient] $cluster]
+  }
+  close $planned
+}
 foreach name [ports_on_logic] {
   lappend problems "port $name meets logic with no buffer"
 }

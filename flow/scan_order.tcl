@@ -17,7 +17,7 @@ proc order_scan_chains {report_file} {
   # SCAN FLOPS
   set scan_flops {}
   foreach inst [$block getInsts] {
-    if {[regexp $::scan_cell_pattern [[$inst getMaster] getName]]} {
+    if {[regexp $::scan_cell_pattern [[$inst getMaster] getName]] && ![is_spare $inst]} {
       lappend scan_flops $inst
     }
   }
@@ -46,7 +46,21 @@ proc order_scan_chains {report_file} {
       set driver [apply $driver_of $net]
       if {$driver ne "NULL" && [regexp $::scan_cell_pattern [[$driver getMaster] getName]]} break
       if {[llength [$net getITerms]] != 2} {
-        error "scan_out\[$index\] is reached through net [$net getName], which has other loads"
+        # Repair can buffer the last flop's output for its functional loads,
+        # with the scan path behind that buffer. The scan path then takes the
+        # flop's own output net.
+        set source $driver
+        while {$source ne "NULL" && [string match BUF* [[$source getMaster] getName]]} {
+          set source [apply $driver_of [[$source findITerm A] getNet]]
+        }
+        if {$source eq "NULL" || ![regexp $::scan_cell_pattern [[$source getMaster] getName]]} {
+          error "scan_out\[$index\] is reached through net [$net getName], which has other loads"
+        }
+        set input [$end findITerm A]
+        $input disconnect
+        $input connect [[$source findITerm QN] getNet]
+        puts "chain $index: scan_out path moved from net [$net getName] onto the output of [$source getName]"
+        break
       }
       set end $driver
     }

@@ -76,9 +76,10 @@ foreach {clock port} {clk_core clk_core hclk hclk} {
   }
 }
 
+# Spare flops stay off the chains until an ECO uses them.
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[regexp $scan_cell_pattern [[$inst getMaster] getName]]} {
+  if {[regexp $scan_cell_pattern [[$inst getMaster] getName]] && ![is_spare $inst]} {
     lappend scan_flops $inst
   }
 }

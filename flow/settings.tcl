@@ -300,6 +300,52 @@ proc cell_summary {} {
   format "cells %d, SLVT %d (%.1f%%), cell area %.1f um2" $cells $slvt [expr {100.0 * $slvt / $cells}] $area
 }
 
+# SPARE CELLS
+# Release 1.3 and later carry clusters of spare cells for metal-only fixes; the
+# plan's Spare cells section gives the mix, the grid and their use. SPARES=0
+# builds a layout without them, as release 1.1's. Every spare's name starts
+# with the prefix, and the scan and clock scripts leave such cells out.
+set spares_on [expr {![info exists ::env(SPARES)] || $::env(SPARES) ne "0"}]
+set spare_prefix spare_
+# Cell mix of one cluster: master and count, all LVT as the logic around them.
+set spare_mix {
+  SDFHx1_ASAP7_75t_L  3
+  XOR2x1_ASAP7_75t_L  2
+  XNOR2x1_ASAP7_75t_L 1
+  NAND2x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_L  2
+  NAND3x1_ASAP7_75t_L 1
+  AOI21x1_ASAP7_75t_L 1
+  OAI21x1_ASAP7_75t_L 1
+  AOI22x1_ASAP7_75t_L 1
+  OAI22x1_ASAP7_75t_L 1
+  AND2x2_ASAP7_75t_L  1
+  OR2x2_ASAP7_75t_L   1
+  AO22x1_ASAP7_75t_L  2
+  INVx1_ASAP7_75t_L   2
+  INVx3_ASAP7_75t_L   1
+  BUFx2_ASAP7_75t_L   1
+  BUFx4_ASAP7_75t_L   1
+  TIEHIx1_ASAP7_75t_L 1
+}
+set spare_tie_master TIELOx1_ASAP7_75t_L
+set spare_tie_pins 24                    ;# most spare inputs on one tie cell
+# The grid: cluster centres evenly spaced between the clearances, at most the
+# pitch apart. The west clearance keeps clear of the ingress port registers
+# (within 6 um of the core's west edge in release 1.1), the east one of the
+# stash and payload port registers (within 7 um of the east edge). A centre
+# whose cluster box would meet a macro, its halo or its pin channel is left out.
+set spare_clear_west 8.84                ;# um from the core's edge to a column centre
+set spare_clear_east 12.07
+set spare_clear_south 14.84
+set spare_clear_north 14.84
+set spare_pitch_max 23.5                 ;# um between neighbouring centres
+set spare_cluster_rows 3                 ;# rows of sites that one cluster fills
+
+proc is_spare {inst} {
+  string match $::spare_prefix* [$inst getName]
+}
+
 # ROUTING
 set routing_adjustment 0.25
 set route_setup_gate -30                 ;# ps, worst setup slack below which detailed routing does not start
