@@ -1,7 +1,18 @@
 # FUNCTIONAL ECO (RELEASE 1.2)
-# The patches in eco/ are applied to a copy of rtl/ and tb/, which stay as
-# released. The patched RTL is synthesized with the release's settings, and
-# the ECO stages take the released layout (LAYOUT_DIR) as their start.
+# Release 1.2 was made as an ECO on release 1.1's routed layout and later
+# folded into rtl/ and tb/. Release 1.1's sources are rtl/ and tb/ with the
+# patches in eco/ taken out again, and its layout is built from them without
+# spare cells (ECO_BASE_DIR). The patches then go onto a copy of release 1.1's
+# sources, which must equal rtl/ and tb/, the patched RTL is synthesized with
+# the release's settings, and the ECO stages start from the rebuilt layout.
+R11_DIR ?= build/r11
+R11_SRC := $(R11_DIR)/src
+R11_SYNTH_DIR := $(R11_DIR)/synth
+R11_CHECKS_DIR := $(R11_DIR)/checks
+R11_CONFIG := signoff/aplite_hse_r11.toml
+R11_DESIGN_JSON := eco/design_1_1.json
+R11_SIGNOFF_DIR := build/signoff/aplite_hse_r11
+ECO_BASE_DIR ?= $(R11_DIR)/layout
 ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
@@ -13,7 +24,8 @@ ECO_DESIGN_JSON := eco/design.json
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_SIGNOFF_DIR := build/signoff/aplite_hse_eco
 
-.PHONY: eco-src eco-synth eco-cones eco eco-picture eco-signoff eco-signoff-run eco-own-checks eco-handoff eco-skew-schedule eco-hold-buffers eco-check-taps-case
+.PHONY: r11-src r11-synth r11-layout r11-signoff eco-src eco-synth eco-cones eco-layout eco-picture eco-signoff eco-signoff-run \
+  eco-own-checks eco-handoff eco-skew-schedule eco-hold-buffers eco-check-taps-case
 
 # CONTENT STAMPS
 eco_stamp = $(foreach file,$(1),$(ECO_DIR)/stamps/$(subst /,__,$(file)).md5)
@@ -21,17 +33,66 @@ $(ECO_DIR)/stamps/%.md5: FORCE
 	@mkdir -p $(@D)
 	@md5sum $(subst __,/,$*) | cmp -s - $@ || md5sum $(subst __,/,$*) > $@
 
+r11_stamp = $(foreach file,$(1),$(R11_DIR)/stamps/$(subst /,__,$(file)).md5)
+$(R11_DIR)/stamps/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(subst __,/,$*) | cmp -s - $@ || md5sum $(subst __,/,$*) > $@
+
+# RELEASE 1.1 SOURCES
+# The patches come out in the reverse order, and -E removes the files that
+# they created, so the copy holds release 1.1's files and no others.
+r11_base_files := $(sort $(shell find rtl tb -type f))
+r11-src: $(R11_DIR)/src.applied
+
+$(R11_DIR)/src.applied: $(call r11_stamp,$(ECO_PATCHES) $(r11_base_files))
+	rm -rf $(R11_SRC)
+	mkdir -p $(R11_SRC)
+	cp -r rtl tb $(R11_SRC)/
+	cd $(R11_SRC) && for patch in eco/tb.patch eco/rtl.patch; do \
+	  patch -R -E -p1 --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; \
+	done
+	touch $@
+
+# RELEASE 1.1 LAYOUT AND SIGN-OFF
+# The layout is built by this commit's flow with SPARES=0. Its configuration
+# includes the committed feed points, so its grid must give the same ones.
+r11_vars := DESIGN_JSON=$(R11_DESIGN_JSON) SYNTH_DIR=$(R11_SYNTH_DIR) LAYOUT_DIR=$(ECO_BASE_DIR) \
+  LAYOUT_NETLIST=$(R11_SYNTH_DIR)/$(TOP).v SPARES=0
+
+r11-synth: $(R11_DIR)/src.applied
+	$(MAKE) --no-print-directory synth $(r11_vars)
+
+r11-layout: $(R11_DIR)/src.applied
+	$(MAKE) --no-print-directory route $(r11_vars)
+
+# The ECO's own make run does not build the base, so a missing one stops it.
+ifneq ($(ECO_BASE_DIR),$(LAYOUT_DIR))
+$(ECO_BASE_DIR)/final.odb $(ECO_BASE_DIR)/final.def:
+	@echo "ERROR: no $@; run make r11-layout first"; exit 1
+endif
+
+r11-signoff:
+	tail -n +2 signoff/aplite_hse.power.toml | cmp -s - $(ECO_BASE_DIR)/reports/power_sources.toml \
+	  || { echo "ERROR: the feed points of $(ECO_BASE_DIR) differ from signoff/aplite_hse.power.toml"; exit 1; }
+	$(SIGNOFF) run $(R11_CONFIG) -j $(THREADS)
+	$(MAKE) checks DESIGN_JSON=$(R11_DESIGN_JSON) CHECKS_DIR=$(R11_CHECKS_DIR) CHECK_DEF=$(ECO_BASE_DIR)/final.def \
+	  CHECK_NETLIST_FINAL=$(ECO_BASE_DIR)/final.v XCHECK_NETLIST=$(ECO_BASE_DIR)/final.v \
+	  CHECK_SPEF_SS=$(R11_SIGNOFF_DIR)/parasitics/SS.spef CHECK_SPEF_FF=$(R11_SIGNOFF_DIR)/parasitics/FF.spef
+
 # PATCHED SOURCES
-eco_base_files := $(sort $(wildcard rtl/*.sv tb/*.sv tb/unit/*))
+# Release 1.2 was folded into rtl/ and tb/ unchanged, so the patched copy must
+# equal them.
 eco-src: $(ECO_DIR)/src.applied
 
-$(ECO_DIR)/src.applied: $(call eco_stamp,$(ECO_PATCHES) $(eco_base_files))
+$(ECO_DIR)/src.applied: $(R11_DIR)/src.applied $(call eco_stamp,$(ECO_PATCHES))
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
+	cp -r $(R11_SRC)/rtl $(R11_SRC)/tb $(ECO_SRC)/
 	cd $(ECO_SRC) && for patch in $(ECO_PATCHES); do \
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; \
 	done
+	diff -r rtl $(ECO_SRC)/rtl
+	diff -r tb $(ECO_SRC)/tb
 	touch $@
 
 # SYNTHESIS
@@ -55,15 +116,16 @@ $(ECO_MERGE_DIR)/hse_read_merge.v: $(call eco_stamp,eco/hse_read_merge.sv eco/hs
 # CONES
 # The released layout's cell names tell the new registers from the released
 # ones; each cone file lists the cells, nets and boundary of one netlist.
-ECO_ENV = $(LAYOUT_ENV) RESULTS_DIR=$(ECO_LAYOUT_DIR) REPORTS_DIR=$(ECO_LAYOUT_DIR)/reports \
-  ECO_START_DB=$(LAYOUT_DIR)/final.odb ECO_RELEASED=$(ECO_DIR)/released_cells.txt \
+# The base has no spare cells, whatever SPARES says.
+ECO_ENV = $(LAYOUT_ENV) SPARES=0 RESULTS_DIR=$(ECO_LAYOUT_DIR) REPORTS_DIR=$(ECO_LAYOUT_DIR)/reports \
+  ECO_START_DB=$(ECO_BASE_DIR)/final.odb ECO_RELEASED=$(ECO_DIR)/released_cells.txt \
   ECO_PATCH_CONES=$(ECO_DIR)/cones/patch.tcl ECO_MERGE_CONES=$(ECO_DIR)/cones/merge.tcl
 eco_session = mkdir -p $(dir $(2)) && env $(ECO_ENV) $(3) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) \
   -log $(2) -exit flow/$(1).tcl > /dev/null || { tail -20 $(2); exit 1; }
 
 eco-cones: $(ECO_DIR)/cones/patch.tcl $(ECO_DIR)/cones/merge.tcl
 
-$(ECO_DIR)/released_cells.txt: $(LAYOUT_DIR)/final.def
+$(ECO_DIR)/released_cells.txt: $(ECO_BASE_DIR)/final.def
 	mkdir -p $(@D)
 	sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $< | awk '$$1 == "-" {print $$2}' | sed 's/\\//g' > $@.tmp
 	test -s $@.tmp
@@ -94,7 +156,7 @@ $(ECO_DIR)/cones/merge.tcl: $(ECO_MERGE_DIR)/hse_read_merge.v $(call eco_stamp,f
 # second extraction, then the release's own finish stage and GDS.
 eco_layout_inputs := $(call eco_stamp,$(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl tools/layout_hooks.tcl)
 
-$(ECO_LAYOUT_DIR)/1_patch.odb: $(LAYOUT_DIR)/final.odb $(ECO_DIR)/cones/patch.tcl $(ECO_DIR)/cones/merge.tcl \
+$(ECO_LAYOUT_DIR)/1_patch.odb: $(ECO_BASE_DIR)/final.odb $(ECO_DIR)/cones/patch.tcl $(ECO_DIR)/cones/merge.tcl \
     $(eco_layout_inputs) $(call eco_stamp,flow/eco_patch.tcl)
 	rm -f $@
 	$(call eco_session,eco_patch,$(ECO_LAYOUT_DIR)/1_patch.log)
@@ -121,7 +183,8 @@ $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.odb $(call eco_stamp,flow/g
 	env $(ECO_ENV) $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO_LAYOUT_DIR)/final.def -rd gds_file=$@ \
 	  > $(ECO_LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/gds.log; rm -f $@; exit 1; }
 
-eco: $(ECO_LAYOUT_DIR)/final.gds
+# The layout's own ECO stage is called eco, so this target takes another name.
+eco-layout: $(ECO_LAYOUT_DIR)/final.gds
 
 # PICTURE
 # The routed ECO layout with the added cells drawn over it.
@@ -133,7 +196,7 @@ $(ECO_LAYOUT_DIR)/$(TOP)_eco.png: $(ECO_LAYOUT_DIR)/final.odb $(call eco_stamp,f
 	test -s $@
 
 # SIGN-OFF
-eco-signoff: eco
+eco-signoff: eco-layout
 	$(MAKE) eco-signoff-run
 	$(MAKE) eco-own-checks
 
@@ -144,9 +207,10 @@ eco-own-checks:
 	$(MAKE) checks CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_DEF=$(ECO_LAYOUT_DIR)/final.def \
 	  CHECK_NETLIST_FINAL=$(ECO_LAYOUT_DIR)/final.v XCHECK_NETLIST=$(ECO_LAYOUT_DIR)/final.v \
 	  CHECK_SPEF_SS=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef CHECK_SPEF_FF=$(ECO_SIGNOFF_DIR)/parasitics/FF.spef
-	$(PYTHON) scripts/check_eco_taps.py --released $(LAYOUT_DIR)/final.def --eco $(ECO_LAYOUT_DIR)/final.def
+	$(PYTHON) scripts/check_eco_taps.py --released $(ECO_BASE_DIR)/final.def --eco $(ECO_LAYOUT_DIR)/final.def
 	$(MAKE) eco-check-taps-case
-	env $(LAYOUT_ENV) CHECK_PLACED_DEF=$(ECO_LAYOUT_DIR)/final.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
+	env $(LAYOUT_ENV) SPARES=0 RESULTS_DIR=$(ECO_BASE_DIR) REPORTS_DIR=$(ECO_BASE_DIR)/reports \
+	  CHECK_PLACED_DEF=$(ECO_LAYOUT_DIR)/final.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(ECO_CHECKS_DIR)/floorplan.log 2>&1; status=$$?; grep -E '^(MISS|check_floorplan)|utilization|scan flops' $(ECO_CHECKS_DIR)/floorplan.log; exit $$status
 
 # The sign-off's frozen placement does not count tap cells, so an own check
@@ -155,7 +219,7 @@ eco-check-taps-case:
 	mkdir -p $(ECO_CHECKS_DIR)/cases
 	awk '!done && /^ *- PHY_EDGE_ROW_.* TAPCELL_.* FIXED \( / {sub(/FIXED \( [0-9]+/, "FIXED ( 1"); done = 1} {print}' \
 	  $(ECO_LAYOUT_DIR)/final.def > $(ECO_CHECKS_DIR)/cases/tap_moved.def
-	if $(PYTHON) scripts/check_eco_taps.py --released $(LAYOUT_DIR)/final.def --eco $(ECO_CHECKS_DIR)/cases/tap_moved.def \
+	if $(PYTHON) scripts/check_eco_taps.py --released $(ECO_BASE_DIR)/final.def --eco $(ECO_CHECKS_DIR)/cases/tap_moved.def \
 	  > $(ECO_CHECKS_DIR)/cases/tap_moved.log 2>&1; then result=pass; else result=fail; fi; \
 	grep -q '^CHECK eco_tap_cells_changed 1 0 FAIL$$' $(ECO_CHECKS_DIR)/cases/tap_moved.log || result=crash; \
 	echo "eco_tap_moved: $$result, expected fail"; test $$result = fail

@@ -20,9 +20,11 @@ SHIFT_SDC ?= constraints/aplite_hse_shift.sdc
 # DEF for the open tools and the sign-off command.
 LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= $(or $(THREADS),8)
+# SPARES=0 builds without spare cells, as release 1.1 was built.
+SPARES ?= 1
 LAYOUT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports \
   SYNTH_NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) FINISH_DB=$(LAYOUT_DIR)/$(FINISH_FROM).odb \
-  ECO_SPEF=$(LAYOUT_DIR)/7_route.spef FINAL_SPEF=$(LAYOUT_DIR)/8_eco.spef LAYOUT_HOOKS=tools/layout_hooks.tcl
+  ECO_SPEF=$(LAYOUT_DIR)/7_route.spef FIX_SPEF=$(LAYOUT_DIR)/8_eco.spef FINAL_SPEF=$(LAYOUT_DIR)/$(FINISH_FROM).spef LAYOUT_HOOKS=tools/layout_hooks.tcl SPARES=$(SPARES)
 layout_stage = mkdir -p $(LAYOUT_DIR)/reports && env $(LAYOUT_ENV) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) \
   -log $(LAYOUT_DIR)/$(1).log -exit flow/$(2).tcl > /dev/null || { tail -20 $(LAYOUT_DIR)/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb; exit 1; }
 
@@ -97,8 +99,17 @@ $(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/7_route.spef $(call stamp,$(LAYOUT_SDC) $
 $(LAYOUT_DIR)/8_eco.spef: $(LAYOUT_DIR)/8_eco.odb $(call stamp,flow/settings.tcl flow/extract.tcl)
 	$(call extract_stage,$(LAYOUT_DIR)/8_eco.def,$@)
 
-FINISH_FROM ?= 8_eco
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/$(FINISH_FROM).odb $(LAYOUT_DIR)/8_eco.spef $(call stamp,$(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/finish.tcl)
+# Release 1.3 and later take a last scripted fix on the ECO's result, which
+# release 1.1 (SPARES=0) did not have.
+$(LAYOUT_DIR)/9_fix.odb: $(LAYOUT_DIR)/8_eco.spef $(call stamp,$(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/fix.tcl tools/layout_hooks.tcl)
+	$(call layout_stage,9_fix,fix)
+	cat $(LAYOUT_DIR)/reports/9_fix.rpt | grep -v '^ ' | head -24
+
+$(LAYOUT_DIR)/9_fix.spef: $(LAYOUT_DIR)/9_fix.odb $(call stamp,flow/settings.tcl flow/extract.tcl)
+	$(call extract_stage,$(LAYOUT_DIR)/9_fix.def,$@)
+
+FINISH_FROM ?= $(if $(filter 0,$(SPARES)),8_eco,9_fix)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/$(FINISH_FROM).odb $(LAYOUT_DIR)/$(FINISH_FROM).spef $(call stamp,$(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/finish.tcl)
 	$(call layout_stage,final,finish)
 	head -8 $(LAYOUT_DIR)/reports/final.rpt
 

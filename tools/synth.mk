@@ -6,13 +6,16 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # DESIGN
 DESIGN_JSON ?= design.json
-# The lane count is the top's parameter default. RECORD_LANES=2 on the command line makes a trial build.
-TOP_LANES := $(shell sed -n 's/^ *parameter int RECORD_LANES = \([0-9]*\)$$/\1/p' rtl/aplite_hse.sv)
-RECORD_LANES ?= $(TOP_LANES)
 design_field = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON) $(1))
 TOP := $(call design_field,top)
 RTL_FILES := $(call design_field,files)
 FUNC_SDC ?= constraints/aplite_hse_func.sdc
+
+# The lane count is the parameter default of the design's own top file. RECORD_LANES=2 on the command line
+# makes a trial build.
+TOP_FILE := $(filter %/$(TOP).sv,$(RTL_FILES))
+TOP_LANES := $(if $(wildcard $(TOP_FILE)),$(shell sed -n 's/^ *parameter int RECORD_LANES = \([0-9]*\)$$/\1/p' $(TOP_FILE)))
+RECORD_LANES ?= $(TOP_LANES)
 
 # LIBRARIES
 # Slow corner, LVT and SLVT, and the table macro's typical view last, since the first file sets the units.
@@ -40,12 +43,20 @@ SYNTH_DIR ?= build/synth
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
+# The netlist depends on a stamp of each input, as the layout stages do, so a
+# touched file or a fresh checkout does not synthesize again.
+synth_stamp = $(foreach file,$(1),$(SYNTH_DIR)/stamps/$(subst /,__,$(file)).md5)
+SYNTH_STAMPS = $(call synth_stamp,$(RTL_FILES) $(FUNC_SDC) $(DESIGN_JSON) tools/synth.tcl tools/synth.mk)
+$(SYNTH_DIR)/stamps/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(subst __,/,$*) | cmp -s - $@ || md5sum $(subst __,/,$*) > $@
+
 $(SYNTH_DIR)/record_lanes: FORCE
-	@test -n "$(TOP_LANES)" || { echo "ERROR: no RECORD_LANES default found in rtl/aplite_hse.sv"; exit 1; }
+	@test -n "$(TOP_LANES)" || { echo "ERROR: no RECORD_LANES default found in $(or $(TOP_FILE),the design's top file)"; exit 1; }
 	@mkdir -p $(@D)
 	@echo $(RECORD_LANES) | cmp -s - $@ || echo $(RECORD_LANES) > $@
 
-$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(FUNC_SDC) $(DESIGN_JSON) tools/synth.tcl tools/synth.mk $(SYNTH_DIR)/record_lanes
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_STAMPS) $(SYNTH_DIR)/record_lanes
 	@test $(words $(SS_LIBS)) -eq 10 || { echo "ERROR: expected 10 slow-corner libraries in $(LIB_DIR), found $(words $(SS_LIBS))"; exit 1; }
 	rm -f $@
 	set -o pipefail; { time env \
