@@ -50,6 +50,11 @@ foreach candidate [list [expr {int(floor($ideal_rows))}] [expr {int(ceil($ideal_
   }
 }
 
+# The outline is frozen at release 1.0's, which the die-area goal holds. A
+# larger netlist keeps it and runs at a higher utilization.
+if {[llength $core_outline] == 2} {
+  lassign $core_outline rows sites
+}
 initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site $place_site
 source $platform_dir/openRoad/make_tracks.tcl
 

@@ -107,7 +107,8 @@ if {$spares_on} {
 
   # One cluster's cells in order, flops first, then its tie cells.
   set members {}
-  set input_pins 0
+  set flop_pins 0
+  set gate_pins 0
   foreach {master count} $spare_mix {
     set m [[ord::get_db] findMaster $master]
     if {$m eq "NULL"} { error "spare master $master not in the libraries" }
@@ -115,12 +116,20 @@ if {$spares_on} {
       lappend members $m
       foreach mterm [$m getMTerms] {
         if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
-          incr input_pins
+          if {[regexp $scan_cell_pattern $master]} {
+            incr flop_pins
+          } else {
+            incr gate_pins
+          }
         }
       }
     }
   }
-  set tie_count [expr {int(ceil(double($input_pins) / $spare_tie_pins))}]
+  set flop_ties [expr {int(ceil(double($flop_pins) / $spare_tie_pins))}]
+  set gate_ties [expr {int(ceil(double($gate_pins) / $spare_tie_pins))}]
+  set tie_count [expr {$flop_ties + $gate_ties}]
+  set flop_per_tie [expr {int(ceil(double($flop_pins) / $flop_ties))}]
+  set gate_per_tie [expr {int(ceil(double($gate_pins) / $gate_ties))}]
   set tie_master [[ord::get_db] findMaster $spare_tie_master]
   set width_total 0
   foreach m $members {
@@ -210,7 +219,7 @@ if {$spares_on} {
         foreach iterm [$inst getITerms] {
           set mterm [$iterm getMTerm]
           if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
-          if {$on_tie >= $spare_tie_pins} {
+          if {$on_tie >= ($flop_inputs ? $flop_per_tie : $gate_per_tie)} {
             incr tie_index
             set on_tie 0
           }

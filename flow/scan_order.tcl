@@ -87,6 +87,31 @@ proc order_scan_chains {report_file} {
           lappend next $inst
         }
       }
+      # Repair can put the next link behind a buffer of the flop's functional
+      # loads. The walk then follows buffers from the flop's output; the new
+      # order connects that SI pin afresh and leaves the buffer to the logic.
+      set buffered [list $net]
+      while {$found_end + [llength $next] == 0 && [llength $buffered] > 0} {
+        set through {}
+        foreach buffer_net $buffered {
+          foreach iterm [$buffer_net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            set out_net [[$inst findITerm Y] getNet]
+            if {$out_net eq "NULL"} continue
+            lappend through $out_net
+            foreach load [$out_net getITerms] {
+              set load_inst [$load getInst]
+              if {$load_inst eq $end && [[$load getMTerm] getName] eq "A"} {
+                incr found_end
+              } elseif {[[$load getMTerm] getName] eq "SI" && [regexp $::scan_cell_pattern [[$load_inst getMaster] getName]]} {
+                lappend next $load_inst
+              }
+            }
+          }
+        }
+        set buffered $through
+      }
       if {$found_end + [llength $next] != 1} {
         error "chain $index forks or breaks at net [$net getName] ([llength $next] SI pins, $found_end chain ends)"
       }

@@ -55,6 +55,7 @@ set place_site asap7sc7p5t
 # so is every eighth row.
 set core_margin 2.16
 set row_multiple 8
+set core_outline {720 2378}              ;# rows and sites: core 128.41 x 194.40 um, die 132.73 x 198.72 um
 
 # MACROS
 set macro_channel 5.6                    ;# west of every macro, for its M4 pins
@@ -308,6 +309,7 @@ proc cell_summary {} {
 set spares_on [expr {![info exists ::env(SPARES)] || $::env(SPARES) ne "0"}]
 set spare_prefix spare_
 # Cell mix of one cluster: master and count, all LVT as the logic around them.
+# The hold cells are barred from synthesis and placement, not from a fix.
 set spare_mix {
   SDFHx1_ASAP7_75t_L  3
   XOR2x1_ASAP7_75t_L  2
@@ -326,6 +328,8 @@ set spare_mix {
   INVx3_ASAP7_75t_L   1
   BUFx2_ASAP7_75t_L   1
   BUFx4_ASAP7_75t_L   1
+  HB3xp67_ASAP7_75t_L 1
+  HB4xp67_ASAP7_75t_L 1
   TIEHIx1_ASAP7_75t_L 1
 }
 set spare_tie_master TIELOx1_ASAP7_75t_L
@@ -349,6 +353,11 @@ proc is_spare {inst} {
 # ROUTING
 set routing_adjustment 0.25
 set route_setup_gate -30                 ;# ps, worst setup slack below which detailed routing does not start
+
+# FIX
+# Release 1.3 and later run a last scripted fix on the ECO's result.
+set fix_slew_margin 5                    ;# percent under each pin's slew limit
+set fix_cap_margin 5                     ;# percent under each pin's load limit
 
 # FINISH
 set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
