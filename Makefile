@@ -5,7 +5,8 @@ CONFIG := signoff/aplite_hse.toml
 THREADS ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: all test ci model signoff signoff-run own-checks power-sources skew-schedule hold-buffer-tables hold-buffers check-hold-buffer-case clean
+.PHONY: all test ci unit check-touch check-touch-case model signoff signoff-run own-checks power-sources release-1.2 \
+  skew-schedule hold-buffer-tables hold-buffers check-hold-buffer-case clean
 
 all: route
 
@@ -20,8 +21,10 @@ include tb/bench.mk
 # Each step runs even if an earlier one failed, and the last line counts them.
 CI_STEPS := \
   "$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function" \
-  "$(MAKE) eco-src && $(SIGNOFF) run $(ECO_CONFIG) --only design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_eco_function" \
+  "$(MAKE) unit" \
   "$(MAKE) place" \
+  "$(MAKE) check-touch" \
+  "$(MAKE) check-touch-case" \
   "$(MAKE) check-floorplan" \
   "$(MAKE) equivalence" \
   "$(MAKE) early" \
@@ -36,6 +39,97 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
+# UNIT BENCHES
+# Every bench builds under UNIT_DIR from the RTL in UNIT_RTL_DIR, with the
+# top's lane count, since that is the block that is built. The front half's
+# tests, as its script lists them, run one by one, so that a listed miss hides
+# no other test.
+# UNIT_MISSES holds one line for each expected miss: the unit, a text of its
+# first error line, and the reason, separated by " | ". A listed unit must fail
+# with that text, and every other unit must pass.
+UNIT_DIR ?= build/unit
+UNIT_RTL_DIR ?= rtl
+UNIT_MISSES ?= tests/unit_misses.txt
+UNIT_FRONT_TESTS := $(shell sed -n 's/^tests=\$${TESTS:-"\(.*\)"}$$/\1/p' tb/unit/run_front.sh)
+unit_names := back regs counters $(addprefix front:,$(UNIT_FRONT_TESTS))
+unit_dir = $(abspath $(UNIT_DIR))
+unit_rtl = $(abspath $(UNIT_RTL_DIR))
+
+# The back half's script takes its sources and its build folder from the tree
+# that holds it, so it is run from a tree of links.
+unit:
+	@test -f $(UNIT_MISSES) || { echo "ERROR: no list of expected misses in $(UNIT_MISSES)"; exit 1; }
+	@test -n "$(RECORD_LANES)" || { echo "ERROR: no lane count"; exit 1; }
+	@test -n "$(UNIT_FRONT_TESTS)" || { echo "ERROR: no test list found in tb/unit/run_front.sh"; exit 1; }
+	@mkdir -p $(unit_dir)/back/tree
+	@ln -sfn $(unit_rtl) $(unit_dir)/back/tree/rtl
+	@ln -sfn $(CURDIR)/tb $(unit_dir)/back/tree/tb
+	@echo "unit benches on $(UNIT_RTL_DIR) at $(RECORD_LANES) lane(s)"; \
+	passed=0; missed=0; failed=0; \
+	while IFS= read -r line; do \
+	  unit=$$(echo "$$line" | awk -F' [|] ' '{print $$1}'); \
+	  fields=$$(echo "$$line" | awk -F' [|] ' '{print NF}'); \
+	  if [ -n "$$line" ] && { [ "$$fields" != 3 ] || ! echo " $(unit_names) " | grep -q " $$unit "; }; then \
+	    echo "FAIL $(UNIT_MISSES): not a known unit with a text and a reason: $$line"; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(UNIT_MISSES); \
+	for unit in $(unit_names); do \
+	  log=$(unit_dir)/$${unit/:/_}.log; \
+	  case $$unit in \
+	    back) command="$(unit_dir)/back/tree/tb/unit/run_back.sh 1 $(RECORD_LANES)";; \
+	    front:*) command="env BUILD=$(unit_dir)/front RTL=$(unit_rtl) LANES=$(RECORD_LANES) TESTS=$${unit#front:} tb/unit/run_front.sh";; \
+	    *) command="env BUILD_DIR=$(unit_dir)/$$unit RTL_DIR=$(unit_rtl) tb/unit/run_$$unit.sh";; \
+	  esac; \
+	  start=$$SECONDS; \
+	  if $$command > $$log 2>&1; then result=pass; else result=fail; fi; \
+	  seconds=$$((SECONDS - start)); \
+	  first=$$(grep -m 1 -E '^FAIL|ERROR|%Error|%Fatal' $$log | sed 's/^ *//'); \
+	  expected=$$(awk -F' [|] ' -v unit=$$unit '$$1 == unit {print $$2}' $(UNIT_MISSES)); \
+	  reason=$$(awk -F' [|] ' -v unit=$$unit '$$1 == unit {print $$3}' $(UNIT_MISSES)); \
+	  if [ $$result = pass ] && [ -z "$$expected" ]; then \
+	    echo "PASS $$unit ($$seconds s)"; passed=$$((passed + 1)); \
+	  elif [ $$result = fail ] && [ -n "$$expected" ] && [[ "$$first" == *"$$expected"* ]]; then \
+	    echo "MISS $$unit ($$first): $$reason"; missed=$$((missed + 1)); \
+	  elif [ $$result = fail ]; then \
+	    echo "FAIL $$unit, see $$log$${expected:+ (listed as a miss with \"$$expected\")}"; grep -m 3 -E '^FAIL|ERROR|%Error|%Fatal' $$log || tail -n 5 $$log; failed=$$((failed + 1)); \
+	  else \
+	    echo "FAIL $$unit passes, but $(UNIT_MISSES) lists it as a miss"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "unit benches: $$passed passed, $$missed listed misses, $$failed failed"; test $$failed -eq 0
+
+# TOUCHED SOURCES
+# Synthesis and layout judge their inputs by content, so touching every source
+# must leave the placement up to date. The stamps are brought up to date first,
+# as any run does, and question mode then takes FORCE as old, so that it judges
+# the stamps by their dates alone.
+touch_stamps = $(SYNTH_STAMPS) $(SYNTH_DIR)/record_lanes $(wildcard $(LAYOUT_DIR)/stamps/*.md5)
+check-touch:
+	@test -f $(LAYOUT_DIR)/4_place.odb || { echo "ERROR: no placement in $(LAYOUT_DIR); run make place first"; exit 1; }
+	@sources="$$(ls rtl/*.sv; cat $(wildcard $(SYNTH_DIR)/stamps/*.md5 $(LAYOUT_DIR)/stamps/*.md5) /dev/null | awk '{print $$2}')"; \
+	touch $$sources && echo "touched $$(echo "$$sources" | sort -u | wc -l) sources of synthesis and layout"
+	@$(MAKE) --no-print-directory $(touch_stamps)
+	@$(MAKE) --no-print-directory -q -o FORCE --debug=why $(LAYOUT_DIR)/4_place.odb > $(LAYOUT_DIR)/check_touch.log 2>&1; \
+	status=$$?; cat $(LAYOUT_DIR)/check_touch.log; \
+	case $$status in \
+	  0) echo "check_touch: $(LAYOUT_DIR)/4_place.odb is up to date after the sources were touched";; \
+	  1) echo "check_touch: FAIL, touched sources would rebuild $(LAYOUT_DIR)/4_place.odb"; exit 1;; \
+	  *) echo "ERROR: make could not judge $(LAYOUT_DIR)/4_place.odb"; exit 1;; \
+	esac
+
+# The check must fail when a stamp says that an RTL file changed. The stamp is
+# put back with its date afterwards, so nothing is rebuilt later.
+touch_case_stamp = $(firstword $(call synth_stamp,$(RTL_FILES)))
+check-touch-case:
+	@test -f $(touch_case_stamp) || { echo "ERROR: no stamp $(touch_case_stamp); run make place first"; exit 1; }
+	cp -p $(touch_case_stamp) $(touch_case_stamp).saved
+	sed -i 's/^[0-9a-f]/x/' $(touch_case_stamp)
+	@if $(MAKE) --no-print-directory check-touch > $(LAYOUT_DIR)/check_touch_case.log 2>&1; then result=pass; else result=fail; fi; \
+	cp -p $(touch_case_stamp).saved $(touch_case_stamp); rm -f $(touch_case_stamp).saved; \
+	cat $(LAYOUT_DIR)/check_touch_case.log; \
+	grep -q "update target '$(SYNTH_DIR)/$(TOP).v' due to: $(touch_case_stamp)" $(LAYOUT_DIR)/check_touch_case.log || result=crash; \
+	echo "check_touch_changed_stamp: $$result, expected fail"; test $$result = fail
+
 # PROTOCOL MODELS (outside CI)
 model:
 	$(MAKE) -C model all
@@ -46,11 +140,9 @@ power-sources: $(LAYOUT_DIR)/2_pdn.odb
 	{ echo "# Generated by flow/pdn.tcl from the M8/M9 strap ends (make power-sources); do not edit."; \
 	  cat $(LAYOUT_DIR)/reports/power_sources.toml; } > signoff/aplite_hse.power.toml
 
-# Release 1.1's layout and sign-off first, then release 1.2's ECO on it.
 signoff: route power-sources
 	$(MAKE) signoff-run
 	$(MAKE) own-checks
-	$(MAKE) eco-signoff
 
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
@@ -59,6 +151,18 @@ signoff-run:
 own-checks:
 	$(MAKE) checks XCHECK_NETLIST=$(LAYOUT_DIR)/final.v \
 	  CHECK_SPEF_SS=build/signoff/aplite_hse/parasitics/SS.spef CHECK_SPEF_FF=build/signoff/aplite_hse/parasitics/FF.spef
+	$(MAKE) check-spares check-spares-case check-cases-spares spare-report
+	env $(LAYOUT_ENV) CHECK_PLACED_DEF=$(LAYOUT_DIR)/final.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
+	  > build/checks/floorplan_final.log 2>&1; status=$$?; grep -E '^(MISS|check_floorplan)|utilization|scan flops|spare' build/checks/floorplan_final.log; exit $$status
+
+# RELEASE 1.2 (outside CI)
+# Release 1.1 is built again from its own sources without spare cells and
+# signed off, then release 1.2's ECO is made on it and signed off, as the
+# release's own commit did it.
+release-1.2:
+	$(MAKE) r11-layout
+	$(MAKE) r11-signoff
+	$(MAKE) eco-signoff SPARES=0
 
 # SKEW SCHEDULE
 # The report of the released layout is kept in doc/ as a generated file, with
@@ -121,4 +225,4 @@ doc/layout.png: $(LAYOUT_DIR)/$(TOP)_floorplan.png
 	convert $< -resize 300x -colors 32 $@
 
 clean:
-	rm -rf build/synth build/layout $(EQ_DIR) build/bench build/checks build/signoff build/handoff
+	rm -rf build/synth build/layout $(EQ_DIR) build/bench build/checks build/signoff build/handoff $(UNIT_DIR)

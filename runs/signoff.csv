@@ -33,3 +33,20 @@ aplite_hse_eco,setup_slack_ns,0.048381
 aplite_hse_eco,synth_cells,59519
 aplite_hse_eco,timed_endpoints,76449
 aplite_hse_eco,wire_length_um,749698
+aplite_hse_r11,bench_cycles,5507
+aplite_hse_r11,bench_ingress_gbps,512
+aplite_hse_r11,bench_short_ingress_gbps,260.2
+aplite_hse_r11,bench_short_latency_cycles,12
+aplite_hse_r11,cell_area_um2,11818.1
+aplite_hse_r11,core_area_um2,24963.3
+aplite_hse_r11,die_area_um2,26376.5
+aplite_hse_r11,excepted_endpoints,1678
+aplite_hse_r11,exceptions,13
+aplite_hse_r11,hold_slack_ns,0.011587
+aplite_hse_r11,max_delays_ns,13
+aplite_hse_r11,period_ns,1
+aplite_hse_r11,power_mw,99.1299
+aplite_hse_r11,setup_slack_ns,0.041161
+aplite_hse_r11,synth_cells,58934
+aplite_hse_r11,timed_endpoints,75853
+aplite_hse_r11,wire_length_um,738211

@@ -31,8 +31,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n"]
-to = ["u_front.u_ingress.*", "clone_*_u_front_u_ingress_*"]
-reason = "the raw core reset gates ing_tready and the ingress push, and the enables of the ingress clock gates, which the tree builder clones as leaf drivers in this layout, so no beat is taken at the edge where a reset begins; the domain then stays in reset for at least 16 cycles, which clears a metastable capture"
+to = ["u_front.u_ingress.*"]
+reason = "the raw core reset gates ing_tready and the ingress push, and the enables of the ingress clock gates, so no beat is taken at the edge where a reset begins; the domain then stays in reset for at least 16 cycles, which clears a metastable capture"
 
 [[crossing]]
 scheme = "reset"

@@ -84,7 +84,7 @@ reason = "every access is a word access, bursts and protection are not read, and
 # ID revision), so new cells join released nets and the read data registers
 # take the merged read data.
 [frozen]
-start = "build/layout/final.def"
+start = "build/r11/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # the pass-loaded flag that times the count, a new sink of clk_core
