@@ -7,8 +7,11 @@ S6), and the protocol models found two more (M1, M2). The change to one
 record lane after trial synthesis brought four more (L1 to L4). Release
 1.2's change (counter 9 and the ID revision, made as an ECO) was reviewed
 by an engineer with no part in it, from the interface, the plan and the
-change alone, who found four more (E1 to E4, graded medium or low). Each
-finding held on its failing case, and the plan carries the fix.
+change alone, who found four more (E1 to E4, graded medium or low).
+Release 1.3's plan for spare cells and the fold of release 1.2 into the
+RTL were reviewed the same way, from the interface, the plan and the
+work order, before the layout was signed off (P1 to P10). Each finding
+held on its failing case, and the plan carries the fix.
 No requirement was eased. Bench runs are named as in the testbench, and
 the two protocol models are the segment protocol model and the pipeline
 model.
@@ -279,4 +282,93 @@ model.
        sinks each and the 48 new copies need a place, so each takes up to
        four, and the clock slew, insertion and skew checks pass on them.
      - clocks check of the ECO's sign-off, own clock checks
-
+   * - P1
+     - In the first trial layout the scan stitch's repair split the spare
+       flops' tie net, which was locked but not held: it added 462 tie
+       cells that no plan lists and that are not locked, and they drove
+       462 of the 504 spare flop inputs.
+     - high
+     - Every tie cell and tie net is held with dont_touch; only the spare
+       flops stay free of it. The stitch stage now adds no tie cell.
+     - spare-cell check on the final layout (unplanned spares, ties of
+       the plan's own cluster)
+   * - P2
+     - The floorplan sized the core from the folded netlist at 52%: 2,396
+       sites, a die of 26,569.7 um2 against the locked goal of at most
+       26,377 um2. The spares did not cause it (the same core came out
+       without them).
+     - high
+     - The outline is frozen at 720 rows of 2,378 sites (core 128.41 x
+       194.40 um), and the floorplan's utilization rises to 52.4%.
+     - goals of the sign-off (die_area_um2), floorplan check in CI
+   * - P3
+     - "The nearest leaf with room" would put a spare flop among the
+       counters on a leaf below the window's S1 stage gate, so a new
+       counter bit would miss events while the pipeline is held; an hclk
+       spare would land below the command-entry gate, which opens only on
+       a READ command.
+     - high
+     - The plan chooses the leaf by the clock gate of the registers that
+       the fix extends, or an ungated leaf with an AO22 hold mux on D. The
+       spare-cell report gives the nearest leaf and the nearest ungated
+       leaf of each domain for every spare flop.
+     - spare-cell report; a fix's own bench runs (stall and register
+       write runs)
+   * - P4
+     - After a fix that uses a spare flop as the plan says, the scan and
+       clock checks would fail it (a spare on a chain, a clocked spare),
+       and a fix that forgot to splice the flop into a chain would pass.
+     - medium
+     - The spare-cell, scan and clock checks read one list of used spares
+       and treat a used spare as a functional flop.
+     - failing cases of the scan and clock checks with one used spare
+   * - P5
+     - Every counter is 48 bits with two copies. Release 1.2's counter 9
+       took 149 registers; the die has 126 spare flops, and the counter
+       area's 12 clusters hold 36 flops and 24 XOR2.
+     - medium
+     - The plan states the size of fix that the spares serve (a few bits,
+       a field of up to about eight bits, a read-mux term) and that a new
+       counter needs an all-layer base.
+     - plan, Spare cells
+   * - P6
+     - A new bit of the command or snapshot crossing needs about 42 to 49
+       ps of hold delay at FF in shift mode; one cluster's buffers and
+       inverters together gave about 43 ps.
+     - medium
+     - Each cluster carries an HB3xp67 and an HB4xp67 (about 54 ps at FF
+       together).
+     - hold-buffer report and sign-off hold of a fix
+   * - P7
+     - The plan said the port registers stand within 6 and 7 um of the
+       edges; the ingress skid registers spread to x = 75 um and the stash
+       registers surround the eastern column.
+     - low
+     - The plan says that the clusters keep clear of the dense edge
+       columns and stand among the port registers further in.
+     - plan, Spare cells
+   * - P8
+     - The plan gave no count of spare flops that serve hclk, and placed
+       the hclk tree in the south in one section and in the west in
+       another.
+     - low
+     - The plan gives the count from the spare-cell report, and the Clocks
+       section says west.
+     - spare-cell report
+   * - P9
+     - The largest distance from a row site to a spare flop read 63.6 um,
+       in the macro channels, where no logic is placed.
+     - low
+     - The report gives the figure over all row sites and over the sites
+       outside the macro rows.
+     - spare-cell report
+   * - P10
+     - At the fold commit the ECO's source step still applied the patches
+       to the folded RTL, so it failed, and with it a CI step and make
+       signoff.
+     - high
+     - The release 1.2 rebuild reverses the patches on a copy to get
+       release 1.1's sources, applies them again and compares the result
+       with rtl/ and tb/. CI drops the ECO configuration's function step,
+       since the main configuration runs the same RTL and bench.
+     - make ci; make release-1.2 in the release run

@@ -379,7 +379,7 @@ instantiates ICGx2 (LVT), which needs about 70 ps at a leaf load, so the
 clones must be sized up to ICGx5 with SLVT to hold this budget.
 
 The hclk tree is smaller (the same mux, three buffer levels and leaf
-gates) and sits near the registers in the south of the core. By the same
+gates) and sits near the registers in the west of the core. By the same
 figures it comes to about 200 ps at SS, and as built it came to 165 ps.
 In shift mode ``scan_clk`` reaches both trees, so the command crossing
 launches from the hclk tree about 75 ps before the clk_core tree captures,
@@ -1087,6 +1087,9 @@ cluster follows from them.
    * - INVx3, BUFx2, BUFx4
      - 1 each
      - a stronger driver for a fix with a larger load, or hold delay
+   * - HB3xp67, HB4xp67
+     - 1 each
+     - hold delay on a new path, about 23 and 31 ps at FF
    * - TIEHIx1
      - 1
      - a constant one for a fix, its output open in the base
@@ -1095,25 +1098,36 @@ cluster follows from them.
      - the ties of the cluster's own inputs
 
 Every cell is LVT, as the logic around it, since a metal-only fix cannot
-change a cell's threshold. A cluster holds 28 cells and 3.6 um2, in three
-rows of about 4.7 um. Its 60 inputs go on the TIELOs at most 24 a tie:
-the flops' 12 inputs (D, SI, SE and CLK) on the first, the gates' 48 on
-the other two.
+change a cell's threshold. The hold cells are barred from synthesis and
+placement as weak cells, but not from hold repair or a fix. A cluster
+holds 31 cells and 3.8 um2, in three rows of about 4.7 um. Its 62 inputs
+go on four TIELOs, at most 24 a tie: the flops' 12 inputs (D, SI, SE and
+CLK) on the first, the gates' 50 on the other three.
+
+The spares serve small fixes: a few flag or state bits, a field of up to
+about eight bits from the clusters within 30 um, or a read-mux term a
+bit. Twelve clusters (36 flops, 24 XOR2) stand in the counter and
+register area. A new 48-bit counter, such as release 1.2's counter 9
+with its 149 registers, is beyond them and needs an all-layer base.
 
 Grid
 ~~~~
 
 The cluster centres stand on a grid of 6 columns and 9 rows, evenly
-spaced at 21.7 um in x and 20.6 um in y, so no two neighbouring clusters
+spaced at 21.5 um in x and 20.6 um in y, so no two neighbouring clusters
 are more than 30 um apart. The columns keep 8.8 um clear of the core's
-west edge and 12.1 um of its east edge, where the ingress and the stash
-and payload port registers stand (within 6 and 7 um of the edges in
-release 1.1). A grid point whose cluster would meet a macro, its halo or
-its pin channel is left out. That removes the three western columns'
-first two and last two rows, 12 of 54 points, which leaves 42 clusters,
-1,176 cells and 126 spare flops. Their area is 151.3 um2, about 1.3% of
-the cell area, inside the range of 1 to 3% that we aimed for. They count
-in the utilization, and the outline stays the locked one.
+west edge and 12.1 um of its east edge, clear of the dense columns of
+port registers along those edges (release 1.1 had 561 flops within 4 um
+of the west edge and 1,075 within 7 um of the east edge). Further in,
+the ingress skid and stash registers spread among the logic, and the
+outer columns stand among them. A grid point whose cluster would meet a
+macro, its halo or its pin channel is left out. That removes the three
+western columns' first two and last two rows, 12 of 54 points, which
+leaves 42 clusters, 1,302 cells and 126 spare flops. Their area is
+161.1 um2, about 1.3% of the cell area, inside the range of 1 to 3% that
+we aimed for. They count in the utilization, and the outline stays the
+locked one (core 128.41 x 194.40 um), so the floorplan's utilization
+rises from 52.0 to 52.4% with the larger folded netlist.
 
 The spare-cell report gives the largest distance from any row site to the
 nearest spare flop, and for each spare flop the nearest clock leaf of
@@ -1145,22 +1159,32 @@ A metal-only fix uses a spare as follows.
   from the tie net to that pin, and is wired to its new net. Inputs that
   the fix does not need stay tied. The tie cell stays, with its other
   loads.
-- A spare flop's clock pin is cut from its tie and wired to the nearest
-  leaf net of its domain that has room under the cluster size of 24. The
-  spare-cell report names the nearest leaf of each domain. The new sink
-  is an entry under the clock tree of the fix's [frozen] table.
+- A spare flop's clock pin is cut from its tie and wired to a leaf net
+  of its domain that has room under the cluster size of 24. The leaf is
+  chosen by the clock gate of the registers that the fix extends: a
+  leaf below that gate, or an ungated leaf with a spare AO22 as hold mux
+  on D. The nearest leaf of a stage gate would hold a counter bit while
+  the pipeline is held. The spare-cell report names, for each spare
+  flop, the nearest leaf and the nearest ungated leaf of each domain.
+  The new sink is an entry under the clock tree of the fix's [frozen]
+  table.
 - The flop joins the chain of a flop on the same leaf: it is wired between
   that flop and its successor (SI from the flop's QN, the successor's SI
   from the spare's QN), and its SE joins the scan enable net of that
   flop. Every SDFH inverts, so the chain's parity changes, which the scan
   trace reports.
-- Hold on a new path is met with the spare buffers and inverters of the
-  nearest clusters, since a metal-only fix adds no cell.
+- Hold on a new path is met with the spare hold cells, buffers and
+  inverters of the nearest clusters, since a metal-only fix adds no
+  cell. A new bit of the command or snapshot crossing needs about 42 to
+  49 ps at FF in shift mode (its worst slack without hold buffers in
+  release 1.2's hold-buffer report, plus the 6 ps margin). One cluster's
+  two hold cells give about 54 ps.
 - The fix then runs sign-off with its own configuration: equivalence
   against the new RTL, the [frozen] table with no cell added or moved,
-  timing, DRC and LVS. The own scan trace and shift simulation must then
-  find the used flop on its chain, and the spare-cell check is given the
-  list of spares that the fix used.
+  timing, DRC and LVS. The spare-cell, scan and clock checks read one
+  list of the spares that the fix used. A used spare counts as a
+  functional flop there: it must be clocked and on a chain, and the scan
+  trace and shift simulation must find it.
 
 Scan and clocks
 ~~~~~~~~~~~~~~~
