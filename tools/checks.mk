@@ -200,7 +200,8 @@ check-spares:
 # Copies of the layout: one without a planned spare and one with a spare
 # output on a signal net must both fail with the figure that they break. With
 # that spare listed as used, the connected output passes, and the same copy
-# with the spare moved by one site fails on its place.
+# with the spare moved by one site fails on its place. A list that names a
+# spare outside the plan fails on the layout itself.
 spare_case = if env USED_SPARES=$(4) $(check_spares) $(spare_cases_dir)/$(2).def > $(spare_cases_dir)/$(1).log 2>&1; \
   then result=pass; else result=fail; fi; \
   if [ $(5) = fail ]; then grep -q '^CHECK $(3) 1 0 FAIL$$' $(spare_cases_dir)/$(1).log || result=crash; \
@@ -216,6 +217,8 @@ check-spares-case:
 	awk -v spare=$$spare '/^NETS / {nets = 1} nets && !done && $$1 == "-" && $$2 !~ /^spare_/ {sub(/- [^ ]+/, "& ( " spare " Y )"); done = 1} {print}' \
 	  $(CHECK_DEF) > $(spare_cases_dir)/spare_output_connected.def; \
 	printf '# %s\n%s\n' "the gate whose output is connected" $$spare > $(spare_cases_dir)/used.txt; \
+	printf '%s\n' $$spare spare_c99_r99_nand2x1_0 > $(spare_cases_dir)/used_unplanned.txt; \
+	ln -sf $(abspath $(CHECK_DEF)) $(spare_cases_dir)/layout.def; \
 	awk -v spare=$$spare '$$1 == "-" && $$2 == spare {for (i = 1; i < NF; i++) if ($$i == "(") {$$(i + 1) += 54; break}} {print}' \
 	  $(spare_cases_dir)/spare_output_connected.def > $(spare_cases_dir)/spare_used_moved.def
 	@failed=0; \
@@ -223,6 +226,7 @@ check-spares-case:
 	$(call spare_case,spare_output_connected,spare_output_connected,spare_outputs_connected,,fail); \
 	$(call spare_case,spare_used_connected,spare_output_connected,spare_outputs_connected,$(spare_cases_dir)/used.txt,pass); \
 	$(call spare_case,spare_used_moved,spare_used_moved,spare_cells_moved,$(spare_cases_dir)/used.txt,fail); \
+	$(call spare_case,spare_used_unplanned,layout,spare_used_not_planned,$(spare_cases_dir)/used_unplanned.txt,fail); \
 	test $$failed = 0
 
 # Spare flops in the small netlists: tied off they pass, and on a chain or
