@@ -5,6 +5,9 @@ set hold_target_count [expr {[info exists ::env(CHECK_HOLD_COUNT)] ? $::env(CHEC
 # The router's hold repair names every buffer it inserts hold<N>. A cell that
 # the repair only resized keeps its old name and is not counted.
 set hold_pattern {(^|/)hold[0-9]+$}
+# Spare cells are counted on their own and left out of every figure below, so
+# that the shares are those of the function's cells.
+set spare_prefix spare_
 
 # INPUTS
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
@@ -52,6 +55,9 @@ set macros 0
 set cell_area 0.0
 set hold_count 0
 set hold_area 0.0
+set spares 0
+set spare_area 0.0
+set spare_slvt 0
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -63,10 +69,7 @@ foreach inst [$block getInsts] {
     incr physical
     continue
   }
-  incr cells
   set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
-  set cell_area [expr {$cell_area + $area}]
-
   set flavour unknown
   foreach {suffix name} $flavours {
     if {[string match *_ASAP7_75t$suffix [$master getName]]} {
@@ -74,10 +77,19 @@ foreach inst [$block getInsts] {
       break
     }
   }
-  incr count($flavour)
   if {$flavour eq "unknown" && [$master getName] ni $unknown_masters} {
     lappend unknown_masters [$master getName]
   }
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_slvt [expr {$flavour eq "SLVT"}]
+    incr count(unknown) [expr {$flavour eq "unknown"}]
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  incr count($flavour)
 
   if {[regexp $hold_pattern [$inst getName]]} {
     incr hold_count
@@ -94,6 +106,13 @@ puts [format "NOTE %d hold buffers (instances named hold<N>), %.2f um2 of %.2f u
   $hold_count $hold_area $cell_area]
 if {[llength $unknown_masters] > 0} {
   puts "NOTE masters of no known flavour: [lrange $unknown_masters 0 9]"
+}
+if {$spares > 0} {
+  puts [format "NOTE %d spare cells (%d SLVT), %.2f um2, left out of the counts and figures here" \
+    $spares $spare_slvt $spare_area]
+  puts [format "NOTE with the spares counted: SLVT %.2f%% of cells, hold buffers %.2f%% of cell area" \
+    [expr {100.0 * ($count(SLVT) + $spare_slvt) / ($cells + $spares)}] \
+    [expr {$cell_area + $spare_area > 0 ? 100.0 * $hold_area / ($cell_area + $spare_area) : 0}]]
 }
 
 set failed 0

@@ -18,6 +18,7 @@ set design_clock_cell_pattern {(\.u_icg|_clock_mux\.u_(func|scan|out)_nand)$}
 set flow_cell_pattern {^macro_clock_buffer}
 set macro_clock_pins {rclk {macro read clock, early by design} wclk {macro write clock, at mean}}
 set macro_count 8                        ;# two clock pins each
+set spare_prefix spare_
 
 proc env_or {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
@@ -407,13 +408,53 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-set unclocked 0
+# USED SPARES
+# A fix lists the spares that it takes into the function, one name a line.
+set used_spares [dict create]
+set used_file [env_or USED_SPARES ""]
+if {$used_file ne ""} {
+  set channel [open $used_file]
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+    if {[llength $words] > 1} {
+      error "$used_file:$number: more than one name"
+    }
+    foreach name $words {
+      if {![string match $spare_prefix* $name] || [[ord::get_db_block] findInst $name] eq "NULL"} {
+        error "$used_file names $name, which is no spare of $source"
+      }
+      dict set used_spares $name 1
+    }
+  }
+  close $channel
+  puts "NOTE [dict size $used_spares] spares listed as used in $used_file"
+}
+
+# Spare flops are tied off until an ECO uses them. Their clock pins are left
+# out of the sinks and of the unclocked count, and no clock may reach them. A
+# used spare flop is an ordinary sink.
+set unclocked {}
+set spare_pins 0
+set used_pins 0
+set clocked_spares {}
 set latency [dict create]
 set sink_clock [dict create]
 foreach pin $sink_pins {
   set clocks [get_property $pin clocks]
+  set inst_name [get_full_name [$pin instance]]
+  if {[dict exists $used_spares $inst_name]} {
+    incr used_pins
+  } elseif {[string match $spare_prefix* $inst_name]} {
+    incr spare_pins
+    if {[llength $clocks] > 0} {
+      lappend clocked_spares [get_full_name $pin]
+    }
+    continue
+  }
   if {[llength $clocks] == 0} {
-    incr unclocked
+    lappend unclocked [get_full_name $pin]
     continue
   }
   set arrival ""
@@ -427,7 +468,7 @@ foreach pin $sink_pins {
   }
   $paths finish
   if {$arrival eq ""} {
-    incr unclocked
+    lappend unclocked [get_full_name $pin]
     continue
   }
   set name [get_full_name $pin]
@@ -439,7 +480,23 @@ if {[dict size $latency] == 0} {
   error "no clock reaches a register"
 }
 puts "NOTE [dict size $latency] sinks timed"
-verdict unclocked_sinks_${mode}_$corner $unclocked 0 [expr {$unclocked > 0}]
+foreach name [lrange $unclocked 0 9] {
+  puts "NOTE no clock reaches $name"
+}
+verdict unclocked_sinks_${mode}_$corner [llength $unclocked] 0 [expr {[llength $unclocked] > 0}]
+if {$used_pins > 0} {
+  puts "NOTE $used_pins used spare flops are counted as sinks"
+}
+if {$spare_pins > 0} {
+  puts "NOTE $spare_pins spare flops are left out of the sinks and of the unclocked count"
+  if {$mode eq "shift"} {
+    puts "NOTE scan shift: the $spare_pins spare flops have their clock pins tied low until an ECO uses them, and unclocked_sinks_${mode}_$corner leaves them out"
+  }
+}
+foreach name [lrange $clocked_spares 0 9] {
+  puts "NOTE spare flop clocked at $name"
+}
+verdict spare_flops_clocked_${mode}_$corner [llength $clocked_spares] 0 [expr {[llength $clocked_spares] > 0}]
 
 # CLOCK TREE
 # Every pin on a clock path from a source to a sink.

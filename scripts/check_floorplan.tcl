@@ -70,6 +70,22 @@ if {abs($core_height / $core_width - $core_aspect_ratio) > $aspect_tolerance} {
   miss [format "core is %.3f times taller than wide, not %.2f" [expr {$core_height / $core_width}] $core_aspect_ratio]
 }
 
+# Spare cells come in at placement, after the floorplan, so they are counted
+# apart from its utilization.
+set spare_cells 0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[is_spare $inst]} {
+    incr spare_cells
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+if {$spare_cells > 0} {
+  puts [format "spare cells %d, %.2f um2 (%.2f%% of the core), placed after the floorplan and not in its utilization" \
+    $spare_cells $spare_area [expr {100.0 * $spare_area / ($core_width * $core_height)}]]
+}
+
 # MACROS
 set macros {}
 foreach inst [$block getInsts] {
@@ -285,11 +301,16 @@ foreach net_name {VDD VSS} {
 # Reset synchronizer flops have an asynchronous reset, which no scan flop has,
 # so they stay plain and off the chains.
 set scan_flops 0
+set spare_flops 0
 set synchronizer_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[string match SDF* $master_name]} {
-    incr scan_flops
+    if {[is_spare $inst]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
     foreach pin {SE SI} {
       if {[[$inst findITerm $pin] getNet] eq "NULL"} {
         miss "[$inst getName] has $pin unconnected"
@@ -300,6 +321,9 @@ foreach inst [$block getInsts] {
   } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {
     miss "[$inst getName] is a $master_name, not a scan flop"
   }
+}
+if {$spare_flops > 0} {
+  puts "$spare_flops spare flops, tied off and kept off the chains, are not counted as scan flops"
 }
 puts "$scan_flops scan flops, [llength $synchronizer_flops] synchronizer flops: [join $synchronizer_flops {, }]"
 if {$scan_flops == 0} {

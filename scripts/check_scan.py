@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import gzip
+import os
 import re
 import sys
 from collections import defaultdict
@@ -9,6 +10,7 @@ CHAINS = 16
 FUNCTIONAL_CLOCKS = ("clk_core", "hclk")
 FIRST_STAGE = re.compile(r"(^|[./])stage1\b")
 RESET_SYNCHRONIZER = re.compile(r"reset_sync")
+SPARE_PREFIX = "spare_"
 
 
 class Cell:
@@ -290,6 +292,24 @@ class Tracer:
         return found
 
 
+def read_used(path):
+    """Names of the spares that a fix has taken into the function, one a line."""
+    used = set()
+    if not path:
+        return used
+    try:
+        with open(path) as handle:
+            lines = handle.readlines()
+    except OSError as error:
+        raise SystemExit(f"cannot read the list of used spares: {error}")
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if len(words) > 1:
+            raise SystemExit(f"{path}:{number}: more than one name")
+        used.update(words)
+    return used
+
+
 def describe(source):
     if source[0] == "pin":
         return f"{source[1]}/{source[2]}"
@@ -303,14 +323,27 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--top")
     parser.add_argument("--plusargs", required=True, help="file that receives the shift simulation's plusargs")
+    parser.add_argument("--used-spares", default=os.environ.get("USED_SPARES", ""),
+                        help="list of the spares that a fix uses (default: $USED_SPARES, empty for none)")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
+    used = read_used(arguments.used_spares)
     netlist = read_netlist(arguments.netlist, cells, arguments.top)
     tracer = Tracer(netlist, cells)
+    unknown = sorted(name for name in used if name not in netlist.instances or not name.startswith(SPARE_PREFIX))
+    if unknown:
+        raise SystemExit(f"{arguments.used_spares} names cells that are no spares of {arguments.netlist}: "
+                         f"{' '.join(unknown[:5])}")
 
-    scan_flops = {name for name, (master, pins) in netlist.instances.items()
-                  if {"SI", "SE"} <= set(pins) and cells[master].sequential}
+    # Spare flops are outside the function until an ECO uses them, and a used
+    # one is an ordinary scan flop. The walk follows every flop, so that an
+    # unused spare spliced into a chain is found.
+    all_scan_flops = {name for name, (master, pins) in netlist.instances.items()
+                      if {"SI", "SE"} <= set(pins) and cells[master].sequential}
+    spare_flops = {name for name in all_scan_flops if name.startswith(SPARE_PREFIX) and name not in used}
+    used_flops = {name for name in all_scan_flops if name in used}
+    scan_flops = all_scan_flops - spare_flops
     scan_in = port_bits(netlist, "scan_in")
     scan_out = port_bits(netlist, "scan_out")
     if len(scan_in) != CHAINS or len(scan_out) != CHAINS:
@@ -319,19 +352,19 @@ def main():
     # Each flop's SI and each scan_out bit name the flop or scan_in bit ahead of it.
     followers = defaultdict(list)
     breaks = []
-    for flop in sorted(scan_flops):
+    for flop in sorted(all_scan_flops):
         source, inversions = tracer.scan_source(netlist.instances[flop][1]["SI"][0])
         if source[0] == "port" and source[1] in scan_in:
             followers[source[1]].append((flop, inversions))
-        elif source[0] == "pin" and source[1] in scan_flops and source[2] == "QN":
+        elif source[0] == "pin" and source[1] in all_scan_flops and source[2] == "QN":
             followers[source[1]].append((flop, inversions))
-        else:
+        elif flop not in spare_flops:
             breaks.append(f"{flop}/SI comes from {describe(source)}")
     chain_ends = {}
     for index, bit in enumerate(scan_out):
         source, inversions = tracer.scan_source(bit)
         key = source[1] if (source[0] == "port" and source[1] in scan_in) or \
-            (source[0] == "pin" and source[1] in scan_flops) else None
+            (source[0] == "pin" and source[1] in all_scan_flops) else None
         if key is None:
             breaks.append(f"{bit} comes from {describe(source)}")
         else:
@@ -388,6 +421,9 @@ def main():
     for flop in reset_flops_on_chains:
         problems.append(f"reset synchronizer flop {flop} is on chain {on_chain[flop]}")
     off_chain = sorted(scan_flops - set(on_chain))
+    spares_on_chain = sorted(spare_flops & set(on_chain))
+    for flop in spares_on_chain:
+        problems.append(f"spare flop {flop} is on chain {on_chain[flop]}")
 
     # REPORT
     for chain in chains:
@@ -399,6 +435,14 @@ def main():
         domains = tracer.clock_ports(netlist.instances[flop][1]["CLK"][0]) & set(FUNCTIONAL_CLOCKS)
         clocks["/".join(sorted(domains)) or "no clock"] += 1
     print("NOTE scan flops by clock: " + ", ".join(f"{name} {count}" for name, count in sorted(clocks.items())))
+    if spare_flops:
+        print(f"NOTE {len(spare_flops)} spare flops, outside the function and left off the chains until an ECO "
+              "uses them, are not counted as scan flops")
+    if arguments.used_spares:
+        print(f"NOTE {len(used_flops)} spare flops listed as used in {arguments.used_spares} are counted as scan flops")
+    for flop in sorted(used_flops):
+        print(f"NOTE used spare flop {flop} is "
+              f"{'on chain ' + str(on_chain[flop]) if flop in on_chain else 'on no chain'}")
     for line in (problems + breaks)[:40]:
         print(f"NOTE {line}")
     if len(problems + breaks) > 40:
@@ -411,6 +455,7 @@ def main():
         ("scan_chains_mixing_domains", mixed, 0, mixed == 0),
         ("scan_chains_ending_on_first_stage", first_stage_ends, 0, first_stage_ends == 0),
         ("scan_reset_synchronizer_flops_on_chain", len(reset_flops_on_chains), 0, not reset_flops_on_chains),
+        ("scan_spare_flops_on_chain", len(spares_on_chain), 0, not spares_on_chain),
     ]
     for name, value, limit, passed in figures:
         print(f"CHECK {name} {value} {limit} {'PASS' if passed else 'FAIL'}")
