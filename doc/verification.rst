@@ -295,8 +295,8 @@ A unit bench of the counters (``tb/unit/run_counters.sh``, in the patch)
 deposits counter 9 just below 2^16, 2^32 and 2^48, counts across each
 boundary and the wrap, and checks the copy through the register port and
 both resets. The back half's and the registers' unit benches follow the new
-ports and map. Like the released unit benches, it is run by hand; neither
-make nor CI runs the unit benches.
+ports and map. In release 1.2 the unit benches were run by hand; since
+release 1.3 ``make unit`` runs them in CI (section Unit tests and models).
 
 On the patched RTL every run passes, coverage is 773 of 773 lines and 344 of
 345 branches (the missed branch is the command path's ``CMD_APPLY`` else in
@@ -312,14 +312,25 @@ patched bench fails every run, with ``register 000 reads 48534501, expected
 The registers' unit bench failed on release 1.1 as released: its model
 took CMD_EXPECTED as written by READ and RESYNC only, where the interface
 has every command write it. The patch corrects that model in release 1.2's
-copy; ``tb/`` keeps the old one. The front half's unit bench fails its rate
-test at one lane (``ingress waited 617 cycles``) in both releases.
+copy, which is ``tb/`` since release 1.3. The front half's unit bench
+fails its rate test at one lane (``ingress waited 617 cycles``) in every
+release.
 
 Unit tests and models
 ---------------------
 
-The front half, the back half and the register and crossing logic each
-have a unit testbench (``tb/unit``), each seen to fail on planted faults.
+The front half, the back half, the register and crossing logic and the
+counters each have a unit testbench (``tb/unit``), each seen to fail on
+planted faults. Since release 1.3 the bench of release 1.2 is ``tb/``, and
+``make unit`` runs all four in CI at the top's lane count, the front
+half's tests one by one. One test is a listed miss in
+``tests/unit_misses.txt``, with the text that it must fail with and the
+reason: the front half's rate test sends records of 32 to 64 bytes, which
+hold line rate with two record lanes but not with one (Aplite-HSE
+interface, section Throughput and latency); it passes at two lanes. A
+listed miss that passes fails the step, and so does any other failure.
+The step was seen to fail on a copy of the RTL with the ID revision
+changed and on an empty miss list.
 The two protocol models and what they found are described in the
 Aplite-HSE protocol models document.
 
