@@ -217,18 +217,8 @@ proc mean_latency {clock corner} {
 # placed next to the driver of the net it joins, as the macro clock pins do.
 # Other registers on the same leaves move with them and are left to the
 # timing repair.
-# The scan ports count too, as in the own clock check, so the first and last
-# flop of each chain are port registers.
-set port_register_ports {ing_* stash_* pay_* ahb_* scan_in* scan_out*}
-proc port_registers {} {
-  set inputs [get_ports -filter {direction == input} $::port_register_ports]
-  set outputs [get_ports -filter {direction == output} $::port_register_ports]
-  set found {}
-  foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $outputs -startpoints_only]] {
-    dict set found [get_full_name [get_cells -of_objects $pin]]/CLK 1
-  }
-  return $found
-}
+# The scan ports count too (port_registers in the settings), so the first
+# and last flop of each chain are port registers.
 
 proc port_leaves {corner} {
   set ports [port_registers]

@@ -22,6 +22,115 @@ puts $summary "pins over their slew limit: $violators"
 report_check_types -max_slew -max_capacitance -violators >> $report
 flush $summary
 
+# PORT REGISTERS
+# Port budgets count from the mean arrival at the registers. The tree stage
+# balanced the port registers on estimates, and on the extracted wires a few
+# lone ones end late: in the trials a chain's last flop on a leaf at the end
+# of a long tree wire, and two window registers. A port register later than
+# the limit at SS goes to the nearest leaf of the same clock gate, or of one
+# of the gate's copies, or of the same ungated tree, that arrives well
+# earlier. A full leaf gives back its nearest register that takes or drives
+# no port, so no leaf grows.
+set port_move_late 11.0                  ;# ps after the mean at SS: half the 25 ps aim, less a guard
+set port_move_target 9.0                 ;# ps after the mean, at most, for the new leaf
+set port_move_reach 30.0                 ;# um from the register to the new leaf's driver
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc gate_family {net} {
+  set inst [driver_inst $net]
+  while {$inst ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ungated
+    }
+    set inst [driver_inst [$input getNet]]
+  }
+  if {$inst eq "NULL"} {
+    return ungated
+  }
+  regsub {^clone_[0-9]+_} [string map {\\ "" . _ \[ _ \] _} [$inst getName]] {}
+}
+global_route -start_incremental
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set arrivals [dict get [::clock_arrival::sinks clk_core] slow]
+set times [dict values $arrivals]
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set leaf_times {}
+dict for {pin time} $arrivals {
+  set iterm [$block findITerm [get_full_name $pin]]
+  if {$iterm ne "NULL"} {
+    dict lappend leaf_times [[$iterm getNet] getName] $time
+  }
+}
+set ports [port_registers]
+set moved 0
+dict for {pin time} $arrivals {
+  set name [get_full_name $pin]
+  if {![dict exists $ports $name] || $time - $mean <= $port_move_late} continue
+  set iterm [$block findITerm $name]
+  set old_net [$iterm getNet]
+  set family [gate_family $old_net]
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance Inf
+  dict for {leaf values} $leaf_times {
+    set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
+    if {$leaf eq [$old_net getName] || $offset > $port_move_target} continue
+    set net [$block findNet $leaf]
+    lassign [[driver_inst $net] getLocation] leaf_x leaf_y
+    set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+    if {$distance < $best_distance && $distance <= $port_move_reach && [gate_family $net] eq $family} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts $summary [format "port register %s: %.1f ps after the mean, no leaf in reach" $name [expr {$time - $mean}]]
+    continue
+  }
+  set sinks [lmap load [$best getITerms] {
+    if {[$load isOutputSignal]} continue
+    set load
+  }]
+  set given ""
+  if {[llength $sinks] >= $clock_sink_cluster} {
+    lassign [[driver_inst $old_net] getLocation] old_x old_y
+    set nearest Inf
+    foreach load $sinks {
+      set load_name [$load getName]
+      if {[dict exists $ports $load_name] || [[$load getMTerm] getName] ne "CLK" || [is_spare [$load getInst]]} continue
+      lassign [[$load getInst] getLocation] load_x load_y
+      set distance [expr {abs($load_x - $old_x) + abs($load_y - $old_y)}]
+      if {$distance < $nearest} {
+        set given $load
+        set nearest $distance
+      }
+    }
+    if {$given eq ""} {
+      puts $summary [format "port register %s: %.1f ps after the mean, %s is full of port registers" $name \
+        [expr {$time - $mean}] [$best getName]]
+      continue
+    }
+    $given disconnect
+    $given connect $old_net
+  }
+  $iterm disconnect
+  $iterm connect $best
+  incr moved
+  puts $summary [format "port register %s: %.1f ps after the mean, moved from %s to %s (%.1f um)%s" $name \
+    [expr {$time - $mean}] [$old_net getName] [$best getName] $best_distance \
+    [expr {$given eq "" ? "" : ", which gave [$given getName] back"}]]
+}
+puts $summary "$moved port registers moved to another leaf"
+flush $summary
+
 # SLEW, LOAD AND SETUP
 # The ECO's hold repair runs on the extracted wires but checks no slew, and
 # a net that the tree stage's repair left just under the limit on estimates
@@ -31,8 +140,6 @@ flush $summary
 # trial. Setup is repaired back to the release's margin, and hold again to
 # the ECO's margin without giving setup below it.
 set fix_setup_margin 40                  ;# ps: the release's 30 ps, the timers' 8 ps and a guard
-global_route -start_incremental
-set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1

@@ -284,6 +284,20 @@ proc clock_summary {} {
   join $lines \n
 }
 
+# Registers that take or drive a data or scan port, as clock pin names. The
+# scan ports count, as in the own clock check, so the first and last flop of
+# each chain are port registers.
+set port_register_ports {ing_* stash_* pay_* ahb_* scan_in* scan_out*}
+proc port_registers {} {
+  set inputs [get_ports -filter {direction == input} $::port_register_ports]
+  set outputs [get_ports -filter {direction == output} $::port_register_ports]
+  set found {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $outputs -startpoints_only]] {
+    dict set found [get_full_name [get_cells -of_objects $pin]]/CLK 1
+  }
+  return $found
+}
+
 proc cell_summary {} {
   set cells 0
   set slvt 0
