@@ -28,7 +28,7 @@ LAYOUT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(LAYOUT_DIR)
 layout_stage = mkdir -p $(LAYOUT_DIR)/reports && env $(LAYOUT_ENV) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) \
   -log $(LAYOUT_DIR)/$(1).log -exit flow/$(2).tcl > /dev/null || { tail -20 $(LAYOUT_DIR)/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb; exit 1; }
 
-.PHONY: floorplan place stitch cts route eco finish gds picture early check-floorplan hold-correlation
+.PHONY: floorplan place stitch cts route eco finish gds picture spare-picture early check-floorplan hold-correlation
 
 # CONTENT STAMPS
 # A stage depends on a stamp of each script and constraint file, rewritten only
@@ -128,6 +128,15 @@ $(LAYOUT_DIR)/$(TOP).png: $(PICTURE_DEF) $(call stamp,flow/picture.tcl)
 $(LAYOUT_DIR)/$(TOP)_floorplan.png: $(LAYOUT_DIR)/final.odb $(call stamp,flow/floorplan_picture.tcl)
 	env $(LAYOUT_ENV) PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -no_splash -exit flow/floorplan_picture.tcl > $(LAYOUT_DIR)/floorplan_picture.log 2>&1
+	test -s $@
+
+# The spare picture shows the placement with the spare flops and the spare
+# gates in two highlight colours.
+spare-picture: $(LAYOUT_DIR)/$(TOP)_spares.png
+
+$(LAYOUT_DIR)/$(TOP)_spares.png: $(LAYOUT_DIR)/final.odb $(call stamp,flow/spare_picture.tcl)
+	env $(LAYOUT_ENV) PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_splash -exit flow/spare_picture.tcl > $(LAYOUT_DIR)/spare_picture.log 2>&1
 	test -s $@
 
 # CHECKS
