@@ -1,21 +1,21 @@
 name,figure,value
-aplite_hse,bench_cycles,5507
+aplite_hse,bench_cycles,5511
 aplite_hse,bench_ingress_gbps,512
 aplite_hse,bench_short_ingress_gbps,260.2
 aplite_hse,bench_short_latency_cycles,12
-aplite_hse,cell_area_um2,11818.1
+aplite_hse,cell_area_um2,12103.6
 aplite_hse,core_area_um2,24963.3
 aplite_hse,die_area_um2,26376.5
-aplite_hse,excepted_endpoints,1678
+aplite_hse,excepted_endpoints,1770
 aplite_hse,exceptions,13
-aplite_hse,hold_slack_ns,0.011587
+aplite_hse,hold_slack_ns,0.004124
 aplite_hse,max_delays_ns,13
 aplite_hse,period_ns,1
-aplite_hse,power_mw,99.1299
-aplite_hse,setup_slack_ns,0.041161
-aplite_hse,synth_cells,58934
-aplite_hse,timed_endpoints,75853
-aplite_hse,wire_length_um,738211
+aplite_hse,power_mw,99.0453
+aplite_hse,setup_slack_ns,0.031495
+aplite_hse,synth_cells,59519
+aplite_hse,timed_endpoints,76277
+aplite_hse,wire_length_um,748405
 aplite_hse_eco,bench_cycles,5511
 aplite_hse_eco,bench_ingress_gbps,512
 aplite_hse_eco,bench_short_ingress_gbps,260.2
