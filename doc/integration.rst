@@ -235,23 +235,30 @@ the shift enable and also opens the clock gates. There are 16 chains from
      - clock in functional mode
      - flops each, release 1.1
      - flops each, release 1.2
+     - flops each, release 1.3
    * - 0 to 14
      - ``clk_core``
      - 1,123 or 1,124 (16,850 in all)
      - 1,123 to 1,175 (16,951 in all)
+     - 1,130 or 1,131 (16,951 in all)
    * - 15
      - ``hclk``
      - 880
      - 928
+     - 928
 
 The longest chain takes 1,124 shift cycles in release 1.1, 11.24 us at
 100 MHz, and 1,175 cycles (11.75 us) in release 1.2, whose ECO put each new
-register into the chain of a released flop beside it. The chain list
+register into the chain of a released flop beside it, and 1,131 cycles
+(11.31 us) in release 1.3, whose chains are stitched afresh. The chain list
 written when the chains are stitched (for release 1.2, by the ECO's repair
 stage) names every flop in order. Every
 flop's scan path inverts, because the kit's scan flop has only an inverted
 output. The four reset synchronizer flops are on no chain, and no chain
-ends on a synchronizer's first stage. ``scan_out`` is driven by the last
+ends on a synchronizer's first stage. The 126 spare flops of release 1.3
+are on no chain and no clock until a fix uses them (Aplite-HSE design
+plan, section Spare cells), so ``scan_clk`` does not reach them in shift.
+``scan_out`` is driven by the last
 flop of each chain in both modes, and is defined only in shift. In
 functional mode the scan ports are timed against both clocks at 20% of
 each clock, since either domain's chain may sit on any port. A shift

@@ -1130,10 +1130,14 @@ locked one (core 128.41 x 194.40 um), so the floorplan's utilization
 rises from 52.0 to 52.4% with the larger folded netlist.
 
 The spare-cell report gives the largest distance from any row site to the
-nearest spare flop, and for each spare flop the nearest clock leaf of
-each domain. The hclk logic (register file and AHB side) stands in the
-west, between the two macro banks, and the western three columns serve
-it.
+nearest spare flop, and for each spare flop the nearest clock leaves of
+each domain. In run 16's layout the largest distance is 30.0 um (Manhattan,
+cell centre to cell centre); the channels between the macros hold no row
+sites, so they are not counted. The hclk logic (register file, command
+and snapshot crossings) stands in the west, between the two macro banks.
+Of the 126 spare flops, 28 in the ten clusters of columns 0 and 1, rows 2
+to 6, serve it: their nearest hclk leaf is within 15 um or nearer than any
+clk_core leaf. Column 2 lies east of the hclk logic.
 
 Placement
 ~~~~~~~~~
@@ -1182,9 +1186,10 @@ A metal-only fix uses a spare as follows.
 - The fix then runs sign-off with its own configuration: equivalence
   against the new RTL, the [frozen] table with no cell added or moved,
   timing, DRC and LVS. The spare-cell, scan and clock checks read one
-  list of the spares that the fix used. A used spare counts as a
-  functional flop there: it must be clocked and on a chain, and the scan
-  trace and shift simulation must find it.
+  list of the spares that the fix used (``USED_SPARES``). A used spare
+  counts as a functional cell there: a used flop must be clocked and on a
+  chain, and the scan trace and shift simulation must find it. The
+  spare-cell check still holds a used spare to its planned place.
 
 Scan and clocks
 ~~~~~~~~~~~~~~~
