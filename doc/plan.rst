@@ -482,6 +482,15 @@ one level of the tree at this size. The read paths that it launches keep
 spread over 42.3 ps, more than the 25 ps each side that we aimed for, and
 inside the 80 ps that the requirements allow.
 
+Since release 1.3 a last fix stage also works on the extracted wires. The
+tree stage balances port registers on estimates, and a few lone ones can
+end late once routed (in run 16, a chain's last flop on a leaf at the end
+of a long tree wire). A port register more than 11 ps after the mean at SS
+moves to the nearest leaf, within 30 um, of the same clock gate, one of
+its copies or the same ungated tree, that arrives at most 9 ps after the
+mean. A full leaf gives back its nearest register that takes or drives no
+port, so no leaf grows past the cluster size.
+
 Timing budgets
 --------------
 
@@ -1322,6 +1331,9 @@ routed one-lane layout of run 08 measured +41.2 ps of setup slack at SS,
 port-register spread of 42.3 ps, 5.9% of cell area in hold buffers, 2.6%
 SLVT cells and 1.64% static drop. Release 1.1 (run 14) measured +48.5 ps
 of setup slack, +3.8 ps of hold slack, a port-register spread of 22.0 ps,
-1.0% of cell area in hold buffers and 1.59% static drop. Paths through the
+1.0% of cell area in hold buffers and 1.59% static drop. Release 1.3
+(run 17), with the folded RTL and the spare cells, measured +31.5 ps of
+setup slack, +4.1 ps of hold slack, a port-register spread of 24.2 ps,
+1.4% of cell area in hold buffers and 1.77% static drop. Paths through the
 macros, their clock offsets and the drop rest on the macro's typical-only
 views.

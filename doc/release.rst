@@ -1,6 +1,214 @@
 Aplite-HSE releases
 ===================
 
+Release 1.3
+-----------
+
+Release 1.3 is an all-layer base: release 1.2's function, folded into
+``rtl/`` and ``tb/``, laid out afresh from the floorplan with 42 clusters
+of spare cells for later metal-only fixes (Aplite-HSE design plan, section
+Spare cells). It is commit ``98d5a2e``, built and signed off from a clean
+checkout in run 17 (run records, run 17). Registers and ID read as in
+release 1.2 (ID 0x4853_4502, counter 9 KEY_SPLIT). Later commits add the
+run record, these notes and the generated reports, and change no file that
+the build or the sign-off reads for the design.
+
+What changed
+~~~~~~~~~~~~
+
+- The fold (commit ``da76af1``): ``rtl/`` and ``tb/`` are release 1.1's
+  with ``eco/rtl.patch`` and ``eco/tb.patch`` applied and nothing else,
+  byte for byte the patched copies of release 1.2, and ``design.json``
+  takes the ECO configuration's bench runs. The RTL freeze moved there.
+- Spare cells: 1,302 cells in 42 clusters of 31 (three SDFHx1, XOR2,
+  XNOR2, NAND2, NOR2, NAND3, AOI21, OAI21, AOI22, OAI22, AND2, OR2, two
+  AO22, inverters, BUFx2, BUFx4, HB3xp67, HB4xp67, a spare TIEHI and four
+  TIELO ties), 161.1 um2, 1.26% of cell area. Inputs are tied low in their
+  cluster, outputs open, and no spare is on a chain or clock net. The
+  spare-cell report is ``doc/spare_cells_1.3.txt``.
+- The outline is frozen at release 1.0's (the floorplan would have grown
+  it for the larger netlist), so the floorplan's utilization is 52.4%.
+- A last fix stage on the ECO stage's extraction repairs slew, setup to
+  40 ps and hold, and moves three lone late port registers to an earlier
+  leaf of their own clock gate or tree.
+- The scan order follows chains through repair buffers on a flop's
+  functional output. The chains are stitched afresh: 1,130 or 1,131
+  clk_core flops and 928 hclk flops, and no leaf drives more than 24
+  sinks.
+- Synthesis is redone by content, like the layout stages; touching an RTL
+  file rebuilds nothing (``make check-touch`` in CI).
+- The unit benches run in CI (``make unit``), with the front half's rate
+  test at one lane as a listed miss.
+- ``make release-1.2`` rebuilds release 1.1 from the reversed patches and
+  release 1.2's ECO on it, and signs off both.
+
+Sign-off of the release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 17 started from a fresh clone of ``98d5a2e`` with an empty ``build/``,
+at 8 threads. Its verdicts are in the run record: ``make signoff`` for the
+release 1.3 layout, every own check with the spare-cell check and its
+failing cases, ``--release``, ``signoff lock``, the hand-off read-back, and
+``make release-1.2`` with both of its configurations.
+
+Targets and measured results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of release 1.3 are from run 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit or aim
+     - release 1.2 (run 15)
+     - release 1.3 (run 17)
+   * - clk_core setup, SS
+     - at least +30 ps
+     - +48.3 ps
+     - +31.5 ps
+   * - hold, SS and FF, both modes
+     - no violation
+     - +4.1 ps (FF, shift), +6.1 ps (FF, func)
+     - +4.1 ps (FF, both modes)
+   * - hold buffers (own check)
+     - at most 4,000 and 2.5% of cell area
+     - 1,555 (1.03%)
+     - 2,188 (1.38%)
+   * - clk_core insertion, SS, max (own check)
+     - 320 ps (plan), 350 ps limit
+     - 291.8 ps
+     - 299.9 ps
+   * - clk_core port-register spread, SS and FF (own check)
+     - at most 25 ps
+     - 22.1 and 20.1 ps
+     - 24.2 and 23.7 ps
+   * - SLVT cells
+     - at most 25%
+     - 2.17%
+     - 3.00%
+   * - static IR drop
+     - 2%
+     - 1.59% (11.1 mV)
+     - 1.77% (12.4 mV)
+   * - power, TT, on the workload
+     - none
+     - 98.84 mW
+     - 99.05 mW
+   * - cell area, standard cells
+     - none
+     - 11,855 um2
+     - 12,104 um2 (161 um2 of spares)
+   * - placed cells
+     - ceiling 100,000
+     - 70,950
+     - 73,213
+   * - die area
+     - at most 26,377 um2
+     - 26,376.5 um2
+     - 26,376.5 um2
+   * - ingress rate and latency in the bench
+     - at least 512 Gb/s, at most 11 cycles
+     - 512 Gb/s, 9 cycles
+     - 512 Gb/s, 9 cycles (5,511 cycles of workload)
+   * - scan chains
+     - 16, one domain each, within a few flops of each other
+     - 1,123 to 1,175 (clk_core), 928 (hclk)
+     - 1,130 or 1,131 (clk_core), 928 (hclk)
+   * - clock leaves
+     - at most 24 sinks (the tree's cluster)
+     - 13 hclk leaves with 27 or 28
+     - none over 24
+   * - spare cells
+     - 1 to 3% of cell area, at most 30 um between clusters
+     - none
+     - 1.26%, pitch 21.5 x 20.6 um, every row site within 30.0 um of a
+       spare flop
+   * - routing, DRC, LVS
+     - clean
+     - clean
+     - clean (0 router violations, 0 DRC in the sampled windows)
+   * - wire length
+     - none
+     - 749.5k um
+     - 748.4k um
+
+Setup fell from +48.3 to +31.5 ps. The worst paths run from the
+stash_tready input through its select tree to the stash head registers;
+the ECO stage's hold repair puts a hold cell on that stem (the input's
+hold check is the one of the ingress inputs, release 1.1 notes, Hold
+buffers), and the fix stage takes setup back to +40 ps by the flow's
+timer, which reads these paths 8 ps better than sign-off. The hold-buffer
+report and skew schedule of this layout are ``doc/hold_buffers_1.3.txt``
+and ``doc/skew_schedule_1.3.txt``.
+
+Spare cells
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - clusters and cells
+     - 42 clusters, 1,302 cells, 126 of them flops
+   * - area
+     - 161.1 um2, 1.26% of cell area
+   * - pitch
+     - 21.5 um in x, 20.6 um in y
+   * - largest distance from a row site to a spare flop
+     - 30.0 um (Manhattan; the macro channels hold no row sites)
+   * - spare flops that serve hclk's logic
+     - 28, in the ten clusters of columns 0 and 1, rows 2 to 6
+
+The design review of the plan found ten faults (P1 to P10 in the design
+review), all fixed before this release except where the review names a
+rule for a later fix.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- No fix has used a spare yet: the metal-only flow of the plan (cut a tie,
+  wire a pin, join a leaf and a chain) has run only in the checks' small
+  cases, with a used spare listed but not wired in the real layout.
+- As in release 1.1: the macro's views are typical only, DRC ran on 56 of
+  280 windows, the flow's and sign-off's timers differ by up to 8 ps on
+  single endpoints, and no parent level has used the hand-off views.
+
+What is open
+~~~~~~~~~~~~
+
+- Setup (+31.5 ps) and the clk_core port-register spread (24.2 ps) meet
+  their targets with 1.5 and 0.8 ps to spare.
+- 59,519 synthesized cells against the planned 50,000, rclk early by 32 to
+  41 ps rather than 50, the ingress and command-crossing hold buffers, the
+  payload-reset mutant argued equivalent and reset_ahb's 288 candidate
+  orders, as in release 1.2.
+- The front half's unit rate test fails at one lane, a listed miss.
+
+Rebuilding the releases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3: check out ``98d5a2e`` beside the locked files, with
+``build/`` empty, and run::
+
+  make signoff THREADS=8
+  make handoff THREADS=8
+  make check-readback-case THREADS=8
+  make hold-buffers RUN=17 HOLD_DOC=doc/hold_buffers_1.3.txt
+  make skew-schedule RUN=17 SKEW_DOC=doc/skew_schedule_1.3.txt
+  make spare-report-doc RUN=17
+  signoff run signoff/aplite_hse.toml --release -j 8 --out build/signoff/release
+
+Release 1.2: at the same commit, ``make release-1.2 THREADS=8`` rebuilds
+release 1.1 without spares (``build/r11``, signed off with
+``signoff/aplite_hse_r11.toml`` and run 14's figures) and release 1.2's
+ECO on it (signed off with ``signoff/aplite_hse_eco.toml`` and run 15's
+figures); ``make eco-handoff`` and the ECO's reports follow as in its own
+section. Release 1.1 alone is ``make r11-layout r11-signoff``. Each can
+also be built from its own commit: ``f816e4f`` (1.2), ``6d86c96`` (1.1)
+and ``ffbcc45`` (1.0), as their sections say.
+
 Release 1.2
 -----------
 

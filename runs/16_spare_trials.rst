@@ -111,5 +111,51 @@ the scan trace and shift simulation through all 16 chains, and the clock
 checks passed on it. Chains hold 1,130 or 1,131 clk_core flops and 928
 hclk flops; no clock leaf drives more than 24 sinks.
 
-Not run on the trials: the hand-off views, the hold-buffer report and the
-four-state run, which the release run makes.
+Port registers of the third trial
+---------------------------------
+
+The own clock check, on sign-off's extraction, read a clk_core
+port-register spread of 26.3 ps at SS and 27.2 ps at FF, against the
+25 ps aim (the flow's own summary, which leaves the scan ports out, read
+21.2 ps). The late end was three lone registers::
+
+  13.9 ps  u_counters.segment[348]     last flop of a chain, alone on a leaf at the end of a long tree wire
+  11.6 ps  u_front.u_window.s1_data[335]
+  11.6 ps  u_front.u_window.s1_data[334]
+
+The fix stage now moves a port register more than 11 ps after the mean at
+SS to the nearest earlier leaf of the same clock gate or tree (commit
+``a4fd747``). On the third trial's ECO database it moved these
+three, and the check read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - own clock check, clk_core
+     - before the move
+     - after the move
+   * - port-register spread, SS
+     - 26.3 ps
+     - 24.2 ps
+   * - port-register spread, FF
+     - 27.2 ps
+     - 23.7 ps
+   * - insertion max, SS
+     - 299.9 ps
+     - 299.9 ps
+
+Fourth layout and the record
+----------------------------
+
+The committed flow then built the layout once more in ``build/layout``
+(6 minutes); its fix stage moved the same three registers. A whole
+sign-off with ``--record`` (27 minutes) gave SIGNOFF PASS (28 passed, the
+record written rather than compared), with setup +31.5 ps, hold +4.1 ps,
+12,104 um2, 99.05 mW and 1.77% drop, and all 78 own checks passed, the
+spare-cell check and its failing cases among them. At the same time
+``make release-1.2`` ran once as a trial (68 minutes): release 1.1's
+rebuilt final DEF equalled run 14's, release 1.2's ECO DEF equalled run
+15's, and both configurations gave SIGNOFF PASS.
+
+Not run on the trials: the hand-off views and the hold-buffer report,
+which the release run makes.

@@ -175,3 +175,25 @@ Area is standard-cell area in um2, macros excluded.
      - 0
      - 11,855
      - 70,950
+   * - 16
+     - 9e9bc13
+     - release 1.3 trials: three layouts of the folded RTL with spare cells;
+       whole sign-off of the third, all checks but the record passing
+     - +32.0
+     - 0
+     - +4.8 (FF, shift)
+     - none
+     - 0
+     - 12,103
+     - 72,263 (flow count)
+   * - 17
+     - 98d5a2e
+     - release 1.3: make signoff from a clean checkout, release run,
+       read-back; make release-1.2 with both configurations
+     - +31.5
+     - 0
+     - +4.1 (FF)
+     - none
+     - 0
+     - 12,104
+     - 73,213
