@@ -111,6 +111,13 @@ the scan trace and shift simulation through all 16 chains, and the clock
 checks passed on it. Chains hold 1,130 or 1,131 clk_core flops and 928
 hclk flops; no clock leaf drives more than 24 sinks.
 
+.. image:: 16_spares.png
+   :width: 350
+
+The third trial's placement without wires, spare flops and spare gates in
+two highlight colours (``flow/spare_picture.tcl``). The western columns
+lose their first and last two rows to the macro banks.
+
 Port registers of the third trial
 ---------------------------------
 
