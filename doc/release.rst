@@ -132,6 +132,10 @@ Figures of release 1.3 are from run 17.
      - none
      - 749.5k um
      - 748.4k um
+   * - hand-off read-back
+     - every interface within 5 ps
+     - 0.5 ps
+     - 0.7 ps, at SS and FF
 
 Setup fell from +48.3 to +31.5 ps. The worst paths run from the
 stash_tready input through its select tree to the stash head registers;
@@ -140,7 +144,12 @@ hold check is the one of the ingress inputs, release 1.1 notes, Hold
 buffers), and the fix stage takes setup back to +40 ps by the flow's
 timer, which reads these paths 8 ps better than sign-off. The hold-buffer
 report and skew schedule of this layout are ``doc/hold_buffers_1.3.txt``
-and ``doc/skew_schedule_1.3.txt``.
+and ``doc/skew_schedule_1.3.txt``. Of the 2,188 hold buffers, 1,258 guard
+the ingress inputs, 139 the command crossing in shift mode and 74 the
+macro pins; 536 (479 of them in the tracker) are needed in no mode or
+corner by the report's estimate, against 201 in release 1.1, since the
+flow keeps every buffer whose path would fall under its 6 ps margin and
+2 ps guard.
 
 Spare cells
 ~~~~~~~~~~~
