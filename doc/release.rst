@@ -194,6 +194,11 @@ What is open
   payload-reset mutant argued equivalent and reset_ahb's 288 candidate
   orders, as in release 1.2.
 - The front half's unit rate test fails at one lane, a listed miss.
+- ``SPARES`` is not stamped: switching it in one layout folder rebuilds
+  nothing, so release 1.1 is built in a folder of its own
+  (``build/r11``). The release 1.1 sources come from reversing the
+  patches and are checked against ``rtl/`` and ``tb/`` only after the
+  patches are applied again; no checksum of release 1.1's files is kept.
 
 Rebuilding the releases
 ~~~~~~~~~~~~~~~~~~~~~~~
