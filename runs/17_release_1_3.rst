@@ -171,3 +171,14 @@ Figures moved against release 1.2
 
 Synthesized cells (59,519), the bench's cycles (5,511), rate (512 Gb/s)
 and latency (9 cycles) are unchanged.
+
+Landing checks
+--------------
+
+``.ci/run`` in a fresh clone of ``9962637`` with an empty ``HOME``: 9
+passed, 0 failed, in 9.3 minutes. The steps are the function sign-off
+(lock, design, bench, coverage, mutants), the unit benches (11 passed, 1
+listed miss: ``front:rate``), placement, the touch check and its failing
+case, the floorplan check, equivalence of the placed netlist with its
+spare cells, the early sign-off and the four-state run. The commits after
+it change documents only.
