@@ -10,8 +10,11 @@ by an engineer with no part in it, from the interface, the plan and the
 change alone, who found four more (E1 to E4, graded medium or low).
 Release 1.3's plan for spare cells and the fold of release 1.2 into the
 RTL were reviewed the same way, from the interface, the plan and the
-work order, before the layout was signed off (P1 to P10). Each finding
-held on its failing case, and the plan carries the fix.
+work order, before the layout was signed off (P1 to P10). Release 1.4's
+metal-only ECO plan (ERROR_SEEN and ID revision 3 from spare cells) was
+reviewed from the specification and the plan's new section alone, before
+the ECO script was committed (T1 to T7). Each finding held on its failing
+case, and the plan carries the fix.
 No requirement was eased. Bench runs are named as in the testbench, and
 the two protocol models are the segment protocol model and the pipeline
 model.
@@ -372,3 +375,70 @@ model.
        with rtl/ and tb/. CI drops the ECO configuration's function step,
        since the main configuration runs the same RTL and bench.
      - make ci; make release-1.2 in the release run
+   * - T1
+     - Several patch inputs have no copy routed on M2 to M5 alone
+       (``ahb_hsel``, ``ahb_htrans[1]``, ``ahb_hready``, ``ahb_hwrite``,
+       ``ahb_haddr[10]``, ``ahb_hwdata[4]``). Routed again, such a net
+       changes M6 and M7, which the [frozen] table holds; a probe that
+       moved one M6 wire of ``ahb_hsel``'s net failed ``layer/M6``.
+     - high
+     - A tap net keeps its released wires and only the new branch is
+       routed. The router runs up to M7 so that it keeps those wires, and
+       a blockage on V5, open only at the touched nets' own V5 vias, keeps
+       new wires on M2 to M5. The read base takes the released AND3 of
+       ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` (a copy on M1 to
+       M4) in place of the three ports.
+     - frozen layers V5 to M9 on the ECO layout
+   * - T2
+     - The plan said any copy of a tap carries its function, but repair
+       put inverters named ``rebuffer*`` in the trees (``haddr[4]``,
+       ``haddr[8]``, and the register reset, whose tree holds its own
+       complement).
+     - medium
+     - The tap query counts inverters from the source and takes only a
+       copy of the same polarity.
+     - equiv and rtl against the patched RTL
+   * - T3
+     - The frozen check counts every VIA12 as an M1 shape, and each new
+       connection to a spare pin needs one, so M1 in the [frozen] layers
+       fails on a correct change.
+     - high
+     - M1 is left out of the [frozen] layers with that reason. An own
+       check compares the M1 mask of release 1.3's and 1.4's GDS and must
+       find no difference, since every new VIA12's M1 lies inside its pin.
+     - own mask check and its failing case
+   * - T4
+     - The nearest released flop to a spare flop can sit on a gated leaf
+       (``u_cmd_cdc.reg_entry[0]`` on the entry gate's leaf, clocked only
+       when a READ result loads), on which ERROR_SEEN would not change
+       between READs.
+     - high
+     - The binding traces the leaf back to the hclk port through buffers
+       and the root mux and refuses any leaf behind a clock gate.
+     - binding script, clock check of the used flop, bench tests that
+       read STATUS after a refused write with no READ
+   * - T5
+     - With only the mix's gate types allowed, the patch took 12 AND2 in
+       one trial; a cluster has one, so 12 clusters and cells up to 51 um
+       from the cone.
+     - medium
+     - AND2, OR2 and NAND3 are barred, so the patch maps onto NAND2 and
+       NOR2, which stand twice in a cluster, and uses six clusters. The
+       binding fails if a cell lies more than 30 um from the centre of
+       its placed pins.
+     - binding report
+   * - T6
+     - Nothing held untouched nets to their wires: a probe that moved one
+       M3 wire of an hclk leaf passed frozen, which reported
+       ``nets_rerouted`` without a bound.
+     - medium
+     - A goal bounds ``nets_rerouted`` by the touched-net count of the
+       binding, and the splice compares every touched net's pins and
+       copies every other net's lines unchanged.
+     - goals on the ECO configuration
+   * - T7
+     - The frozen exception named a placeholder, which matches no change.
+     - low
+     - The exception names the bound spare flop.
+     - frozen
+

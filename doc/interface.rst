@@ -9,9 +9,11 @@ offset, on the payload stream. This page gives what is seen at the ports
 and registers, fully enough to build a testbench from. The plan gives the
 pipeline and the physical design.
 
-This page describes release 1.2. Releases 1.0 and 1.1 differ only in the
-register port: their ID reads revision 1 and they lack counter 9
-(KEY_SPLIT), as the register map and the counter table say.
+This page describes release 1.4. Earlier releases differ only in the
+register port, as the register map and the counter table say. Releases
+1.2 and 1.3 read ID revision 2 and STATUS bit 4 (ERROR_SEEN) as zero.
+Releases 1.0 and 1.1 also read ID revision 1 and lack counter 9
+(KEY_SPLIT).
 
 All data ports are on ``clk_core`` (1.0 GHz). The register port is on
 ``hclk`` (500 MHz), asynchronous to ``clk_core``. Byte *i* of a bus is bits
@@ -423,7 +425,7 @@ read. Address and control are read only with ``ahb_hsel`` and
    * - 0x000
      - ID
      - RO
-     - 0x4853_4502 (revision 2, release 1.2); releases 1.0 and 1.1 read 0x4853_4501
+     - 0x4853_4503 (revision 3, release 1.4); releases 1.2 and 1.3 read 0x4853_4502, releases 1.0 and 1.1 read 0x4853_4501
    * - 0x004
      - CONFIG
      - RO
@@ -434,8 +436,8 @@ read. Address and control are read only with ``ahb_hsel`` and
      - writing bit 0 set starts a counter snapshot; reads zero
    * - 0x00C
      - STATUS
-     - RO
-     - bit 0 core domain in reset, bit 1 command busy, bit 2 snapshot busy, bit 3 snapshot valid
+     - RO, bit 4 W1C
+     - bit 0 core domain in reset, bit 1 command busy, bit 2 snapshot busy, bit 3 snapshot valid, bit 4 ERROR_SEEN (release 1.4)
    * - 0x010
      - CMD_CONN
      - RW
@@ -476,6 +478,26 @@ read. Address and control are read only with ``ahb_hsel`` and
      - COUNT\ *n*\ _HI
      - RO
      - snapshot of counter *n* (n = 0 to 9), bits 47:32 in [15:0]
+
+Error flag
+~~~~~~~~~~
+
+STATUS bit 4 (ERROR_SEEN) records that the register port has given an
+ERROR response since it was last cleared. Every ERROR response sets it,
+that is every CMD_OP or CONTROL write refused while the core domain is in
+reset or busy, at the rising edge of ``hclk`` that ends the refused
+transfer's address phase. A write to STATUS with bit 4 set clears it at
+the edge that ends the write's data phase. A write to STATUS with bit 4
+clear changes nothing. Writes to STATUS get an OKAY response, and its
+other bits stay read-only. When a set and a clear fall on one edge (a
+refused transfer whose address phase ends with the clearing write's data
+phase), the set wins, so an ERROR is never lost.
+
+A read of STATUS returns ERROR_SEEN as it is after the edge that ends the
+read's address phase, as for the other STATUS bits, so a read right behind
+the clearing write reads it clear. The register reset clears ERROR_SEEN,
+and a core reset alone leaves it as it is. Releases 1.3 and earlier read
+bit 4 as zero and ignore writes to STATUS.
 
 Commands
 ~~~~~~~~

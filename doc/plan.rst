@@ -1320,6 +1320,176 @@ cells and add buffers, to 35 ps of setup slack at SS and the release's
 hold margin of 6 ps. The release's own finish stage then fills the rows and
 writes the views.
 
+Release 1.4 ECO
+---------------
+
+Release 1.4 adds STATUS bit 4 (ERROR_SEEN) and ID revision 3 to the routed
+layout of release 1.3 as a metal-only ECO. Every cell of release 1.3 keeps
+its master and place, and the new logic is made from the spare cells. The
+RTL and testbench changes are patches in ``eco/error_seen/``, applied to a
+copy of ``rtl/`` and ``tb/``. Release 1.2's patches stay where they are.
+
+The logic
+~~~~~~~~~
+
+The patched RTL has one new register (``error_seen``) and changes the D
+function of two read data registers (``ahb_hrdata[0]`` for the ID bit and
+``ahb_hrdata[4]`` for STATUS bit 4). The released read mux stays. As in
+release 1.2, the new terms are ORed in front of the two D pins, and the
+flag's own next state is built beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - function
+   * - set
+     - an ERROR response starts (``access && refuse`` outside the register reset)
+   * - clear
+     - ``write_pending``, ``write_address`` = STATUS and ``ahb_hwdata[4]``
+   * - hold
+     - ``error_seen && !clear``
+   * - flag D
+     - register reset low and (set or hold)
+   * - read base
+     - ``ahb_hsel``, ``ahb_htrans[1]``, ``ahb_hready``, no ``ahb_hwrite``, ``ahb_haddr[11:4]`` zero
+   * - ``ahb_hrdata[0]`` D
+     - released D, or read base with ``ahb_haddr[3:2]`` = 0
+   * - ``ahb_hrdata[4]`` D
+     - released D, or read base with ``ahb_haddr[3:2]`` = 3 and hold
+
+A read has ``ahb_hwrite`` low, so refuse is low and the flag's value after
+the edge is the hold term. The read therefore takes hold, not the flag's D,
+and the register reset stays out of the read data as in the RTL.
+
+These terms are written as a small patch module whose inputs are released
+nets. Each is found by query in the released database, not by its
+generated name:
+
+- the output of the released AND3 of the ``ahb_hsel``, ``ahb_htrans[1]``
+  and ``ahb_hready`` port buffers (``access``), and the port nets of
+  ``ahb_hwrite``, ``ahb_haddr[11:2]`` and ``ahb_hwdata[4]`` behind their
+  input buffers;
+- the QN nets of ``write_pending`` and ``write_address[11:2]`` (every SDFH
+  has only QN, so the patch takes the complements);
+- the D net of ``ahb_hreadyout``, which is low exactly when an ERROR
+  response starts outside the register reset, so its complement is the
+  set term with the reset already in it;
+- the register domain's reset net, the output of the one gate that the
+  reset synchronizer's QN drives (the AND with the inverted
+  ``scan_mode``), high in reset;
+- the released D nets of ``ahb_hrdata[0]`` and ``ahb_hrdata[4]``, which
+  the patch takes as inputs and whose registers take the patch outputs.
+
+Repair buffered most of these nets, with buffers and with inverters, so a
+tap may take any copy that has an even number of inverters from the
+source. The copy with a pin nearest the cone is taken.
+
+Mapping and binding
+~~~~~~~~~~~~~~~~~~~
+
+The patch module is synthesized at the slow corner with only the gate
+types of the cluster mix allowed, less AND2, OR2 and NAND3. Those stand
+once in a cluster, and with every type allowed the patch took 10 OR2 and
+6 AND2, so ten clusters. Without them it takes 11 NAND2, 11 NOR2, 6
+INVx1, 2 AOI21 and 2 OAI21, which six clusters around the register file
+hold. The flag's register is not in the module. It is a spare SDFHx1,
+whose QN is the module's flag input and whose D is the module's flag
+output.
+
+A script binds each mapped cell to a free spare of the same master. The
+cone's centre is the centre of the register file flops that the patch
+taps or feeds, and a tap net counts at its pin nearest that centre, not
+at its driver, which can be a port buffer at the die edge. Cells are taken
+from the inputs towards the outputs. Each goes to the free spare nearest
+the centre of the pins that it connects to and that already have a place,
+and the script fails if that is more than 40 um away (a wire that long
+costs under 10 ps at SS, and these paths have more than 300 ps of setup
+slack). The flop goes to the free spare flop nearest the cone's centre.
+The list of bindings, with each spare's cluster and its distance, is
+generated, committed, and read by the spare-cell, scan and clock checks as
+the used-spare list. A run that gives a different list fails until the
+committed list is renewed.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The flag changes at any edge, so its flop takes an ungated hclk leaf. The
+script takes the leaf of the register file flop nearest the spare flop
+whose leaf has fewer than 24 sinks and no clock gate between it and the
+root, traced back through the tree's buffers. The leaves of the register
+file carry 5 to 11 sinks. The spare flop is put into that flop's chain just
+ahead of it: the net that drove the flop's SI drives the spare's SI, and
+the spare's QN drives the flop's SI. The spare takes that flop's SE net.
+The chain is one flop longer and its parity changes.
+
+Timing and hold
+~~~~~~~~~~~~~~~
+
+The register port has a 2 ns period and its inputs arrive 900 ps into it,
+so the read terms have about 1 ns, far more than four or five gates need.
+The tightest new paths are hold paths from the address ports, whose
+minimum input delay is 0, to the two read data registers. Their decode is
+four to five gates deep, about 40 ps at FF, against the 8 ps of
+uncertainty, the hold time and the 6 ps margin. A path that misses is
+mended with the hold cells, buffers or inverters of the nearest clusters
+in a second binding round, never with a new or resized cell. The clock
+leaf gains one sink, which moves its other sinks by well under a
+picosecond.
+
+Layers
+~~~~~~
+
+Only the touched nets are routed: the new nets, the tap nets that gain a
+load, the tie nets that lose a spare input, the read data D nets, the
+chain link, the SE net and the clock leaf. The router moves any wire it
+meets, so it runs in a scratch session in which every other net is a
+special net made of its released wires. A touched net that only gains
+pins keeps its released wires and gets a new branch; a net that loses a
+pin (a tie net, a read data D net, the chain link) is routed again whole.
+The routes of the touched nets are then spliced into the edited layout,
+and every other net keeps its lines as they are.
+
+The router keeps a touched net's released wires only if they lie within
+its layers, so it runs up to M7. A blockage on V5 over the die, open only
+at the touched nets' own V5 vias, keeps every new wire on M2 to M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - in the ECO
+     - reason
+   * - cells (base layers)
+     - unchanged
+     - metal-only fix
+   * - M1
+     - mask unchanged
+     - the base has no M1 signal wire; a new pin connection adds a VIA12,
+       whose M1 lies inside the cell's pin, so the M1 mask stays as it is
+   * - V1, M2 to M5, V2 to V4
+     - change
+     - the new branches and the routes of the nets that lost a pin
+   * - V5, M6, V6, M7, V7 and above
+     - unchanged
+     - new wires stay on M2 to M5, and released wires of touched nets stay
+
+The [frozen] check counts a via on both its metal layers, so each new
+VIA12 counts as an M1 change there, though the M1 mask does not change.
+M1 is therefore left out of the [frozen] layers, and an own check holds
+the M1 mask of the final GDS to release 1.3's instead.
+
+Sign-off
+~~~~~~~~
+
+The ECO has its own configuration with the same locked limits. Its
+[frozen] table starts at release 1.3's final layout and keeps ports,
+placement, base layers, clock tree, pins, pin order and outline, and the
+layers V5 to M9. Its only exception is the used spare flop as a new clock
+sink. Cells added, removed, moved and resized must each be zero, and
+``nets_rerouted`` may not exceed the binding's count of touched nets.
+Equivalence and the RTL check run against the patched RTL.
+
 What has been run
 -----------------
 
