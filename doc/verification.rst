@@ -323,14 +323,38 @@ The front half, the back half, the register and crossing logic and the
 counters each have a unit testbench (``tb/unit``), each seen to fail on
 planted faults. Since release 1.3 the bench of release 1.2 is ``tb/``, and
 ``make unit`` runs all four in CI at the top's lane count, the front
-half's tests one by one. One test is a listed miss in
-``tests/unit_misses.txt``, with the text that it must fail with and the
-reason: the front half's rate test sends records of 32 to 64 bytes, which
-hold line rate with two record lanes but not with one (Aplite-HSE
-interface, section Throughput and latency); it passes at two lanes. A
-listed miss that passes fails the step, and so does any other failure.
-The step was seen to fail on a copy of the RTL with the ID revision
-changed and on an empty miss list.
+half's tests one by one. A test that is expected to fail is listed in
+``tests/unit_misses.txt`` with the text that it must fail with and the
+reason. A listed miss that passes fails the step, and so does any other
+failure. The list is empty. The step was seen to fail on a copy of the RTL
+with the ID revision changed.
+
+The front half's rate test offers in-order segments of records of 32 to 64
+bytes, with both outputs ready and no ingress gaps. One pass of the
+tracker resolves ``RECORD_LANES`` record starts of a beat, and
+``ing_tready`` falls for each further pass (Aplite-HSE interface, sections
+Ports and Throughput and latency). The bench counts the record starts in
+every beat that it offers and checks two figures exactly: one wait for
+each extra pass, and beats plus waits as the cycles from the first beat
+taken to the last.
+
+- At two lanes no beat holds more than two starts, so no beat may wait.
+- At one lane each beat with two starts waits once. At seed 1 that is 619
+  waits, 2107 beats in 2726 cycles.
+
+The stream ends in 16 segments of 31 bytes or less, which cannot hold two
+starts, so that the extra passes of the beats still inside the block fall
+while a beat is offered. Without them two of the 619 waits are never seen.
+
+The test used to expect no wait at all, the rate of a two-lane build, and
+was a listed miss at one lane. The bench files are locked, so the change
+is a patch (``tb/unit/front_rate.patch``) that ``make unit`` applies to a
+copy of ``tb/unit``, and a patch that does not apply fails the step. The
+changed test fails when it expects the two-lane figure at one lane
+(``ingress waited 619 cycles, expected 0``) and on a copy of the RTL whose
+ingress drops ``ing_tready`` for one more cycle (620 waits against 619 at
+one lane, 1 against 0 at two lanes).
+
 The two protocol models and what they found are described in the
 Aplite-HSE protocol models document.
 
