@@ -25,6 +25,7 @@ CI_STEPS := \
   "$(MAKE) place" \
   "$(MAKE) check-touch" \
   "$(MAKE) check-touch-case" \
+  "$(MAKE) check-stamp-case" \
   "$(MAKE) check-floorplan" \
   "$(MAKE) equivalence" \
   "$(MAKE) early" \
@@ -112,13 +113,16 @@ unit:
 # Synthesis and layout judge their inputs by content, so touching every source
 # must leave the placement up to date. The stamps are brought up to date first,
 # as any run does, and question mode then takes FORCE as old, so that it judges
-# the stamps by their dates alone.
-touch_stamps = $(SYNTH_STAMPS) $(SYNTH_DIR)/record_lanes $(wildcard $(LAYOUT_DIR)/stamps/*.md5)
+# the stamps by their dates alone. The PDK lies outside the checkout and is not
+# touched. The netlist is held (-o) while the stamps are brought up to date, or
+# its stamp would synthesize it first, and question mode then judges it.
+touch_stamps = $(SYNTH_STAMPS) $(SYNTH_DIR)/record_lanes $(wildcard $(LAYOUT_DIR)/stamps/*.md5 $(LAYOUT_DIR)/stamps/*.vars) \
+  $(pdk_stamp)
 check-touch:
 	@test -f $(LAYOUT_DIR)/4_place.odb || { echo "ERROR: no placement in $(LAYOUT_DIR); run make place first"; exit 1; }
 	@sources="$$(ls rtl/*.sv; cat $(wildcard $(SYNTH_DIR)/stamps/*.md5 $(LAYOUT_DIR)/stamps/*.md5) /dev/null | awk '{print $$2}')"; \
 	touch $$sources && echo "touched $$(echo "$$sources" | sort -u | wc -l) sources of synthesis and layout"
-	@$(MAKE) --no-print-directory $(touch_stamps)
+	@$(MAKE) --no-print-directory -o $(LAYOUT_NETLIST) $(touch_stamps)
 	@$(MAKE) --no-print-directory -q -o FORCE --debug=why $(LAYOUT_DIR)/4_place.odb > $(LAYOUT_DIR)/check_touch.log 2>&1; \
 	status=$$?; cat $(LAYOUT_DIR)/check_touch.log; \
 	case $$status in \
@@ -139,6 +143,23 @@ check-touch-case:
 	cat $(LAYOUT_DIR)/check_touch_case.log; \
 	grep -q "update target '$(SYNTH_DIR)/$(TOP).v' due to: $(touch_case_stamp)" $(LAYOUT_DIR)/check_touch_case.log || result=crash; \
 	echo "check_touch_changed_stamp: $$result, expected fail"; test $$result = fail
+
+# The check must also fail when a setting changes. With SPARES flipped from the
+# build's value, the variable stamps are rewritten and must be the reason for a
+# rebuild. They are put back with their dates afterwards.
+.PHONY: check-stamp-case
+stamp_case_spares = $(if $(filter 0,$(SPARES)),1,0)
+stamp_case_saved = $(LAYOUT_DIR)/stamps_saved
+check-stamp-case:
+	@ls $(LAYOUT_DIR)/stamps/*.vars > /dev/null 2>&1 || { echo "ERROR: no variable stamps in $(LAYOUT_DIR)/stamps; run make place first"; exit 1; }
+	rm -rf $(stamp_case_saved)
+	mkdir -p $(stamp_case_saved)
+	cp -p $(LAYOUT_DIR)/stamps/*.vars $(stamp_case_saved)/
+	@if $(MAKE) --no-print-directory check-touch SPARES=$(stamp_case_spares) > $(LAYOUT_DIR)/check_stamp_case.log 2>&1; then result=pass; else result=fail; fi; \
+	cp -p $(stamp_case_saved)/*.vars $(LAYOUT_DIR)/stamps/ && rm -rf $(stamp_case_saved) || result=crash; \
+	cat $(LAYOUT_DIR)/check_stamp_case.log; \
+	test $$result = pass || grep -Eq "update target '[^']+' due to: (.* )?$(LAYOUT_DIR)/stamps/[^ ]+[.]vars" $(LAYOUT_DIR)/check_stamp_case.log || result=crash; \
+	echo "check_stamp_spares: $$result, expected fail"; test $$result = fail
 
 # PROTOCOL MODELS (outside CI)
 model:

@@ -13,6 +13,8 @@ CONFIG ?= signoff/aplite_hse.toml
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 LAYOUT_SDC ?= $(FUNC_SDC)
 SHIFT_SDC ?= constraints/aplite_hse_shift.sdc
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 
 # RUN
 # Each stage is its own session that starts from the last stage's database.
@@ -22,9 +24,9 @@ LAYOUT_DIR ?= build/layout
 LAYOUT_THREADS ?= $(or $(THREADS),8)
 # SPARES=0 builds without spare cells, as release 1.1 was built.
 SPARES ?= 1
-LAYOUT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports \
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports \
   SYNTH_NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) FINISH_DB=$(LAYOUT_DIR)/$(FINISH_FROM).odb \
-  ECO_SPEF=$(LAYOUT_DIR)/7_route.spef FIX_SPEF=$(LAYOUT_DIR)/8_eco.spef FINAL_SPEF=$(LAYOUT_DIR)/$(FINISH_FROM).spef LAYOUT_HOOKS=tools/layout_hooks.tcl SPARES=$(SPARES)
+  ECO_SPEF=$(LAYOUT_DIR)/7_route.spef FIX_SPEF=$(LAYOUT_DIR)/8_eco.spef FINAL_SPEF=$(LAYOUT_DIR)/$(FINISH_FROM).spef LAYOUT_HOOKS=$(LAYOUT_HOOKS) SPARES=$(SPARES)
 layout_stage = mkdir -p $(LAYOUT_DIR)/reports && env $(LAYOUT_ENV) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) \
   -log $(LAYOUT_DIR)/$(1).log -exit flow/$(2).tcl > /dev/null || { tail -20 $(LAYOUT_DIR)/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb; exit 1; }
 
@@ -38,6 +40,52 @@ stamp = $(foreach file,$(1),$(LAYOUT_DIR)/stamps/$(subst /,__,$(file)).md5)
 $(LAYOUT_DIR)/stamps/%.md5: FORCE
 	@mkdir -p $(@D)
 	@md5sum $(subst __,/,$*) | cmp -s - $@ || md5sum $(subst __,/,$*) > $@
+
+# The netlist is judged by content too, once synthesis has brought it up to date.
+$(call stamp,$(LAYOUT_NETLIST)): | $(LAYOUT_NETLIST)
+
+# VARIABLE STAMPS
+# The settings that reach a stage by make variable or environment go into a
+# stamp of NAME=value lines, one for each stage and one that the extractions
+# share. Paths inside the layout folder are left out, since the stamps live
+# there and those files are prerequisites. Every stage reads SPARES through
+# settings.tcl, and results repeat exactly only at one thread count.
+router_vars := LAYPNR LAYOUT_THREADS FLOW_HOME PLATFORM_DIR LAYOUT_HOOKS SPARES
+stage_vars.1_floorplan := $(router_vars) LAYOUT_NETLIST
+stage_vars.2_pdn := $(router_vars)
+stage_vars.3_scan := $(router_vars)
+stage_vars.4_place := $(router_vars) LAYOUT_SDC
+stage_vars.5_stitch := $(router_vars) LAYOUT_SDC
+stage_vars.6_cts := $(router_vars) LAYOUT_SDC SHIFT_SDC
+stage_vars.7_route := $(router_vars) LAYOUT_SDC SHIFT_SDC
+stage_vars.extract := OPENROAD LAYOUT_THREADS FLOW_HOME PLATFORM_DIR LAYOUT_HOOKS SPARES
+stage_vars.8_eco := $(router_vars) LAYOUT_SDC SHIFT_SDC
+stage_vars.9_fix := $(router_vars) LAYOUT_SDC SHIFT_SDC
+stage_vars.final := $(router_vars) LAYOUT_SDC SHIFT_SDC FINISH_FROM
+stage_vars.gds := KLAYOUT FLOW_HOME PLATFORM_DIR
+
+vars_stamp = $(LAYOUT_DIR)/stamps/$(1).vars
+vars_lines = $(foreach name,$(stage_vars.$(1)),'$(name)=$($(name))')
+$(LAYOUT_DIR)/stamps/%.vars: FORCE
+	@test -n "$(stage_vars.$*)" || { echo "ERROR: no variables listed for the stamp $@"; exit 1; }
+	@mkdir -p $(@D)
+	@printf '%s\n' $(call vars_lines,$*) | cmp -s - $@ || printf '%s\n' $(call vars_lines,$*) > $@
+
+# PDK STAMP
+# One stamp holds the checksums of every kit file in the folders that the
+# stages read from, about 130 MB, taken once per make run rather than once per
+# stage. A touched kit file changes nothing, an edited one reruns the layout.
+PDK_FILES = $(sort $(wildcard $(addprefix $(PLATFORM_DIR)/,lef/*.lef lib/NLDM/*.lib* gds/*.gds KLayout/*.ly?)) \
+  $(addprefix $(PLATFORM_DIR)/,setRC.tcl rcx_patterns.rules openRoad/make_tracks.tcl))
+pdk_stamp = $(LAYOUT_DIR)/stamps/pdk.md5sums
+$(pdk_stamp): FORCE
+	@mkdir -p $(@D)
+	@md5sum $(PDK_FILES) > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Each stage reads its own scripts and constraints, settings.tcl and the
+# hooks that it sources, its variables and the PDK.
+stage_inputs = $(call stamp,flow/settings.tcl $(LAYOUT_HOOKS) $(2)) $(call vars_stamp,$(1)) $(pdk_stamp)
 
 floorplan: $(LAYOUT_DIR)/3_scan.odb
 
@@ -57,29 +105,29 @@ gds: $(LAYOUT_DIR)/final.gds
 
 picture: $(LAYOUT_DIR)/$(TOP).png
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(call stamp,flow/settings.tcl flow/floorplan.tcl)
+$(LAYOUT_DIR)/1_floorplan.odb: $(call stage_inputs,1_floorplan,flow/floorplan.tcl $(LAYOUT_NETLIST))
 	$(call layout_stage,1_floorplan,floorplan)
 	grep -E '^(bank|core|cells) |^Warning' $(LAYOUT_DIR)/1_floorplan.log
 
-$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb $(call stamp,flow/settings.tcl flow/pdn.tcl)
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb $(call stage_inputs,2_pdn,flow/pdn.tcl)
 	$(call layout_stage,2_pdn,pdn)
 
-$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_pdn.odb $(call stamp,flow/settings.tcl flow/scan_swap.tcl)
+$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_pdn.odb $(call stage_inputs,3_scan,flow/scan_swap.tcl)
 	$(call layout_stage,3_scan,scan_swap)
 
-$(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/3_scan.odb $(call stamp,$(LAYOUT_SDC) flow/settings.tcl flow/place.tcl)
+$(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/3_scan.odb $(call stage_inputs,4_place,$(LAYOUT_SDC) flow/place.tcl)
 	$(call layout_stage,4_place,place)
 	head -4 $(LAYOUT_DIR)/reports/4_place.rpt
 
-$(LAYOUT_DIR)/5_stitch.odb: $(LAYOUT_DIR)/4_place.odb $(call stamp,$(LAYOUT_SDC) flow/settings.tcl flow/scan_stitch.tcl tools/layout_hooks.tcl)
+$(LAYOUT_DIR)/5_stitch.odb: $(LAYOUT_DIR)/4_place.odb $(call stage_inputs,5_stitch,$(LAYOUT_SDC) flow/scan_stitch.tcl)
 	$(call layout_stage,5_stitch,scan_stitch)
 	grep -E '^chain|^scan_en' $(LAYOUT_DIR)/5_stitch.log
 
-$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_stitch.odb $(call stamp,$(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/cts.tcl flow/scan_order.tcl tools/layout_hooks.tcl)
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_stitch.odb $(call stage_inputs,6_cts,$(LAYOUT_SDC) $(SHIFT_SDC) flow/cts.tcl flow/scan_order.tcl)
 	$(call layout_stage,6_cts,cts)
 	sed -n '/^after repair/,/^hold cells/p' $(LAYOUT_DIR)/reports/6_cts.rpt
 
-$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb $(call stamp,$(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/route.tcl)
+$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb $(call stage_inputs,7_route,$(LAYOUT_SDC) $(SHIFT_SDC) flow/route.tcl)
 	$(call layout_stage,7_route,route)
 	sed -n '/^after detailed route/,$$p' $(LAYOUT_DIR)/reports/7_route.rpt | head -12
 
@@ -89,31 +137,32 @@ $(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb $(call stamp,$(LAYOUT_SDC) $(
 extract_stage = env $(LAYOUT_ENV) EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) $(OPENROAD) -no_splash -threads $(LAYOUT_THREADS) \
   -exit flow/extract.tcl > $(2:.spef=_extract.log) 2>&1 || { tail -20 $(2:.spef=_extract.log); rm -f $(2); exit 1; }
 
-$(LAYOUT_DIR)/7_route.spef: $(LAYOUT_DIR)/7_route.odb $(call stamp,flow/settings.tcl flow/extract.tcl)
+$(LAYOUT_DIR)/7_route.spef: $(LAYOUT_DIR)/7_route.odb $(call stage_inputs,extract,flow/extract.tcl)
 	$(call extract_stage,$(LAYOUT_DIR)/7_route.def,$@)
 
-$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/7_route.spef $(call stamp,$(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/eco.tcl tools/layout_hooks.tcl)
+$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/7_route.spef $(call stage_inputs,8_eco,$(LAYOUT_SDC) $(SHIFT_SDC) flow/eco.tcl)
 	$(call layout_stage,8_eco,eco)
 	cat $(LAYOUT_DIR)/reports/8_eco.rpt
 
-$(LAYOUT_DIR)/8_eco.spef: $(LAYOUT_DIR)/8_eco.odb $(call stamp,flow/settings.tcl flow/extract.tcl)
+$(LAYOUT_DIR)/8_eco.spef: $(LAYOUT_DIR)/8_eco.odb $(call stage_inputs,extract,flow/extract.tcl)
 	$(call extract_stage,$(LAYOUT_DIR)/8_eco.def,$@)
 
 # Release 1.3 and later take a last scripted fix on the ECO's result, which
 # release 1.1 (SPARES=0) did not have.
-$(LAYOUT_DIR)/9_fix.odb: $(LAYOUT_DIR)/8_eco.spef $(call stamp,$(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/fix.tcl tools/layout_hooks.tcl)
+$(LAYOUT_DIR)/9_fix.odb: $(LAYOUT_DIR)/8_eco.spef $(call stage_inputs,9_fix,$(LAYOUT_SDC) $(SHIFT_SDC) flow/fix.tcl)
 	$(call layout_stage,9_fix,fix)
 	cat $(LAYOUT_DIR)/reports/9_fix.rpt | grep -v '^ ' | head -24
 
-$(LAYOUT_DIR)/9_fix.spef: $(LAYOUT_DIR)/9_fix.odb $(call stamp,flow/settings.tcl flow/extract.tcl)
+$(LAYOUT_DIR)/9_fix.spef: $(LAYOUT_DIR)/9_fix.odb $(call stage_inputs,extract,flow/extract.tcl)
 	$(call extract_stage,$(LAYOUT_DIR)/9_fix.def,$@)
 
 FINISH_FROM ?= $(if $(filter 0,$(SPARES)),8_eco,9_fix)
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/$(FINISH_FROM).odb $(LAYOUT_DIR)/$(FINISH_FROM).spef $(call stamp,$(LAYOUT_SDC) $(SHIFT_SDC) flow/settings.tcl flow/finish.tcl)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/$(FINISH_FROM).odb $(LAYOUT_DIR)/$(FINISH_FROM).spef \
+    $(call stage_inputs,final,$(LAYOUT_SDC) $(SHIFT_SDC) flow/finish.tcl)
 	$(call layout_stage,final,finish)
 	head -8 $(LAYOUT_DIR)/reports/final.rpt
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb $(call stamp,flow/gds.py)
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb $(call stamp,flow/gds.py) $(call vars_stamp,gds) $(pdk_stamp)
 	env $(LAYOUT_ENV) $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$@ > $(LAYOUT_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/gds.log; rm -f $@; exit 1; }
 
