@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_technology
+read_def $::env(PICTURE_DEF)
+
+# VIEW
+# Placement without wires, so the used spares and the touched nets stand out.
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+
+# USED SPARES AND TOUCHED NETS
+# The used spare flop in one colour, the used spare gates in another, and the
+# routes of the touched nets in a third.
+set block [ord::get_db_block]
+set used [open $::env(PICTURE_SPARES)]
+foreach name [split [string trim [read $used]] \n] {
+  set inst [$block findInst $name]
+  set colour [expr {[regexp $scan_cell_pattern [[$inst getMaster] getName]] ? 1 : 4}]
+  select -type Inst -name $name -highlight $colour
+}
+close $used
+set touched [open $::env(PICTURE_NETS)]
+set nets 0
+foreach name [split [string trim [read $touched]] \n] {
+  select -type Net -name $name -highlight 2
+  incr nets
+}
+close $touched
+puts "highlighted the used spares and $nets touched nets"
+
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+save_image -area $area -width 700 $::env(PICTURE_FILE)
