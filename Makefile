@@ -15,6 +15,7 @@ include tools/layout.mk
 include tools/handoff.mk
 include tools/checks.mk
 include tools/eco.mk
+include tools/r14.mk
 include tb/bench.mk
 
 # CHECKS RUN ON EVERY LANDING

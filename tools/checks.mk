@@ -13,6 +13,7 @@ CHECK_SPEF_SS ?=
 CHECK_SPEF_FF ?=
 XCHECK_NETLIST ?=
 XCHECK_SEED ?= 1
+XCHECK_TB ?= tb/xcheck_tb.sv
 CHECK_THREADS ?= 4
 
 check_rtl := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -51,7 +52,7 @@ xcheck_dir := $(CHECKS_DIR)/xcheck
 check-xcheck: $(if $(XCHECK_NETLIST),$(check_models))
 	mkdir -p $(xcheck_dir)
 	printf '%s\n' $(if $(XCHECK_NETLIST),$(XCHECK_NETLIST) $(check_models),$(check_rtl) tb/asap7_cells.sv) \
-	  tb/fakeregfile_128x64.sv tb/xcheck_tb.sv > $(xcheck_dir)/files.f
+	  tb/fakeregfile_128x64.sv $(XCHECK_TB) > $(xcheck_dir)/files.f
 	$(check_sim) $(if $(XCHECK_NETLIST),-nospecify) -f $(xcheck_dir)/files.f --top xcheck_tb > $(xcheck_dir)/xcheck.log 2>&1; \
 	  status=$$?; grep -E '^(CHECK|NOTE)' $(xcheck_dir)/xcheck.log; \
 	  grep -q '^CHECK xcheck_unknown_control_samples' $(xcheck_dir)/xcheck.log || { echo "ERROR: no result in $(xcheck_dir)/xcheck.log"; exit 1; }; \
