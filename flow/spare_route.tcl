@@ -8,7 +8,7 @@ read_technology
 read_def $::env(RESULTS_DIR)/1_edit.def
 set block [ord::get_db_block]
 set touched {}
-foreach name [split [string trim [read [open $::env(SPARE_ECO_TOUCHED)]]] \n] {
+foreach name [split [string trim [read [open $::env(SPARE_ROUTE_NETS)]]] \n] {
   dict set touched $name 1
 }
 

@@ -110,7 +110,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The touched nets of the committed binding (eco/error_seen/spare_binding.tsv).
+# The 79 touched nets of the committed binding (eco/error_seen/spare_binding.tsv)
+# and the 5 neighbours that the routing rounds took up to clear line-end and
+# corner spacing (Aplite-HSE design plan, section Release 1.4 ECO).
 [[goal]]
 figure = "nets_rerouted"
-max = 79
+max = 84
