@@ -81,7 +81,7 @@ R14_LAYOUT_DIR := $(R14_DIR)/layout
 R14_SIGNOFF_DIR := build/signoff/aplite_hse_r14
 R14_CHECKS_DIR := $(R14_DIR)/checks
 
-.PHONY: r14-binding r14-binding-update r14-layout r14-picture r14-signoff r14-signoff-run r14-own-checks r14-handoff r14-reports
+.PHONY: r14-binding r14-binding-update r14-layout r14-picture r14-signoff r14-signoff-run r14-own-checks r14-handoff r14-readback-case r14-reports
 
 r14-binding: $(R14_BIND_DIR)/edits.txt
 
@@ -109,7 +109,7 @@ r14-binding-update:
 R14_ENV = $(LAYOUT_ENV) RESULTS_DIR=$(R14_LAYOUT_DIR) REPORTS_DIR=$(R14_LAYOUT_DIR)/reports \
   SPARE_ECO_START_DB=$(R14_BASE_DIR)/final.odb SPARE_ECO_EDITS=$(R14_BIND_DIR)/edits.txt \
   SPARE_ECO_TOUCHED=$(R14_BIND_DIR)/touched.txt FINAL_SPEF=$(R14_LAYOUT_DIR)/2_route.spef
-r14_session = mkdir -p $(R14_LAYOUT_DIR)/reports && env $(R14_ENV) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) \
+r14_session = mkdir -p $(R14_LAYOUT_DIR)/reports && env $(R14_ENV) $(3) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) \
   -log $(R14_LAYOUT_DIR)/$(1).log -exit flow/$(2).tcl > /dev/null || { tail -20 $(R14_LAYOUT_DIR)/$(1).log; exit 1; }
 r14_layout_inputs := $(call r14_stamp,flow/settings.tcl $(LAYOUT_SDC) $(SHIFT_SDC))
 
@@ -118,16 +118,29 @@ $(R14_LAYOUT_DIR)/1_edit.def: $(R14_BIND_DIR)/edits.txt $(R14_BASE_DIR)/final.od
 	$(call r14_session,1_edit,spare_eco)
 	grep '^spare_eco' $(R14_LAYOUT_DIR)/1_edit.log
 
-$(R14_LAYOUT_DIR)/2_scratch.def: $(R14_LAYOUT_DIR)/1_edit.def $(r14_layout_inputs) $(call r14_stamp,flow/spare_route.tcl)
+# The scratch session holds untouched nets as special wires, against which
+# the router does not check line-end and corner spacing. The spliced layout is
+# checked with every net regular, and an untouched net in a violation joins
+# the routed nets for the next round, keeping its wires, so that the router
+# mends the spot. Five rounds at most.
+$(R14_LAYOUT_DIR)/2_route.def: $(R14_LAYOUT_DIR)/1_edit.def $(r14_layout_inputs) \
+    $(call r14_stamp,flow/spare_route.tcl flow/splice_routes.py flow/spare_check.tcl flow/route_neighbours.py)
 	rm -f $@
-	$(call r14_session,2_scratch,spare_route)
-	grep -E '^spare_route|Number of violations' $(R14_LAYOUT_DIR)/2_scratch.log | tail -4
-
-$(R14_LAYOUT_DIR)/2_route.def: $(R14_LAYOUT_DIR)/2_scratch.def $(call r14_stamp,flow/splice_routes.py)
-	rm -f $@
-	$(PYTHON) flow/splice_routes.py --edited $(R14_LAYOUT_DIR)/1_edit.def --scratch $< --touched $(R14_BIND_DIR)/touched.txt \
-	  --out $@.tmp --report $(R14_LAYOUT_DIR)/reports/splice.rpt
-	mv $@.tmp $@
+	cp $(R14_BIND_DIR)/touched.txt $(R14_LAYOUT_DIR)/route_nets.txt
+	for round in 1 2 3 4 5; do \
+	  $(call r14_session,2_scratch_$$round,spare_route,SPARE_ROUTE_NETS=$(R14_LAYOUT_DIR)/route_nets.txt); \
+	  grep -E '^spare_route|Number of violations' $(R14_LAYOUT_DIR)/2_scratch_$$round.log | tail -3; \
+	  $(PYTHON) flow/splice_routes.py --edited $(R14_LAYOUT_DIR)/1_edit.def --scratch $(R14_LAYOUT_DIR)/2_scratch.def \
+	    --touched $(R14_LAYOUT_DIR)/route_nets.txt --out $@.tmp --report $(R14_LAYOUT_DIR)/reports/splice_$$round.rpt || exit 1; \
+	  $(call r14_session,2_check_$$round,spare_check,SPARE_CHECK_DEF=$@.tmp \
+	    SPARE_CHECK_REPORT=$(R14_LAYOUT_DIR)/reports/2_check_$$round.rpt); \
+	  $(PYTHON) flow/route_neighbours.py --report $(R14_LAYOUT_DIR)/reports/2_check_$$round.rpt \
+	    --nets $(R14_LAYOUT_DIR)/route_nets.txt; status=$$?; \
+	  if [ $$status = 0 ]; then cp $(R14_LAYOUT_DIR)/reports/splice_$$round.rpt $(R14_LAYOUT_DIR)/reports/splice.rpt; \
+	    mv $@.tmp $@; exit 0; fi; \
+	  [ $$status = 1 ] || exit 1; \
+	done; \
+	echo "ERROR: violations left after five rounds"; exit 1
 
 $(R14_LAYOUT_DIR)/2_route.spef: $(R14_LAYOUT_DIR)/2_route.def $(call r14_stamp,flow/extract.tcl)
 	env $(R14_ENV) EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(OPENROAD) -no_splash -threads $(LAYOUT_THREADS) \
@@ -158,7 +171,7 @@ $(R14_LAYOUT_DIR)/$(TOP)_r14.png: $(R14_LAYOUT_DIR)/final.odb $(call r14_stamp,f
 # The ECO's own configuration, then the own checks of the ECO layout with the
 # used spares listed: four-state run of the patched testbench's copy, cells,
 # clocks, scan, spare cells, taps, the M1 mask and the floorplan.
-r14-signoff: r14-layout
+r14-signoff: r14-src r14-synth r14-layout
 	$(MAKE) r14-signoff-run
 	$(MAKE) r14-own-checks
 
@@ -202,6 +215,10 @@ r14-check-masks-case:
 r14-handoff:
 	$(MAKE) handoff LAYOUT_DIR=$(R14_LAYOUT_DIR) HANDOFF_DIR=$(R14_DIR)/handoff HANDOFF_SPEF_DIR=$(R14_SIGNOFF_DIR)/parasitics \
 	  SKEW_SCHEDULE=$(R14_CHECKS_DIR)/clocks/skew_schedule.txt
+
+r14-readback-case:
+	$(MAKE) check-readback-case LAYOUT_DIR=$(R14_LAYOUT_DIR) HANDOFF_DIR=$(R14_DIR)/handoff \
+	  HANDOFF_SPEF_DIR=$(R14_SIGNOFF_DIR)/parasitics SKEW_SCHEDULE=$(R14_CHECKS_DIR)/clocks/skew_schedule.txt
 
 r14-reports:
 	@test -n "$(RUN)" || { echo "ERROR: name the run that made the layout, e.g. make r14-reports RUN=18"; exit 1; }
