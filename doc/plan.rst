@@ -1452,7 +1452,13 @@ and every other net keeps its lines as they are.
 
 The router keeps a touched net's released wires only if they lie within
 its layers, so it runs up to M7. A blockage on V5 over the die, open only
-at the touched nets' own V5 vias, keeps every new wire on M2 to M5.
+at the routed nets' own V5 vias, keeps every new wire on M2 to M5.
+
+Against a special wire the router does not check line-end and corner
+spacing, so the spliced layout is checked again with every net regular. An
+untouched net in a violation joins the routed nets of the next round,
+keeping its wires, and the router mends the spot there. The rounds stop
+when the check is clean, and fail after five.
 
 .. list-table::
    :header-rows: 1
@@ -1487,7 +1493,8 @@ The ECO has its own configuration with the same locked limits. Its
 placement, base layers, clock tree, pins, pin order and outline, and the
 layers V5 to M9. Its only exception is the used spare flop as a new clock
 sink. Cells added, removed, moved and resized must each be zero, and
-``nets_rerouted`` may not exceed the binding's count of touched nets.
+``nets_rerouted`` may not exceed the binding's touched nets and the
+neighbours that the rounds took up.
 Equivalence and the RTL check run against the patched RTL.
 
 What has been run
