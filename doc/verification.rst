@@ -316,6 +316,58 @@ copy, which is ``tb/`` since release 1.3. The front half's unit bench
 fails its rate test at one lane (``ingress waited 617 cycles``) in every
 release.
 
+Release 1.4 bench
+-----------------
+
+Release 1.4's bench is a patch (``eco/error_seen/tb.patch``) applied with
+the RTL patch to a copy of the tree, written from the interface (section
+Registers, Error flag) and not from the RTL patch. The reference model
+keeps ERROR_SEEN one hclk edge behind the bus: a refused CMD_OP or CONTROL
+write sets it, a STATUS write with bit 4 set clears it, the set wins at a
+shared edge, and the register reset clears it. Every STATUS read in every
+run checks bit 4 and that bits 31:5 read zero, and an ERROR response to
+anything but a CMD_OP or CONTROL write fails the run. The ID check expects
+revision 3.
+
+The new test ``error_seen`` is chained after the regs run, since a design
+holds at most 12 bench runs (``+test=regs,error_seen``). It covers:
+
+- a set by each of the four refusals (CMD_OP while busy and in core reset,
+  CONTROL while a snapshot is busy and in core reset);
+- the flag held across other accesses, kept by a STATUS write without bit 4
+  and cleared by one with it, writes to STATUS answering OKAY and leaving
+  bits 3:0 as they were;
+- set and clear at one edge (a refused transfer right behind the clearing
+  write), starting with the flag clear and set, and a read right behind
+  the clearing write, which reads it clear;
+- each reset alone at 16 ns in mid-traffic: the core reset keeps the flag
+  and the register reset clears it.
+
+The random run follows 30% of accepted command and snapshot starts with a
+refused second start, and a parallel process sends STATUS writes with
+random data, reads right behind them and refused CONTROL writes just behind
+a STATUS write. The run fails if it never sees the flag set and clear, a
+refusal, a clear, and a set and clear at one edge. The registers' unit bench
+in the patch expects ID revision 3.
+
+On the release 1.3 RTL the patched bench fails the regs, error_seen and
+random runs (``register 000 reads 48534502, expected 48534503`` and
+``STATUS reads 00000004, ERROR_SEEN expected 1``). Five hand mutants of the
+patched RTL were each caught: clear winning over set, any STATUS write
+clearing, the read taking the flag from before the edge, STATUS bit 5 set,
+and STATUS writes refused in core reset. In the sign-off run of the ECO
+configuration (run 18) every bench run passes, coverage is 100% of lines
+and 346 of 347 branches (the missed branch lies in the tracker, outside the
+change), and 30 of 30 mutants (20 of 20 in control logic) are caught.
+
+The four-state run of the release 1.4 configuration takes the patched
+copy's ``xcheck_tb.sv``. It reads STATUS after the register reset and
+checks that the word is known and ERROR_SEEN reads zero
+(``xcheck_error_seen_known`` and ``xcheck_error_seen_value``). Both checks
+failed by hand on a copy of the patched RTL whose flag has no reset, and on
+a copy of the final netlist whose flag never resets. These failing runs are
+not part of ``make``.
+
 Unit tests and models
 ---------------------
 
@@ -392,3 +444,8 @@ Known weaknesses
 - No run offers 16-byte records alone at line rate.
 - The four-state run in ``make signoff`` takes the final netlist, and the
   one in CI the RTL.
+- Release 1.4's bench never drives a register reset that lands during an
+  ERROR response, and its refusals rely on a command or snapshot still
+  being busy two edges after it starts, which the interface does not
+  state. Few random reads see the flag clear (3 to 13 a run), because
+  refusals are frequent.

@@ -50,3 +50,20 @@ aplite_hse_r11,setup_slack_ns,0.041161
 aplite_hse_r11,synth_cells,58934
 aplite_hse_r11,timed_endpoints,75853
 aplite_hse_r11,wire_length_um,738211
+aplite_hse_r14,bench_cycles,5511
+aplite_hse_r14,bench_ingress_gbps,512
+aplite_hse_r14,bench_short_ingress_gbps,260.2
+aplite_hse_r14,bench_short_latency_cycles,12
+aplite_hse_r14,cell_area_um2,12103.6
+aplite_hse_r14,core_area_um2,24963.3
+aplite_hse_r14,die_area_um2,26376.5
+aplite_hse_r14,excepted_endpoints,1770
+aplite_hse_r14,exceptions,13
+aplite_hse_r14,hold_slack_ns,0.004129
+aplite_hse_r14,max_delays_ns,13
+aplite_hse_r14,period_ns,1
+aplite_hse_r14,power_mw,99.0526
+aplite_hse_r14,setup_slack_ns,0.032097
+aplite_hse_r14,synth_cells,59271
+aplite_hse_r14,timed_endpoints,76281
+aplite_hse_r14,wire_length_um,749430
