@@ -17,9 +17,12 @@ gui::set_display_controls "Misc/Scale bar" visible true
 # routes of the touched nets in a third.
 set block [ord::get_db_block]
 set used [open $::env(PICTURE_SPARES)]
+set bounds {}
 foreach name [split [string trim [read $used]] \n] {
   set inst [$block findInst $name]
-  set colour [expr {[regexp $scan_cell_pattern [[$inst getMaster] getName]] ? 1 : 4}]
+  set box [$inst getBBox]
+  lappend bounds [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  set colour [expr {[regexp $scan_cell_pattern [[$inst getMaster] getName]] ? 5 : 0}]
   select -type Inst -name $name -highlight $colour
 }
 close $used
@@ -36,3 +39,18 @@ set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
 save_image -area $area -width 700 $::env(PICTURE_FILE)
+
+# CLOSE-UP
+# The used spares and the register file around them, 8 um beyond the
+# spares on every side.
+if {[info exists ::env(PICTURE_CLOSE_FILE)]} {
+  set xs [lmap {x0 y0 x1 y1} $bounds {list $x0 $x1}]
+  set ys [lmap {x0 y0 x1 y1} $bounds {list $y0 $y1}]
+  set xs [concat {*}$xs]
+  set ys [concat {*}$ys]
+  set margin [expr {8 * $dbu}]
+  set close [lmap value [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]] {expr {double($value) / $dbu}}]
+  save_image -area $close -width 700 $::env(PICTURE_CLOSE_FILE)
+}
+
