@@ -163,7 +163,7 @@ r14-picture: $(R14_LAYOUT_DIR)/$(TOP)_r14.png
 
 $(R14_LAYOUT_DIR)/$(TOP)_r14.png: $(R14_LAYOUT_DIR)/final.odb $(call r14_stamp,flow/spare_eco_picture.tcl)
 	env $(R14_ENV) PICTURE_DEF=$(R14_LAYOUT_DIR)/final.def PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  PICTURE_SPARES=$(R14_USED) PICTURE_NETS=$(R14_BIND_DIR)/touched.txt \
+	  PICTURE_SPARES=$(R14_USED) PICTURE_NETS=$(R14_BIND_DIR)/touched.txt PICTURE_CLOSE_FILE=$(abspath $(@:.png=_close.png)) \
 	  $(OPENROAD) -gui -no_splash -exit flow/spare_eco_picture.tcl > $(R14_LAYOUT_DIR)/picture.log 2>&1
 	test -s $@
 
