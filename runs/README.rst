@@ -197,3 +197,27 @@ Area is standard-cell area in um2, macros excluded.
      - 0
      - 12,104
      - 73,213
+   * - 18
+     - eefe985
+     - release 1.4 trials: five routing attempts of the metal-only ECO, a
+       sign-off trial (frozen M1 and routing failed), routing rounds, and a
+       whole sign-off with ``--record`` (SIGNOFF PASS)
+     - +32.1
+     - 0
+     - +4.1 (FF)
+     - none
+     - 0
+     - 12,104
+     - 73,213
+   * - 19
+     - 0492c6a
+     - release 1.4: make signoff from a clean checkout (release 1.3 and the
+       ECO), own checks of both, read-back of both, reports, release run of
+       the ECO configuration; make release-1.2 at 0aef18b
+     - +32.1
+     - 0
+     - +4.1 (FF)
+     - none
+     - 0
+     - 12,104
+     - 73,213
