@@ -1511,6 +1511,9 @@ of setup slack, +3.8 ps of hold slack, a port-register spread of 22.0 ps,
 1.0% of cell area in hold buffers and 1.59% static drop. Release 1.3
 (run 17), with the folded RTL and the spare cells, measured +31.5 ps of
 setup slack, +4.1 ps of hold slack, a port-register spread of 24.2 ps,
-1.4% of cell area in hold buffers and 1.77% static drop. Paths through the
+1.4% of cell area in hold buffers and 1.77% static drop. Release 1.4
+(run 19), the metal-only ECO from 33 spares, kept every cell and the M1,
+V5 and higher masks, and measured +32.1 ps of setup slack and +4.1 ps of
+hold slack with the same spread, hold buffers and drop. Paths through the
 macros, their clock offsets and the drop rest on the macro's typical-only
 views.

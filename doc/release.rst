@@ -1,6 +1,254 @@
 Aplite-HSE releases
 ===================
 
+Release 1.4
+-----------
+
+Release 1.4 adds STATUS bit 4 (ERROR_SEEN) and ID revision 3 to the
+register port (Aplite-HSE interface, section Registers) as a metal-only ECO
+on release 1.3's routed layout, made from its spare cells. Every cell of
+release 1.3 keeps its master and place. ``rtl/``, ``tb/`` and the release
+1.3 scripts are as released, so ``make`` still rebuilds release 1.3; the
+changes are patches in ``eco/error_seen/``, applied to a copy, and the ECO
+has its own configuration, ``signoff/aplite_hse_r14.toml``, with the same
+locked limits. It is commit ``0492c6a``, built and signed off from a clean
+checkout in run 19, with release 1.3 rebuilt and signed off in the same
+run. Later commits add the run records, these notes and the generated
+reports.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL patch: the flag register in the register file, set by every ERROR
+  response, cleared by a STATUS write with bit 4 set, the set winning at a
+  shared edge, cleared by the register reset only, and read as its value
+  after the edge; ID 0x4853_4503.
+- Testbench patch, written from the interface: the flag in the reference
+  model and on every STATUS read, a test of every set and clear case and
+  of both resets in mid-traffic, refusals and STATUS writes in the random
+  run, and the four-state run's check that the flag reads known and zero
+  after reset (Aplite-HSE verification, section Release 1.4 bench).
+- The logic is a patch module on released nets, synthesized on the spare
+  gate types less AND2, OR2 and NAND3: 11 NAND2, 11 NOR2, 6 INVx1, 2 AOI21
+  and 2 OAI21. A script binds each cell to a free spare near the cone, by
+  query, and the committed list ``eco/error_seen/spare_binding.tsv`` is the
+  used-spare list of the checks (Aplite-HSE design plan, section Release
+  1.4 ECO).
+- Only the touched nets are routed, in a scratch session that holds every
+  other net as it is. Tap nets keep their wires and gain a branch, a V5
+  blockage keeps new wires on M2 to M5, and routing rounds clear the spots
+  where a new wire meets an untouched one.
+- The base build is stamped by every input that it reads, ``SPARES``
+  included (``make check-stamp-case`` in CI), and the front half's unit
+  rate test checks the waits for the lane count that it runs at, as a patch
+  on a copy of the locked bench; it passes and is no longer a listed miss.
+
+Sign-off of the release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 19 started from a fresh clone of ``0492c6a`` with an empty
+``build/``, at 8 threads. ``make signoff`` gave SIGNOFF PASS for release
+1.3 (28 passed) and for the ECO configuration (30 passed, with frozen,
+equiv and rtl against the patched RTL, goals and record), and every own
+check of both layouts passed. The ECO configuration's release run
+(``--release``) passed with nothing left unrun, ``signoff lock`` passed, and
+the hand-off views of both layouts read back within 0.7 ps at SS and FF.
+The Makefile and the layout and check includes changed in this release,
+so ``make release-1.2`` was run once, at ``0aef18b``: both of its
+configurations gave SIGNOFF PASS with run 14's and 15's figures, and its
+layouts equal the earlier rebuilds.
+
+Spares used
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - spares used
+     - largest distance to the centre of the cell's placed pins
+   * - c0_r3
+     - 2 gates
+     - 21.0 um
+   * - c0_r4
+     - 7 gates
+     - 20.9 um
+   * - c1_r3
+     - 6 gates
+     - 20.8 um
+   * - c1_r4
+     - 7 gates and the flag's flop ``spare_c1_r4_sdfhx1_2``
+     - 16.6 um; the flop 13.1 um from the cone's centre
+   * - c2_r3
+     - 4 gates
+     - 24.8 um
+   * - c2_r4
+     - 6 gates
+     - 30.7 um
+
+The binding list gives every spare's cell, cluster, place and distance.
+The flop takes the ungated hclk leaf ``clknet_leaf_23__018410_`` (5 sinks
+before, 6 after) and joins chain 15 just ahead of
+``u_regs.reg_cmd_seq[3]``, with that flop's scan enable. No hold cell was
+needed: the new paths have 21 to 76 ps of hold slack at FF by the flow's
+timer.
+
+Layers
+~~~~~~
+
+Differences between release 1.3's and 1.4's GDS, by mask (run 18's
+layout, which equals run 19's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - differing polygons
+     - area (um2)
+   * - M1
+     - 0
+     - 0
+   * - V1, M2
+     - 197, 226
+     - 0.064, 2.21
+   * - V2, M3
+     - 313, 277
+     - 0.101, 4.99
+   * - V3, M4
+     - 244, 198
+     - 0.105, 11.96
+   * - V4, M5
+     - 146, 73
+     - 0.084, 4.91
+   * - V5 to M9
+     - 0
+     - 0
+
+M6 and M7 and their vias are unchanged. The [frozen] table holds V5 to M9;
+M1 is held by the own mask check instead, because the frozen check counts
+each new VIA12, whose M1 lies inside the cell's pin, as an M1 change
+(design review T3).
+
+[frozen] figures of the ECO configuration::
+
+    pass ports, placement, base_layers, clock_tree, pins, pin_order, outline: 0 changes
+    pass layer/V5, M6, V6, M7, V7, M8, V8, M9: 0 changes
+    note: clock_tree: frozen.except allows 1 changes
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=79
+
+Targets and measured results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit or aim
+     - release 1.3 (run 17)
+     - release 1.4 (run 19)
+   * - clk_core setup, SS
+     - at least +30 ps
+     - +31.5 ps
+     - +32.1 ps
+   * - hold, SS and FF, both modes
+     - no violation
+     - +4.1 ps (FF)
+     - +4.1 ps (FF)
+   * - cells added, removed, moved, resized
+     - 0 each
+     - (base)
+     - 0, 0, 0, 0
+   * - hold buffers (own check)
+     - unchanged but for spare hold cells
+     - 2,188 (1.38%)
+     - 2,188 (1.38%), no spare hold cell used; 536 needed in no session,
+       as in release 1.3
+   * - clk_core insertion, SS, max (own check)
+     - 320 ps (plan)
+     - 299.9 ps
+     - 300.0 ps
+   * - hclk insertion, SS, max (own check)
+     - 320 ps (plan)
+     - 212.1 ps
+     - 212.1 ps
+   * - clk_core port-register spread, SS and FF (own check)
+     - at most 25 ps
+     - 24.2 and 23.7 ps
+     - 24.2 and 23.7 ps
+   * - clock pin slew (own check)
+     - every pin under its limit
+     - met
+     - met
+   * - static IR drop
+     - 2%
+     - 1.77%
+     - 1.77%
+   * - power, TT, on the workload
+     - none
+     - 99.05 mW
+     - 99.05 mW
+   * - wire length, vias
+     - none
+     - 748.4k um, 846,119
+     - 749.4k um, 846,697
+   * - routing, DRC, LVS
+     - clean
+     - clean
+     - clean
+   * - bench rate and workload
+     - at least 512 Gb/s
+     - 512 Gb/s, 5,511 cycles
+     - 512 Gb/s, 5,511 cycles
+   * - hand-off read-back
+     - every interface within 5 ps
+     - 0.7 ps
+     - 0.7 ps (SS), 0.5 ps (FF)
+
+The hold-buffer report, skew schedule and spare-cell report of this layout
+are ``doc/hold_buffers_1.4.txt``, ``doc/skew_schedule_1.4.txt`` and
+``doc/spare_cells_1.4.txt``.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- The four-state check of the flag was seen to fail only by hand, on
+  copies of the RTL and the netlist; the failing copies are not in
+  ``make``.
+- The floorplan check still counts the 126 spare flops as tied off, the
+  used one among them; the scan and clock checks count it as a functional
+  flop.
+- As in release 1.3: the macro's views are typical only, DRC ran on 56 of
+  280 windows, and no parent level has used the hand-off views.
+
+What is open
+~~~~~~~~~~~~
+
+- Setup (+32.1 ps) and the clk_core port-register spread (24.2 ps) meet
+  their targets with 2.1 and 0.8 ps to spare.
+- The nets_rerouted bound of the configuration (84) follows the binding
+  and the routing rounds; a changed binding needs it renewed by hand.
+- 59,519 synthesized cells in release 1.3 against the planned 50,000, rclk
+  early by 32 to 41 ps, the ingress and command-crossing hold buffers, 536
+  hold buffers needed in no session by the report's estimate, the
+  payload-reset mutant argued equivalent and reset_ahb's 288 candidate
+  orders, as in release 1.3.
+
+Rebuilding the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+Check out ``0492c6a`` beside the locked files, with ``build/`` empty, and
+run::
+
+  make signoff THREADS=8
+  make r14-handoff THREADS=8
+  make r14-readback-case THREADS=8
+  make r14-reports RUN=19
+  signoff run signoff/aplite_hse_r14.toml --release -j 8 --out build/signoff/release14
+
+``make signoff`` rebuilds and signs off release 1.3 first, then makes and
+signs off the ECO. Release 1.3 and the earlier releases are rebuilt as in
+the Release 1.3 section.
+
 Release 1.3
 -----------
 
