@@ -127,10 +127,169 @@ Before and after
      - 512 Gb/s, 5,511 cycles
      - 512 Gb/s, 5,511 cycles
 
-Spares used, by cluster: c0_r3 2, c0_r4 7, c1_r3 6, c1_r4 7 and the flop
-``spare_c1_r4_sdfhx1_2``, c2_r3 4, c2_r4 6. The largest distance from a
-gate to the centre of its placed pins is 30.7 um; the flop stands 13.1 um
-from the cone's centre. The binding list gives each one.
+Spares used, from the binding list. A gate's distance runs to the centre
+of the pins that it joins and that had a place when it was bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - cluster
+     - distance (um)
+   * - ``spare_c1_r4_sdfhx1_2``
+     - SDFHx1
+     - c1_r4
+     - 13.1 (to the cone's centre)
+   * - ``spare_c1_r4_nor2x1_1``
+     - NOR2x1
+     - c1_r4
+     - 14.3
+   * - ``spare_c1_r4_nor2x1_0``
+     - NOR2x1
+     - c1_r4
+     - 14.6
+   * - ``spare_c1_r3_nor2x1_1``
+     - NOR2x1
+     - c1_r3
+     - 17.8
+   * - ``spare_c1_r4_invx1_1``
+     - INVx1
+     - c1_r4
+     - 15.8
+   * - ``spare_c1_r4_nand2x1_1``
+     - NAND2x1
+     - c1_r4
+     - 12.5
+   * - ``spare_c1_r4_nand2x1_0``
+     - NAND2x1
+     - c1_r4
+     - 16.6
+   * - ``spare_c1_r3_nor2x1_0``
+     - NOR2x1
+     - c1_r3
+     - 20.8
+   * - ``spare_c1_r3_nand2x1_1``
+     - NAND2x1
+     - c1_r3
+     - 19.6
+   * - ``spare_c1_r3_nand2x1_0``
+     - NAND2x1
+     - c1_r3
+     - 19.3
+   * - ``spare_c1_r3_invx1_0``
+     - INVx1
+     - c1_r3
+     - 10.7
+   * - ``spare_c2_r4_nor2x1_0``
+     - NOR2x1
+     - c2_r4
+     - 25.4
+   * - ``spare_c1_r4_invx1_0``
+     - INVx1
+     - c1_r4
+     - 0.4
+   * - ``spare_c2_r4_nand2x1_0``
+     - NAND2x1
+     - c2_r4
+     - 30.7
+   * - ``spare_c0_r4_invx1_1``
+     - INVx1
+     - c0_r4
+     - 20.9
+   * - ``spare_c0_r3_nor2x1_0``
+     - NOR2x1
+     - c0_r3
+     - 21.0
+   * - ``spare_c2_r4_nor2x1_1``
+     - NOR2x1
+     - c2_r4
+     - 22.6
+   * - ``spare_c2_r3_nor2x1_0``
+     - NOR2x1
+     - c2_r3
+     - 24.8
+   * - ``spare_c0_r4_nand2x1_1``
+     - NAND2x1
+     - c0_r4
+     - 18.2
+   * - ``spare_c0_r3_nand2x1_1``
+     - NAND2x1
+     - c0_r3
+     - 11.2
+   * - ``spare_c2_r4_nand2x1_1``
+     - NAND2x1
+     - c2_r4
+     - 11.2
+   * - ``spare_c2_r3_nand2x1_0``
+     - NAND2x1
+     - c2_r3
+     - 20.6
+   * - ``spare_c0_r4_nor2x1_1``
+     - NOR2x1
+     - c0_r4
+     - 18.1
+   * - ``spare_c0_r4_nor2x1_0``
+     - NOR2x1
+     - c0_r4
+     - 20.7
+   * - ``spare_c2_r3_nor2x1_1``
+     - NOR2x1
+     - c2_r3
+     - 11.0
+   * - ``spare_c0_r4_aoi21x1_0``
+     - AOI21x1
+     - c0_r4
+     - 6.5
+   * - ``spare_c2_r3_nand2x1_1``
+     - NAND2x1
+     - c2_r3
+     - 12.9
+   * - ``spare_c0_r4_nand2x1_0``
+     - NAND2x1
+     - c0_r4
+     - 20.0
+   * - ``spare_c2_r4_aoi21x1_0``
+     - AOI21x1
+     - c2_r4
+     - 16.1
+   * - ``spare_c0_r4_invx1_0``
+     - INVx1
+     - c0_r4
+     - 1.4
+   * - ``spare_c1_r3_oai21x1_0``
+     - OAI21x1
+     - c1_r3
+     - 10.3
+   * - ``spare_c2_r4_invx1_0``
+     - INVx1
+     - c2_r4
+     - 11.9
+   * - ``spare_c1_r4_oai21x1_0``
+     - OAI21x1
+     - c1_r4
+     - 7.1
+
+The [frozen] items of the release run::
+
+    pass ports: 0 changes
+    pass placement: 0 changes
+    pass base_layers: 0 changes
+    pass clock_tree: 0 changes
+    pass pins: 0 changes
+    pass pin_order: 0 changes
+    pass outline: 0 changes
+    pass layer/V5: 0 changes
+    pass layer/M6: 0 changes
+    pass layer/V6: 0 changes
+    pass layer/M7: 0 changes
+    pass layer/V7: 0 changes
+    pass layer/M8: 0 changes
+    pass layer/V8: 0 changes
+    pass layer/M9: 0 changes
+    pass listed: 0 frozen.except names that match no change
+    note: clock_tree: frozen.except allows 1 changes
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=79
 
 Generated for the ECO layout: ``doc/hold_buffers_1.4.txt``,
 ``doc/skew_schedule_1.4.txt`` and ``doc/spare_cells_1.4.txt``. The
