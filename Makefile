@@ -53,17 +53,13 @@ ci:
 UNIT_DIR ?= build/unit
 UNIT_RTL_DIR ?= rtl
 UNIT_MISSES ?= tests/unit_misses.txt
-UNIT_FRONT_PATCH := tb/unit/front_rate.patch
 UNIT_FRONT_TESTS := $(shell sed -n 's/^tests=\$${TESTS:-"\(.*\)"}$$/\1/p' tb/unit/run_front.sh)
 unit_names := back regs counters $(addprefix front:,$(UNIT_FRONT_TESTS))
 unit_dir = $(abspath $(UNIT_DIR))
 unit_rtl = $(abspath $(UNIT_RTL_DIR))
 
 # The back half's script takes its sources and its build folder from the tree
-# that holds it, so it is run from a tree of links. The front half's bench runs
-# from a copy of tb/unit with UNIT_FRONT_PATCH applied, which sets its rate test
-# to the lane count, because the bench files in tb/ are locked. A patch that
-# does not apply exactly fails the target.
+# that holds it, so it is run from a tree of links.
 unit:
 	@test -f $(UNIT_MISSES) || { echo "ERROR: no list of expected misses in $(UNIT_MISSES)"; exit 1; }
 	@test -n "$(RECORD_LANES)" || { echo "ERROR: no lane count"; exit 1; }
@@ -71,12 +67,6 @@ unit:
 	@mkdir -p $(unit_dir)/back/tree
 	@ln -sfn $(unit_rtl) $(unit_dir)/back/tree/rtl
 	@ln -sfn $(CURDIR)/tb $(unit_dir)/back/tree/tb
-	@rm -rf $(unit_dir)/front/tree
-	@mkdir -p $(unit_dir)/front/tree/tb
-	@cp -rp tb/unit $(unit_dir)/front/tree/tb/unit
-	@ln -sf $(CURDIR)/tb/*.sv $(unit_dir)/front/tree/tb/
-	@patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(unit_dir)/front/tree < $(UNIT_FRONT_PATCH) \
-	  || { echo "ERROR: $(UNIT_FRONT_PATCH) does not apply to tb/unit"; exit 1; }
 	@echo "unit benches on $(UNIT_RTL_DIR) at $(RECORD_LANES) lane(s)"; \
 	passed=0; missed=0; failed=0; \
 	while IFS= read -r line; do \
@@ -90,7 +80,7 @@ unit:
 	  log=$(unit_dir)/$${unit/:/_}.log; \
 	  case $$unit in \
 	    back) command="$(unit_dir)/back/tree/tb/unit/run_back.sh 1 $(RECORD_LANES)";; \
-	    front:*) command="env BUILD=$(unit_dir)/front RTL=$(unit_rtl) LANES=$(RECORD_LANES) TESTS=$${unit#front:} $(unit_dir)/front/tree/tb/unit/run_front.sh";; \
+	    front:*) command="env BUILD=$(unit_dir)/front RTL=$(unit_rtl) LANES=$(RECORD_LANES) TESTS=$${unit#front:} tb/unit/run_front.sh";; \
 	    *) command="env BUILD_DIR=$(unit_dir)/$$unit RTL_DIR=$(unit_rtl) tb/unit/run_$$unit.sh";; \
 	  esac; \
 	  start=$$SECONDS; \

@@ -73,7 +73,7 @@
       "+test=backpressure +seed=4",
       "+test=sameconn +seed=5",
       "+test=ooo +seed=6",
-      "+test=regs +seed=7",
+      "+test=regs,error_seen +seed=7",
       "+test=reset_core +seed=8",
       "+test=reset_ahb +seed=9",
       "+test=reset_both +seed=10",

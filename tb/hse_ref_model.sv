@@ -556,4 +556,31 @@ package hse_ref_model_pkg;
 
   endclass
 
+  // REGISTER PORT ERROR FLAG
+  // STATUS bit 4, stepped once for each hclk edge with what that edge saw: a refused
+  // transfer whose address phase ended there, and a STATUS write whose data phase ended
+  // there. The set wins where both fall on one edge.
+  localparam bit [31:0] STATUS_ERROR_SEEN = 32'h10;
+
+  class hse_error_flag;
+    bit seen;
+
+    function void register_reset();
+      seen = 0;
+    endfunction
+
+    function void hclk_edge(bit refused, bit status_write, bit [31:0] status_data);
+      if (refused) begin
+        seen = 1;
+      end else if (status_write && (status_data & STATUS_ERROR_SEEN) != 0) begin
+        seen = 0;
+      end
+    endfunction
+
+    function bit [31:0] status_bits();
+      return seen ? STATUS_ERROR_SEEN : 32'h0;
+    endfunction
+
+  endclass
+
 endpackage

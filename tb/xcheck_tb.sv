@@ -278,6 +278,10 @@ module xcheck_tb;
   // REGISTER PORT
   int bus_transfers = 0;
 
+  // Left unknown until the first STATUS read, so a run that never makes that
+  // read fails the checks on it.
+  logic [31:0] status_after_reset = 'x;
+
   // Address and control are unknown while the engine is not selected, and the
   // write data outside the data phase of a write.
   task automatic bus_idle();
@@ -330,6 +334,9 @@ module xcheck_tb;
     polls = 0;
     do begin
       bus_transfer(0, REG_STATUS, 'x, data, response);
+      if (polls == 0) begin
+        status_after_reset = data;
+      end
       polls++;
     end while (data[0] !== 1'b0 && polls < POLL_LIMIT);
 
@@ -392,6 +399,7 @@ module xcheck_tb;
   // VERDICT
   initial begin
     int failed;
+    int status_unknown_bits;
 
     wait (rst_core_n && hresetn);
     released = 1'b1;
@@ -407,6 +415,18 @@ module xcheck_tb;
     failed += payload_beats < 1;
     $display("CHECK xcheck_stash_lines %0d 1 %s", stash_lines, stash_lines >= 1 ? "PASS" : "FAIL");
     failed += stash_lines < 1;
+
+    // First STATUS read after the register reset
+    status_unknown_bits = 0;
+    for (int index = 0; index < 32; index++) begin
+      status_unknown_bits += $isunknown(status_after_reset[index]);
+    end
+    $display("NOTE STATUS reads %h after the register reset", status_after_reset);
+    $display("CHECK xcheck_error_seen_known %0d 0 %s", status_unknown_bits, status_unknown_bits == 0 ? "PASS" : "FAIL");
+    failed += status_unknown_bits != 0;
+    $display("CHECK xcheck_error_seen_value %b 0 %s", status_after_reset[4], status_after_reset[4] === 1'b0 ? "PASS" : "FAIL");
+    failed += status_after_reset[4] !== 1'b0;
+
     if (failed != 0) begin
       $error("xcheck failed");
     end

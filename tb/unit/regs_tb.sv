@@ -716,7 +716,7 @@ module regs_tb;
                                     12'h148, 12'h14C};
     logic [11:0] unmapped [11] = '{12'h02C, 12'h030, 12'h03C, 12'h060, 12'h0FC, 12'h150, 12'h154, 12'h1FC, 12'h200, 12'h800, 12'hFFC};
 
-    expect_register(12'h000, 32'h4853_4502, "ID");
+    expect_register(12'h000, 32'h4853_4503, "ID");
     expect_register(12'h004, 32'h2, "CONFIG");
     expect_register(12'h008, 32'h0, "CONTROL");
     expect_register(12'h00C, 32'h0, "STATUS");
