@@ -15,6 +15,8 @@ LAYOUT_SDC ?= $(FUNC_SDC)
 SHIFT_SDC ?= constraints/aplite_hse_shift.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+# A derivative level's own settings file, read after flow/settings.tcl.
+LEVEL_SETTINGS ?=
 
 # RUN
 # Each stage is its own session that starts from the last stage's database.
@@ -26,7 +28,7 @@ LAYOUT_THREADS ?= $(or $(THREADS),8)
 SPARES ?= 1
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports \
   SYNTH_NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) FINISH_DB=$(LAYOUT_DIR)/$(FINISH_FROM).odb \
-  ECO_SPEF=$(LAYOUT_DIR)/7_route.spef FIX_SPEF=$(LAYOUT_DIR)/8_eco.spef FINAL_SPEF=$(LAYOUT_DIR)/$(FINISH_FROM).spef LAYOUT_HOOKS=$(LAYOUT_HOOKS) SPARES=$(SPARES)
+  ECO_SPEF=$(LAYOUT_DIR)/7_route.spef FIX_SPEF=$(LAYOUT_DIR)/8_eco.spef FINAL_SPEF=$(LAYOUT_DIR)/$(FINISH_FROM).spef LAYOUT_HOOKS=$(LAYOUT_HOOKS) SPARES=$(SPARES) LEVEL_SETTINGS=$(LEVEL_SETTINGS)
 layout_stage = mkdir -p $(LAYOUT_DIR)/reports && env $(LAYOUT_ENV) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) \
   -log $(LAYOUT_DIR)/$(1).log -exit flow/$(2).tcl > /dev/null || { tail -20 $(LAYOUT_DIR)/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb; exit 1; }
 
@@ -50,7 +52,8 @@ $(call stamp,$(LAYOUT_NETLIST)): | $(LAYOUT_NETLIST)
 # share. Paths inside the layout folder are left out, since the stamps live
 # there and those files are prerequisites. Every stage reads SPARES through
 # settings.tcl, and results repeat exactly only at one thread count.
-router_vars := LAYPNR LAYOUT_THREADS FLOW_HOME PLATFORM_DIR LAYOUT_HOOKS SPARES
+# LEVEL_SETTINGS joins only where it is set, so the one-lane stamps stand.
+router_vars := LAYPNR LAYOUT_THREADS FLOW_HOME PLATFORM_DIR LAYOUT_HOOKS SPARES $(if $(LEVEL_SETTINGS),LEVEL_SETTINGS)
 stage_vars.1_floorplan := $(router_vars) LAYOUT_NETLIST
 stage_vars.2_pdn := $(router_vars)
 stage_vars.3_scan := $(router_vars)
@@ -58,7 +61,7 @@ stage_vars.4_place := $(router_vars) LAYOUT_SDC
 stage_vars.5_stitch := $(router_vars) LAYOUT_SDC
 stage_vars.6_cts := $(router_vars) LAYOUT_SDC SHIFT_SDC
 stage_vars.7_route := $(router_vars) LAYOUT_SDC SHIFT_SDC
-stage_vars.extract := OPENROAD LAYOUT_THREADS FLOW_HOME PLATFORM_DIR LAYOUT_HOOKS SPARES
+stage_vars.extract := OPENROAD LAYOUT_THREADS FLOW_HOME PLATFORM_DIR LAYOUT_HOOKS SPARES $(if $(LEVEL_SETTINGS),LEVEL_SETTINGS)
 stage_vars.8_eco := $(router_vars) LAYOUT_SDC SHIFT_SDC
 stage_vars.9_fix := $(router_vars) LAYOUT_SDC SHIFT_SDC
 stage_vars.final := $(router_vars) LAYOUT_SDC SHIFT_SDC FINISH_FROM
@@ -85,7 +88,7 @@ $(pdk_stamp): FORCE
 
 # Each stage reads its own scripts and constraints, settings.tcl and the
 # hooks that it sources, its variables and the PDK.
-stage_inputs = $(call stamp,flow/settings.tcl $(LAYOUT_HOOKS) $(2)) $(call vars_stamp,$(1)) $(pdk_stamp)
+stage_inputs = $(call stamp,flow/settings.tcl $(LEVEL_SETTINGS) $(LAYOUT_HOOKS) $(2)) $(call vars_stamp,$(1)) $(pdk_stamp)
 
 floorplan: $(LAYOUT_DIR)/3_scan.odb
 

@@ -11,10 +11,14 @@ TOP := $(call design_field,top)
 RTL_FILES := $(call design_field,files)
 FUNC_SDC ?= constraints/aplite_hse_func.sdc
 
-# The lane count is the parameter default of the design's own top file. RECORD_LANES=2 on the command line
-# makes a trial build.
+# The lane count is the design file's HSE_RECORD_LANES define, as the sign-off
+# command compiles the RTL, or else the default that the top file defines.
+# RECORD_LANES=2 on the command line makes a trial build.
 TOP_FILE := $(filter %/$(TOP).sv,$(RTL_FILES))
-TOP_LANES := $(if $(wildcard $(TOP_FILE)),$(shell sed -n 's/^ *parameter int RECORD_LANES = \([0-9]*\)$$/\1/p' $(TOP_FILE)))
+DESIGN_LANES := $(shell $(PYTHON) -c 'import json, sys; print((json.load(open(sys.argv[1])).get("defines") or {}).get("HSE_RECORD_LANES", ""))' $(DESIGN_JSON))
+# Releases before 2.0 set the default as the parameter's own.
+TOP_LANES := $(or $(DESIGN_LANES),$(if $(wildcard $(TOP_FILE)),$(shell sed -n -e 's/^`define HSE_RECORD_LANES \([0-9]*\)$$/\1/p' \
+  -e 's/^ *parameter int RECORD_LANES = \([0-9]*\)$$/\1/p' $(TOP_FILE))))
 RECORD_LANES ?= $(TOP_LANES)
 
 # LIBRARIES
@@ -52,7 +56,7 @@ $(SYNTH_DIR)/stamps/%.md5: FORCE
 	@md5sum $(subst __,/,$*) | cmp -s - $@ || md5sum $(subst __,/,$*) > $@
 
 $(SYNTH_DIR)/record_lanes: FORCE
-	@test -n "$(TOP_LANES)" || { echo "ERROR: no RECORD_LANES default found in $(or $(TOP_FILE),the design's top file)"; exit 1; }
+	@test -n "$(TOP_LANES)" || { echo "ERROR: no HSE_RECORD_LANES in $(DESIGN_JSON) and no default in $(or $(TOP_FILE),the design's top file)"; exit 1; }
 	@mkdir -p $(@D)
 	@echo $(RECORD_LANES) | cmp -s - $@ || echo $(RECORD_LANES) > $@
 
