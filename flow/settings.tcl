@@ -376,6 +376,12 @@ set fix_cap_margin 5                     ;# percent under each pin's load limit
 # FINISH
 set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 
+# LEVEL
+# A derivative level's own settings, such as its outline, come last.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}
+
 # ROUTER HOOKS
 # Options and reports that only the installed router has are kept with its
 # make include, which names the file. Without it the stages run on the plain

@@ -1,6 +1,13 @@
 // Record header stash engine: finds RPC records in TCP segment data and stashes each header and key.
+
+// Record lanes: boundaries resolved per beat. One is the default; a design
+// file that defines HSE_RECORD_LANES as 2 builds the two-lane derivative.
+`ifndef HSE_RECORD_LANES
+`define HSE_RECORD_LANES 1
+`endif
+
 module aplite_hse #(
-  parameter int RECORD_LANES = 1
+  parameter int RECORD_LANES = `HSE_RECORD_LANES
 ) (
   // CLOCKS, RESETS, TEST
   input  logic           clk_core,
