@@ -50,6 +50,23 @@ aplite_hse_r11,setup_slack_ns,0.041161
 aplite_hse_r11,synth_cells,58934
 aplite_hse_r11,timed_endpoints,75853
 aplite_hse_r11,wire_length_um,738211
+aplite_hse_r13,bench_cycles,5511
+aplite_hse_r13,bench_ingress_gbps,512
+aplite_hse_r13,bench_short_ingress_gbps,260.2
+aplite_hse_r13,bench_short_latency_cycles,12
+aplite_hse_r13,cell_area_um2,12103.6
+aplite_hse_r13,core_area_um2,24963.3
+aplite_hse_r13,die_area_um2,26376.5
+aplite_hse_r13,excepted_endpoints,1770
+aplite_hse_r13,exceptions,13
+aplite_hse_r13,hold_slack_ns,0.004124
+aplite_hse_r13,max_delays_ns,13
+aplite_hse_r13,period_ns,1
+aplite_hse_r13,power_mw,99.0453
+aplite_hse_r13,setup_slack_ns,0.031495
+aplite_hse_r13,synth_cells,59519
+aplite_hse_r13,timed_endpoints,76277
+aplite_hse_r13,wire_length_um,748405
 aplite_hse_r14,bench_cycles,5511
 aplite_hse_r14,bench_ingress_gbps,512
 aplite_hse_r14,bench_short_ingress_gbps,260.2

@@ -1,0 +1,103 @@
+{
+  "top": "aplite_hse",
+  "files": [
+    "build/r13/src/rtl/hse_pkg.sv",
+    "build/r13/src/rtl/hse_back.sv",
+    "build/r13/src/rtl/hse_clock_gate.sv",
+    "build/r13/src/rtl/hse_clock_mux.sv",
+    "build/r13/src/rtl/hse_cmd_cdc.sv",
+    "build/r13/src/rtl/hse_conn_table.sv",
+    "build/r13/src/rtl/hse_counters.sv",
+    "build/r13/src/rtl/hse_extract.sv",
+    "build/r13/src/rtl/hse_extract_split.sv",
+    "build/r13/src/rtl/hse_front.sv",
+    "build/r13/src/rtl/hse_infra.sv",
+    "build/r13/src/rtl/hse_ingress.sv",
+    "build/r13/src/rtl/hse_payload.sv",
+    "build/r13/src/rtl/hse_regs.sv",
+    "build/r13/src/rtl/hse_reset_sync.sv",
+    "build/r13/src/rtl/hse_snapshot_cdc.sv",
+    "build/r13/src/rtl/hse_sram_2p.sv",
+    "build/r13/src/rtl/hse_stash_build.sv",
+    "build/r13/src/rtl/hse_stash_out.sv",
+    "build/r13/src/rtl/hse_sync.sv",
+    "build/r13/src/rtl/hse_tracker.sv",
+    "build/r13/src/rtl/hse_window.sv",
+    "build/r13/src/rtl/aplite_hse.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "aplite_hse_tb",
+    "files": [
+      "build/r13/src/tb/hse_ref_model.sv",
+      "build/r13/src/tb/aplite_hse_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=records32 +seed=12",
+      "+test=mixed +seed=2",
+      "+test=gaps +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=sameconn +seed=5",
+      "+test=ooo +seed=6",
+      "+test=regs +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_ahb +seed=9",
+      "+test=reset_both +seed=10",
+      "+test=random,key_split,key_split_stall +seed=11"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/r13/src/tb/hse_ref_model.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/aplite_hse_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ingress_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
