@@ -299,17 +299,61 @@ foreach net_name {VDD VSS} {
 
 # SCAN FLOPS
 # Reset synchronizer flops have an asynchronous reset, which no scan flop has,
-# so they stay plain and off the chains.
+# so they stay plain and off the chains. A spare flop that a fix uses
+# (USED_SPARES, one name a line) is counted as a scan flop, and none of its
+# clock, scan input and scan enable may still be on a tie cell.
+set used_spares {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set channel [open $::env(USED_SPARES)]
+  foreach line [split [read $channel] \n] {
+    set name [string trim [lindex [split $line #] 0]]
+    if {$name ne ""} {
+      lappend used_spares $name
+    }
+  }
+  close $channel
+}
+foreach name $used_spares {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![is_spare $inst]} {
+    miss "used spare $name is not a spare cell of the layout"
+  }
+}
+
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_flops 0
 set spare_flops 0
+set used_flops 0
 set synchronizer_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[string match SDF* $master_name]} {
-    if {[is_spare $inst]} {
+    set spare [is_spare $inst]
+    set used [expr {$spare && [$inst getName] in $used_spares}]
+    if {$spare && !$used} {
       incr spare_flops
     } else {
       incr scan_flops
+    }
+    if {$used} {
+      incr used_flops
+      foreach pin {CLK SE SI} {
+        if {[tied [$inst findITerm $pin]]} {
+          miss "used spare flop [$inst getName] has $pin on a tie cell"
+        }
+      }
     }
     foreach pin {SE SI} {
       if {[[$inst findITerm $pin] getNet] eq "NULL"} {
@@ -324,6 +368,9 @@ foreach inst [$block getInsts] {
 }
 if {$spare_flops > 0} {
   puts "$spare_flops spare flops, tied off and kept off the chains, are not counted as scan flops"
+}
+if {[llength $used_spares] > 0} {
+  puts "$used_flops used spare flops are counted as scan flops"
 }
 puts "$scan_flops scan flops, [llength $synchronizer_flops] synchronizer flops: [join $synchronizer_flops {, }]"
 if {$scan_flops == 0} {
