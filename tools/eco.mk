@@ -1,10 +1,11 @@
 # FUNCTIONAL ECO (RELEASE 1.2)
 # Release 1.2 was made as an ECO on release 1.1's routed layout and later
-# folded into rtl/ and tb/. Release 1.1's sources are rtl/ and tb/ with the
-# patches in eco/ taken out again, and its layout is built from them without
-# spare cells (ECO_BASE_DIR). The patches then go onto a copy of release 1.1's
-# sources, which must equal rtl/ and tb/, the patched RTL is synthesized with
-# the release's settings, and the ECO stages start from the rebuilt layout.
+# folded into release 1.3. Release 1.1's sources are release 1.3's (r13.mk)
+# with the patches in eco/ taken out again, and its layout is built from them
+# without spare cells (ECO_BASE_DIR). The patches then go onto a copy of
+# release 1.1's sources, which must equal release 1.3's, the patched RTL is
+# synthesized with the release's settings, and the ECO stages start from the
+# rebuilt layout.
 R11_DIR ?= build/r11
 R11_SRC := $(R11_DIR)/src
 R11_SYNTH_DIR := $(R11_DIR)/synth
@@ -41,13 +42,12 @@ $(R11_DIR)/stamps/%.md5: FORCE
 # RELEASE 1.1 SOURCES
 # The patches come out in the reverse order, and -E removes the files that
 # they created, so the copy holds release 1.1's files and no others.
-r11_base_files := $(sort $(shell find rtl tb -type f))
 r11-src: $(R11_DIR)/src.applied
 
-$(R11_DIR)/src.applied: $(call r11_stamp,$(ECO_PATCHES) $(r11_base_files))
+$(R11_DIR)/src.applied: $(R13_DIR)/src.applied $(call r11_stamp,$(ECO_PATCHES))
 	rm -rf $(R11_SRC)
 	mkdir -p $(R11_SRC)
-	cp -r rtl tb $(R11_SRC)/
+	cp -r $(R13_SRC)/rtl $(R13_SRC)/tb $(R11_SRC)/
 	cd $(R11_SRC) && for patch in eco/tb.patch eco/rtl.patch; do \
 	  patch -R -E -p1 --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; \
 	done
@@ -76,12 +76,12 @@ r11-signoff:
 	  || { echo "ERROR: the feed points of $(ECO_BASE_DIR) differ from signoff/aplite_hse.power.toml"; exit 1; }
 	$(SIGNOFF) run $(R11_CONFIG) -j $(THREADS)
 	$(MAKE) checks DESIGN_JSON=$(R11_DESIGN_JSON) CHECKS_DIR=$(R11_CHECKS_DIR) CHECK_DEF=$(ECO_BASE_DIR)/final.def \
-	  CHECK_NETLIST_FINAL=$(ECO_BASE_DIR)/final.v XCHECK_NETLIST=$(ECO_BASE_DIR)/final.v \
+	  CHECK_NETLIST_FINAL=$(ECO_BASE_DIR)/final.v XCHECK_NETLIST=$(ECO_BASE_DIR)/final.v XCHECK_TB=$(R11_SRC)/tb/xcheck_tb.sv \
 	  CHECK_SPEF_SS=$(R11_SIGNOFF_DIR)/parasitics/SS.spef CHECK_SPEF_FF=$(R11_SIGNOFF_DIR)/parasitics/FF.spef
 
 # PATCHED SOURCES
-# Release 1.2 was folded into rtl/ and tb/ unchanged, so the patched copy must
-# equal them.
+# Release 1.2 was folded into release 1.3 unchanged, so the patched copy must
+# equal release 1.3's sources.
 eco-src: $(ECO_DIR)/src.applied
 
 $(ECO_DIR)/src.applied: $(R11_DIR)/src.applied $(call eco_stamp,$(ECO_PATCHES))
@@ -91,8 +91,8 @@ $(ECO_DIR)/src.applied: $(R11_DIR)/src.applied $(call eco_stamp,$(ECO_PATCHES))
 	cd $(ECO_SRC) && for patch in $(ECO_PATCHES); do \
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; \
 	done
-	diff -r rtl $(ECO_SRC)/rtl
-	diff -r tb $(ECO_SRC)/tb
+	diff -r $(R13_SRC)/rtl $(ECO_SRC)/rtl
+	diff -r $(R13_SRC)/tb $(ECO_SRC)/tb
 	touch $@
 
 # SYNTHESIS
@@ -205,7 +205,7 @@ eco-signoff-run:
 
 eco-own-checks:
 	$(MAKE) checks CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_DEF=$(ECO_LAYOUT_DIR)/final.def \
-	  CHECK_NETLIST_FINAL=$(ECO_LAYOUT_DIR)/final.v XCHECK_NETLIST=$(ECO_LAYOUT_DIR)/final.v \
+	  CHECK_NETLIST_FINAL=$(ECO_LAYOUT_DIR)/final.v XCHECK_NETLIST=$(ECO_LAYOUT_DIR)/final.v XCHECK_TB=$(ECO_SRC)/tb/xcheck_tb.sv \
 	  CHECK_SPEF_SS=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef CHECK_SPEF_FF=$(ECO_SIGNOFF_DIR)/parasitics/FF.spef
 	$(PYTHON) scripts/check_eco_taps.py --released $(ECO_BASE_DIR)/final.def --eco $(ECO_LAYOUT_DIR)/final.def
 	$(MAKE) eco-check-taps-case

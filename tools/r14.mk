@@ -1,10 +1,10 @@
 # METAL-ONLY ECO (RELEASE 1.4)
-# Release 1.4 is made from release 1.3's routed layout (this checkout's own
-# build) with spare cells only. The RTL and testbench changes are patches in
-# eco/error_seen/, applied to a copy of rtl/ and tb/.
+# Release 1.4 is made from release 1.3's rebuilt layout with spare cells only.
+# Its RTL and testbench changes are the patches in eco/error_seen/, applied to
+# a copy of release 1.3's sources.
 R14_DIR ?= build/r14
 R14_SRC := $(R14_DIR)/src
-R14_PATCHES := eco/error_seen/rtl.patch eco/error_seen/tb.patch
+R14_PATCHES := eco/error_seen/rtl.patch eco/error_seen/tb.patch eco/error_seen/front_rate.patch
 R14_DESIGN_JSON := eco/error_seen/design.json
 R14_CONFIG := signoff/aplite_hse_r14.toml
 
@@ -16,16 +16,22 @@ $(R14_DIR)/stamps/%.md5: FORCE
 	@md5sum $(subst __,/,$*) | cmp -s - $@ || md5sum $(subst __,/,$*) > $@
 
 # PATCHED SOURCES
-r14_base_files := $(sort $(shell find rtl tb -type f))
+# Release 1.4 was folded into rtl/ and tb/ unchanged, so the patched copy must
+# equal them once the lane define is put back on a second copy.
 r14-src: $(R14_DIR)/src.applied
 
-$(R14_DIR)/src.applied: $(call r14_stamp,$(R14_PATCHES) $(r14_base_files))
-	rm -rf $(R14_SRC)
-	mkdir -p $(R14_SRC)
-	cp -r rtl tb $(R14_SRC)/
+$(R14_DIR)/src.applied: $(R13_DIR)/src.applied $(call r14_stamp,$(R14_PATCHES) $(R13_LANE_PATCH))
+	rm -rf $(R14_SRC) $(R14_DIR)/folded
+	mkdir -p $(R14_SRC) $(R14_DIR)/folded
+	cp -r $(R13_SRC)/rtl $(R13_SRC)/tb $(R14_SRC)/
 	cd $(R14_SRC) && for patch in $(R14_PATCHES); do \
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; \
 	done
+	cp -r $(R14_SRC)/rtl $(R14_SRC)/tb $(R14_DIR)/folded/
+	patch -d $(R14_DIR)/folded -p1 --fuzz=0 --no-backup-if-mismatch < $(R13_LANE_PATCH)
+	diff -r rtl $(R14_DIR)/folded/rtl
+	diff -r tb $(R14_DIR)/folded/tb
+	rm -rf $(R14_DIR)/folded
 	touch $@
 
 # SYNTHESIS
@@ -73,7 +79,7 @@ $(R14_PATCH_DIR)/$(R14_PATCH_TOP).v: $(call r14_stamp,$(R14_PATCH_RTL) $(R14_PAT
 # the flag's register a spare flop, by query in release 1.3's layout. The list
 # is committed; a run that binds otherwise fails until the list is renewed
 # (make r14-binding-update).
-R14_BASE_DIR ?= $(LAYOUT_DIR)
+R14_BASE_DIR ?= $(R13_LAYOUT_DIR)
 R14_BINDING := eco/error_seen/spare_binding.tsv
 R14_BIND_DIR := $(R14_DIR)/binding
 R14_USED := $(R14_BIND_DIR)/used_spares.txt
@@ -84,6 +90,12 @@ R14_CHECKS_DIR := $(R14_DIR)/checks
 .PHONY: r14-binding r14-binding-update r14-layout r14-picture r14-signoff r14-signoff-run r14-own-checks r14-handoff r14-readback-case r14-reports
 
 r14-binding: $(R14_BIND_DIR)/edits.txt
+
+# The ECO's own make run does not build the base, so a missing one stops it.
+ifneq ($(R14_BASE_DIR),$(LAYOUT_DIR))
+$(R14_BASE_DIR)/final.odb $(R14_BASE_DIR)/final.def:
+	@echo "ERROR: no $@; run make r13-layout first"; exit 1
+endif
 
 $(R14_BIND_DIR)/edits.txt: $(R14_BASE_DIR)/final.def $(R14_PATCH_DIR)/$(R14_PATCH_TOP).v $(call r14_stamp,flow/bind_spares.py $(R14_BINDING))
 	mkdir -p $(R14_BIND_DIR)
@@ -170,7 +182,8 @@ $(R14_LAYOUT_DIR)/$(TOP)_r14.png: $(R14_LAYOUT_DIR)/final.odb $(call r14_stamp,f
 # SIGN-OFF
 # The ECO's own configuration, then the own checks of the ECO layout with the
 # used spares listed: four-state run of the patched testbench's copy, cells,
-# clocks, scan, spare cells, taps, the M1 mask and the floorplan.
+# clocks, scan, spare cells, taps, the M1 mask and the floorplan, with their
+# failing cases.
 r14-signoff: r14-src r14-synth r14-layout
 	$(MAKE) r14-signoff-run
 	$(MAKE) r14-own-checks
@@ -186,8 +199,23 @@ r14-own-checks: $(R14_DIR)/src.applied $(R14_BIND_DIR)/edits.txt
 	  SPARES_PLAN=$(R14_BASE_DIR)/reports/spares_planned.tsv
 	$(PYTHON) scripts/check_eco_taps.py --released $(R14_BASE_DIR)/final.def --eco $(R14_LAYOUT_DIR)/final.def
 	$(MAKE) r14-check-masks r14-check-masks-case
-	env $(LAYOUT_ENV) CHECK_PLACED_DEF=$(R14_LAYOUT_DIR)/final.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
-	  > $(R14_CHECKS_DIR)/floorplan.log 2>&1; status=$$?; grep -E '^(MISS|check_floorplan)|utilization|scan flops|spare' $(R14_CHECKS_DIR)/floorplan.log; exit $$status
+	$(call r14_floorplan,$(R14_LAYOUT_DIR)/final.def) > $(R14_CHECKS_DIR)/floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(MISS|check_floorplan)|utilization|scan flops|spare' $(R14_CHECKS_DIR)/floorplan.log; exit $$status
+	$(MAKE) r14-floorplan-case
+
+# FLOORPLAN
+# The floorplan check counts the used spare flop as a scan flop. On release
+# 1.3's layout, where that flop is still tied off, the same list must fail.
+r14_floorplan = env $(LAYOUT_ENV) RESULTS_DIR=$(R14_BASE_DIR) REPORTS_DIR=$(R14_BASE_DIR)/reports USED_SPARES=$(R14_USED) \
+  CHECK_PLACED_DEF=$(1) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+.PHONY: r14-floorplan-case
+r14-floorplan-case:
+	mkdir -p $(R14_CHECKS_DIR)
+	if $(call r14_floorplan,$(R14_BASE_DIR)/final.def) > $(R14_CHECKS_DIR)/floorplan_case.log 2>&1; then result=pass; else result=fail; fi; \
+	grep -E '^(MISS|check_floorplan)' $(R14_CHECKS_DIR)/floorplan_case.log; \
+	grep -q '^MISS: used spare flop .* has CLK on a tie cell$$' $(R14_CHECKS_DIR)/floorplan_case.log || result=crash; \
+	echo "floorplan_used_spare_tied: $$result, expected fail"; test $$result = fail
 
 # MASKS
 # The [frozen] check counts a new VIA12 as an M1 change, so the M1 mask of the
