@@ -2,10 +2,13 @@ include = ["signoff/aplite_hse.limits.toml", "signoff/aplite_hse.power.toml"]
 design = "design.json"
 patience = 3
 
+# The folded one-lane RTL is laid out only as release 1.4's metal-only ECO on
+# the rebuilt release 1.3 layout (make release-1.4), so the views are that
+# ECO's.
 [files]
-synth = "build/synth/aplite_hse.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "build/r14/synth/aplite_hse.v"
+def = "build/r14/layout/final.def"
+gds = "build/r14/layout/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -84,7 +84,7 @@ reason = "every access is a word access, bursts and protection are not read, and
 # check counts each new VIA12 as an M1 change, though its M1 lies inside the
 # cell's pin, so an own check compares the M1 mask of the two GDS instead.
 [frozen]
-start = "build/layout/final.def"
+start = "build/r13/layout/final.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 except = [
