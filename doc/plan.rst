@@ -1497,6 +1497,203 @@ sink. Cells added, removed, moved and resized must each be zero, and
 neighbours that the rounds took up.
 Equivalence and the RTL check run against the patched RTL.
 
+Two-lane derivative (release 2.0)
+---------------------------------
+
+Release 2.0 is the same RTL with two record lanes, as level
+``aplite_hse_2l``. It carries release 1.4's function and resolves two
+record boundaries a pass, so 32-byte records hold line rate as 64-byte
+records do at one lane. Its design file defines ``HSE_RECORD_LANES`` as
+2, and rtl/ keeps the one-lane default. Clocks, modes, resets, ports, the
+constraints and the bench are those of the one-lane block. It is laid out
+afresh on an outline of its own and signed off at the same limits as a
+level of its own, with a cell ceiling of 140,000.
+
+Size
+~~~~
+
+The first two-lane synthesis gives 70,672 cells and 19,951 registers, the
+figures that the locked outline was derived from. Against release 1.4's
+function at one lane (59,271 cells, 17,884 registers) the second lane
+adds 11,401 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - one lane, cells
+     - two lanes, cells
+     - two lanes, registers
+   * - ``hse_window``
+     - 15,135
+     - 15,669
+     - 4,005
+   * - ``hse_tracker``
+     - 9,246
+     - 10,090
+     - 2,116
+   * - ``hse_stash_out``
+     - 7,350
+     - 9,107
+     - 2,084
+   * - ``hse_stash_build``
+     - 3,278
+     - 6,720
+     - 2,671
+   * - ``hse_payload``
+     - 6,058
+     - 6,246
+     - 1,865
+   * - ``hse_extract``, lanes 0 and 1
+     - 4,575
+     - 4,332 and 4,715
+     - 971 each
+   * - ``hse_extract_split``
+     - 3,417
+     - 3,432
+     - 943
+
+Both columns are counted by unit with ``scripts/unit_size.py``, the
+one-lane one on release 1.4's RTL synthesized at one lane. The ingress
+slice, the table, the counters, the crossings and the registers do not
+change with the lane count and are left out. The second lane brings its
+extract lane, a wider tracker pass, a line buffer that takes a line from
+each lane and a stash slice with more lines in flight.
+
+Outline
+~~~~~~~
+
+The one-lane rule applies unchanged. The netlist has 12,595 um2 of cells
+with the scan flops counted (1,454 um2 of it for scan) and 2,247 um2 of
+macros, 14,842 um2 in all. At 52% that is 28,543 um2, and in whole rows
+of eight at 1.5 times taller than wide the core is 768 rows of 2,549
+sites, 137.65 x 207.36 um. With 2.16 um all round the die is 141.97 x
+211.68 um, 30,052 um2, which is also the specification's die-area goal.
+The outline is set in the level's own layout settings, and later netlists
+keep it.
+
+.. code-block:: text
+
+                     north
+   +------------------+----------------------------------+
+   | bank 0, 4 macros |  extract lane 1                  |  stash build
+   +------------------+  extract lane 0, split           |  (both lanes),
+ w | ingress | window |                                  |  line buffer,  e
+ e | slice   | tracker|                                  |  stash slice   a
+ s |         |        +----------------------------------+                s
+ t |         |        | payload delay                    |  payload slice t
+   +------------------+ registers, CDC, counters         |
+   | bank 1, 4 macros |                                  |
+   +------------------+----------------------------------+
+        south: ahb_*, clocks (east of bank 1), resets, scan_*
+
+- The arrangement and the pin edges are the one-lane block's: ingress
+  west between the macro rows, stash on the upper and payload on the
+  lower east edge, AHB-Lite, clocks, resets and scan on the south edge.
+- The macro rows are placed again by the same rule. Each row takes
+  4 x (8.36 + 5.6) = 55.8 um, rounded to the M5 track grid, from x =
+  8.15 um, which leaves 9.5 um of the west half (68.8 um) east of the last
+  macro. Bank 0 sits at y = 175.92 um and bank 1 at y = 2.16 um.
+- The west edge between the rows gives 134 um for 636 ingress pins and
+  the east edge 207 um for 1,790 stash and payload pins, at about 18 pins
+  a micron on alternate M4 and M6 tracks.
+- The second lane's extract logic is fed by the tracker's pass (west) and
+  feeds the stash build (east), so it belongs in the north-east region
+  next to lane 0. We place no fence: the global placer puts it by its
+  connections, and the placement picture of each run colours the units so
+  that a lane pulled away from its neighbours shows.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the one-lane pitches and widths, so the sheet model scales
+with the outline. The rectangle grows by 7% in both directions, which
+leaves the drop of a uniform sheet with the same fill unchanged, and the
+current grows with the cells. The two-lane trial of run 06, at 104.1 mW
+against 99.3 mW for one lane, dropped 1.82% against 1.70%. With release
+1.3's grid at 1.77% for one lane, we expect about 1.86% at two lanes, 0.14
+points under the limit. The feed points move with the strap ends and are
+written again from the grid stage for the level's configuration.
+
+Clock tree
+~~~~~~~~~~
+
+The tree has 19,028 clk_core sinks against 16,961 at one lane, and the
+same hclk tree of 931. The leaf clusters stay at 24 sinks, so the H-tree
+keeps its four levels and the leaves are about 12% more. Its wires grow
+with the core by 7%, which adds about 5 ps at the trunk and the H. The
+plan's budget of 320 ps at SS therefore holds with the one-lane tree's
+structure, and the cap of 350 ps with 30 ps more.
+
+The two-lane trial of run 06 reached 337 ps of insertion and a port
+register spread of 28 ps. Both came from the tree's structure then, not
+from the lane count:
+
+- The 337 ps sat on the macro write clocks, 49 to 65 ps after the mean.
+  Each wclk hung on a leaf net with a buffer placed at the macro, one
+  level too many, with a long stub on the leaf. Since run 07 each macro
+  clock pin has its own buffer placed next to the driver of the net it
+  hangs on, wclk one level above the nearest ungated leaf driver's input
+  and rclk one level higher.
+- The 28 ps came from the stash output registers arriving 12 to 24 ps
+  early and the second ingress slot late, with the chain-end flops
+  anywhere in the tree. Since run 13 each leaf of port registers is
+  balanced after the tree (a late gate raised one level, an early leaf
+  given a buffer ahead of its driver), the chain ends count as port
+  registers, and since release 1.3 the fix stage moves a lone late port
+  register to an earlier leaf of its own gate.
+
+We therefore aim for 320 ps and 25 ps with the release 1.3 tree, and read
+the first tree's report before routing.
+
+Scan
+~~~~
+
+Sixteen chains as before. The clk_core flops split over 15 chains of
+1,267 to 1,268 flops, against 1,130 to 1,131 at one lane, and the hclk
+chain keeps its 929. Shift takes 1,268 cycles, 12.7 us at 100
+MHz.
+
+Spare cells
+~~~~~~~~~~~
+
+The grid is derived again by the same rule for the wider core: cluster
+centres evenly spaced between the clearances, at most 23.5 um apart. On
+the two-lane core that is 6 columns at 23.35 um and 9 rows at 22.21 um.
+The six grid points over the macro banks are left out, so 48 clusters of
+31 cells remain, 1,488 cells with 144 spare flops. At the one-lane
+cluster area of 3.84 um2 a cluster, that is about 1.3% of cell area,
+inside the plan's 1 to 3%. By the pitch a row site lies about 16 um
+from the nearest cluster, more beside the macro rows where grid points
+are left out, and the spare-cell check measures it against 30 um.
+
+Timing and hold
+~~~~~~~~~~~~~~~
+
+The state loop and the bypass compare are the loop of one pass, whatever
+the lane count, but the second lane widens the pass: the loop selects two
+starts, and the bypass compare feeds both lanes' extract selects. The
+two-lane trial of run 06 met +45.8 ps at SS with that pass, so we keep the
+one-lane settings: setup margin 5 ps, hold margin 6 ps on the sign-off
+extraction, and the same fix stage.
+
+The extract lanes take their bytes from the window and the split state
+from the table, and so sit next to the bank 0 macros. The read data fan
+out to both lanes, which doubles the paths from rclk that hold repair
+sees at FF. rclk runs 32 to 41 ps early, which covers those paths as it
+does at one lane. Run 06 took 6.4% of cell area in hold buffers before
+the hold-buffer work of releases 1.1 to 1.3; release 1.3 took 1.4%, and
+we expect about 1.5% at two lanes, against the 8% limit and the 2.5% aim.
+
+Constraints and bench
+~~~~~~~~~~~~~~~~~~~~~
+
+Both lane counts take the same SDC for each mode. Nothing in it depends
+on the lane count: the ports, clocks, budgets and exceptions are the same.
+The bench is release 1.4's, which reads the lane count from CONFIG. At
+two lanes its 32-byte run checks the line rate and the 11-cycle bound,
+and prints ``FIGURE short_ingress_gbps``.
+
 What has been run
 -----------------
 
