@@ -424,8 +424,13 @@ model.
      - medium
      - AND2, OR2 and NAND3 are barred, so the patch maps onto NAND2 and
        NOR2, which stand twice in a cluster, and uses six clusters. The
-       binding fails if a cell lies more than 30 um from the centre of
-       its placed pins.
+       binding fails if a cell lies more than 40 um from the centre of
+       its placed pins. The 30 um figure of the spare grid is the
+       largest distance from a row site to a spare flop, but a gate is
+       bound by the centre of the pins that it joins, which can lie
+       further from the nearest free spare of its type (release 1.4
+       bound one NAND2 at 30.7 um). A 40 um wire costs under 10 ps at
+       SS, against more than 300 ps of setup slack on these paths.
      - binding report
    * - T6
      - Nothing held untouched nets to their wires: a probe that moved one
