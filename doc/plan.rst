@@ -1216,7 +1216,8 @@ Release 1.2 adds counter 9 (KEY_SPLIT) and ID revision 2 to the routed
 layout of release 1.1 as a functional ECO. The RTL, testbench and flow of
 release 1.1 stay as they are, so ``make`` still rebuilds its database. The
 RTL and testbench changes are patches in ``eco/``, applied to a copy under
-``build/eco/src``.
+``build/eco/src``. Since the later folds, release 1.1's sources are release
+1.3's copy with these patches reversed (``make release-1.2``).
 
 Where the count is made
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1328,6 +1329,10 @@ layout of release 1.3 as a metal-only ECO. Every cell of release 1.3 keeps
 its master and place, and the new logic is made from the spare cells. The
 RTL and testbench changes are patches in ``eco/error_seen/``, applied to a
 copy of ``rtl/`` and ``tb/``. Release 1.2's patches stay where they are.
+Once the release was folded into ``rtl/`` and ``tb/``, the ECO is made from
+a copy of release 1.3's sources, which ``rtl/`` and ``tb/`` give back with
+the lane define and these patches reversed, on the rebuilt release 1.3
+layout (``make release-1.4``).
 
 The logic
 ~~~~~~~~~

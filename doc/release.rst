@@ -249,6 +249,33 @@ run::
 signs off the ECO. Release 1.3 and the earlier releases are rebuilt as in
 the Release 1.3 section.
 
+After the fold
+~~~~~~~~~~~~~~
+
+Release 1.4 was later folded into ``rtl/`` and ``tb/``, and the top file
+now takes its lane count from a define, for the two-lane derivative. From
+a later checkout the released layouts are rebuilt from copies of the
+sources:
+
+- Release 1.3 (``make r13-layout``, ``make r13-signoff``) is built from
+  ``rtl/`` and ``tb/`` with ``eco/lane_define.patch`` and the three patches
+  in ``eco/error_seen/`` reversed (``build/r13/src``). The copy equals the
+  ``rtl/`` and ``tb/`` of ``98d5a2e``, and it is laid out with spare cells
+  into ``build/r13`` and signed off with ``signoff/aplite_hse_r13.toml``.
+- Release 1.4 (``make r14-signoff``) is made on that layout from the copy
+  with the three patches applied again (``build/r14/src``), which must
+  equal ``rtl/`` and ``tb/`` once the lane define is put back.
+- Releases 1.1 and 1.2 (``make release-1.2``) take release 1.3's copy with
+  ``eco/tb.patch`` and ``eco/rtl.patch`` reversed.
+
+``make release-1.4 LAYOUT_THREADS=8`` runs the release 1.3 and 1.4 steps
+and then compares the DEF and GDS of both layouts with run 19's checksums
+(``runs/19_release_1_4.md5``, GDS dates left out). The layouts repeat only
+at 8 layout threads. ``make signoff`` no longer makes release 1.4, and
+``signoff/aplite_hse.toml``, the one-lane configuration of the folded RTL,
+takes release 1.4's views. The floorplan check now counts the used spare
+flop as a scan flop.
+
 Release 1.3
 -----------
 
