@@ -15,14 +15,15 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
 
 # UNITS
-# Each unit's registers in a highlight colour of its own. Logic cells carry
-# flat names after synthesis and stay uncoloured.
+# Each unit's registers in a highlight colour of its own, the second record
+# lane apart from the first. Logic cells carry flat names after synthesis and
+# stay uncoloured.
 set groups {
   0 {u_front.u_ingress.*}
   1 {u_front.u_window.*}
-  2 {u_front.u_tracker.*}
-  3 {u_front.u_conn_table.*}
-  4 {u_back.g_lane* u_back.u_extract_split.*}
+  2 {u_front.u_tracker.* u_front.u_conn_table.*}
+  3 {u_back.g_lane*1*.u_*}
+  4 {u_back.g_lane*0*.u_* u_back.u_extract_split.*}
   5 {u_back.u_stash_build.* u_back.u_stash_out.*}
   6 {u_back.u_payload.*}
   7 {u_counters* u_regs.* u_cmd_cdc.* u_snapshot_cdc.* u_infra.*}
