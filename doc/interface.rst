@@ -356,9 +356,22 @@ bound holds when the segment's beats arrive back to back and
 ``ing_tready``, ``stash_tready`` and ``pay_tready`` have all been high
 from 24 cycles before that beat until the line leaves. The window covers
 the backlog that an earlier stall can leave behind: up to 11 cycles of
-work in the pipeline and three lines in the line buffer. With records of
-64 bytes and longer a beat adds about one line, and a stash beat carries
-two, so that buffer empties within a few cycles.
+work in the pipeline and a full line buffer (three lines at one lane, five
+at two). The pipeline takes a pass only while the buffer has room for it
+and for the pass behind it. A held pipeline fills the two-beat ingress
+register, and ``ing_tready`` falls as soon as that is full, so a backlog
+either drains in gaps of the ingress stream or lowers ``ing_tready``,
+which starts the window again.
+
+At one lane a beat of records of 64 bytes and longer adds about one line,
+and a stash beat carries two, so the buffer also empties at line rate. At
+two lanes a beat of 32-byte records adds two lines, which is the stash
+port's own rate, so a backlog does not drain at line rate. The room for
+the pass behind then keeps at most three lines in the buffer after a
+write while ``ing_tready`` stays high, so a line waits at most one cycle
+longer than at one lane, and the bound holds at two lanes with the same
+window. Lines already inside the block when a ready falls are not
+covered, and leave late by up to the length of the stall.
 
 Records shorter than 64 bytes make extra passes at one lane, so
 ``ing_tready`` falls and the bound does not apply to them. On the RTL,

@@ -108,6 +108,12 @@ Four cases of a record of 64 bytes or longer are counted when checked:
 The workload run checked them 168, 24, 24 and 24 times, and the sameconn
 run 1594, 338, 332 and 17 times.
 
+A testbench of its own (``tests/cases/latency_2l_tb.sv``, ``make latency-2l``)
+holds the two-lane build to the bound after stash and payload stalls of 1 to
+8 cycles, with 32-byte records in 1,024-byte and 1,448-byte segments at line
+rate (worst 8 and 9 cycles), and fails when held to 8 cycles
+(``make latency-2l-case``).
+
 Snapshot timing
 ~~~~~~~~~~~~~~~
 
