@@ -53,7 +53,9 @@ r13-layout: $(R13_DIR)/src.applied
 # The configuration includes the committed feed points, so the rebuilt grid
 # must give the same ones. The own checks are release 1.3's: four-state run
 # of its own testbench copy on the final netlist, cells, clocks, scan, the
-# spare cells with their failing cases, and the floorplan.
+# spare cells with their failing cases, and the floorplan. The small cases
+# run in a make of their own, because the checks read CHECK_DEF from the
+# environment, where a command-line value would reach the cases too.
 r13-signoff:
 	$(MAKE) r13-signoff-run
 	$(MAKE) r13-own-checks
@@ -67,8 +69,9 @@ r13-own-checks: $(R13_DIR)/src.applied
 	$(MAKE) checks DESIGN_JSON=$(R13_DESIGN_JSON) CHECKS_DIR=$(R13_CHECKS_DIR) CHECK_DEF=$(R13_LAYOUT_DIR)/final.def \
 	  CHECK_NETLIST_FINAL=$(R13_LAYOUT_DIR)/final.v XCHECK_NETLIST=$(R13_LAYOUT_DIR)/final.v XCHECK_TB=$(R13_SRC)/tb/xcheck_tb.sv \
 	  CHECK_SPEF_SS=$(R13_SIGNOFF_DIR)/parasitics/SS.spef CHECK_SPEF_FF=$(R13_SIGNOFF_DIR)/parasitics/FF.spef
-	$(MAKE) check-spares check-spares-case check-cases-spares spare-report CHECKS_DIR=$(R13_CHECKS_DIR) \
+	$(MAKE) check-spares check-spares-case spare-report CHECKS_DIR=$(R13_CHECKS_DIR) \
 	  CHECK_DEF=$(R13_LAYOUT_DIR)/final.def SPARES_PLAN=$(R13_LAYOUT_DIR)/reports/spares_planned.tsv
+	$(MAKE) check-cases-spares CHECKS_DIR=$(R13_CHECKS_DIR)
 	env $(LAYOUT_ENV) RESULTS_DIR=$(R13_LAYOUT_DIR) REPORTS_DIR=$(R13_LAYOUT_DIR)/reports USED_SPARES= \
 	  CHECK_PLACED_DEF=$(R13_LAYOUT_DIR)/final.def $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(R13_CHECKS_DIR)/floorplan.log 2>&1; status=$$?; \
