@@ -180,7 +180,7 @@ spare-report:
 	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(spares_dir) REPORTS_DIR=$(spares_dir) SPARE_DEF=$(CHECK_DEF) \
 	  SPARE_REPORT=$(spares_dir)/report.txt $(OPENROAD) -no_splash -threads 1 -exit scripts/spare_report.tcl \
 	  > $(spares_dir)/report.log 2>&1; \
-	  status=$$?; grep -E '^NOTE|Error' $(spares_dir)/report.log; \
+	  status=$$?; grep -E '^(NOTE|CHECK)|Error' $(spares_dir)/report.log; \
 	  test -s $(spares_dir)/report.txt || { echo "ERROR: no report in $(spares_dir)/report.txt"; status=1; }; \
 	  exit $$status
 
