@@ -3,3 +3,21 @@
 # (70,672 cells) by the one-lane rule: 52% starting utilization, 1.5 times
 # taller than wide, rows in eights.
 set core_outline {768 2549}              ;# rows and sites: core 137.65 x 207.36 um, die 141.97 x 211.68 um
+
+# SPARE CELLS
+# On the wider core the one-lane pitch limit gives 23.4 x 22.2 um, whose
+# diagonal neighbours stand 32 um apart. At 21.5 um the grid has 7 columns
+# and 10 rows, 19.5 x 19.7 um, inside the plan's 30 um between neighbours.
+set spare_pitch_max 21.5
+
+# CLOCK TREE
+# The macro clock buffers of a bank share a tap, and in one row they drew
+# their current through 10 um of one rail, which set the VSS drop of the
+# first layout (1.98%). Two rows apart they share none.
+set macro_buffer_row_step 2
+
+# The gate of the payload slice's second entries drives 26 leaves, half of
+# them 9 to 15 ps late, and at a mean of 7 ps it stayed in place, so the
+# entries ended up to 16 ps late once routed. Raised from 5 ps, its leaves
+# move about 10 ps earlier.
+set port_leaf_late 5

@@ -148,11 +148,20 @@ dict for {name iterm} $macro_pins {
 # only a short stub and the buffer drives the long wire to the macro. Placed
 # at the macro instead, the stub slowed the tree net and put wclk up to 45 ps
 # after the mean.
+# Where several share one tap, macro_buffer_row_step stacks them that many
+# rows apart, alternately above and below it, so that no rail segment between
+# two straps carries them all.
 set macro_buffer [lindex $clock_buffers 2]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set taken {}
 dict for {name iterm} $macro_pins {
-  lassign [dict get $tap_location $name] x y
+  set tap [dict get $tap_location $name]
+  lassign $tap x y
   set x [expr {double($x) / $dbu}]
-  set y [expr {double($y) / $dbu}]
+  set rank [expr {[dict exists $taken $tap] ? [dict get $taken $tap] : 0}]
+  dict set taken $tap [expr {$rank + 1}]
+  set step [expr {($rank + 1) / 2 * ($rank % 2 ? 1 : -1) * $macro_buffer_row_step}]
+  set y [expr {double($y) / $dbu + $step * $row_height}]
   insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins $name] -location [list $x $y] \
     -buffer_name macro_clock_buffer -net_name macro_clock_net
 }

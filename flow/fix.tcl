@@ -104,7 +104,9 @@ dict for {pin time} $arrivals {
     lassign [[driver_inst $old_net] getLocation] old_x old_y
     set nearest Inf
     foreach load $sinks {
-      set load_name [$load getName]
+      # The database escapes the brackets of a bus bit, and the port list has
+      # the timer's plain names.
+      set load_name [string map {\\ ""} [$load getName]]
       if {[dict exists $ports $load_name] || [[$load getMTerm] getName] ne "CLK" || [is_spare [$load getInst]]} continue
       lassign [[$load getInst] getLocation] load_x load_y
       set distance [expr {abs($load_x - $old_x) + abs($load_y - $old_y)}]

@@ -194,6 +194,7 @@ set clock_gate_master ICGx5_ASAP7_75t_SL  ;# leaf gates after cloning
 set clock_max_skew 30
 set clock_sink_cluster 24
 set macro_clock_pins {rclk wclk}
+set macro_buffer_row_step 0             ;# rows between macro clock buffers at one tap
 set trunk_rule clock_trunk
 set trunk_levels 2                       ;# nets from the root mux down that get the double-width rule
 set port_leaf_early 9                    ;# ps at SS before the mean, beyond which a port leaf is delayed; half a BUFx4

@@ -456,3 +456,12 @@ puts "NOTE [llength $spares] spare cells in [dict size $cluster_box] clusters, [
 puts [format "NOTE largest flop distance %.2f um over all %d row sites, %.2f um over the %d sites off the macro rows" \
   $worst(all) $sites(all) $worst(outside) $sites(outside)]
 puts "NOTE report written to $report_file"
+
+# REACH
+# A fix must find a spare flop within 30 um of any row site off the macro rows.
+set distance_limit 30.0
+set reach_ok [expr {$worst(outside) >= 0 && $worst(outside) <= $distance_limit}]
+puts [format "CHECK spare_flop_distance_um %.2f %.1f %s" $worst(outside) $distance_limit [expr {$reach_ok ? "PASS" : "FAIL"}]]
+if {!$reach_ok} {
+  exit 1
+}
