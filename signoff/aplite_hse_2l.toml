@@ -2,6 +2,11 @@ include = ["signoff/aplite_hse_2l.limits.toml", "signoff/aplite_hse_2l.power.tom
 design = "design_2l.json"
 patience = 3
 
+# The 32-byte run keeps both record lanes busy, which the 64-byte workload
+# does not, so power and static drop are judged there.
+[power]
+workload = "+test=records32 +seed=12"
+
 [files]
 synth = "build/2l/synth/aplite_hse.v"
 def = "build/2l/layout/final.def"
