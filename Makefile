@@ -18,6 +18,7 @@ include tools/r13.mk
 include tools/eco.mk
 include tools/r14.mk
 include tools/l2.mk
+include tools/latency.mk
 include tb/bench.mk
 
 # CHECKS RUN ON EVERY LANDING
@@ -27,13 +28,15 @@ CI_STEPS := \
   "$(SIGNOFF) run signoff/aplite_hse_2l.toml --only design,bench -j $(THREADS) --out build/signoff/ci_2l_function" \
   "$(MAKE) unit" \
   "$(MAKE) unit DESIGN_JSON=design_2l.json UNIT_DIR=build/unit_2l" \
-  "$(MAKE) place" \
-  "$(MAKE) check-touch" \
-  "$(MAKE) check-touch-case" \
-  "$(MAKE) check-stamp-case" \
-  "$(MAKE) check-floorplan" \
-  "$(MAKE) equivalence" \
-  "$(MAKE) early" \
+  "$(MAKE) latency-2l" \
+  "$(MAKE) latency-2l-case" \
+  "$(MAKE) place $(L2_VARS)" \
+  "$(MAKE) check-touch $(L2_VARS)" \
+  "$(MAKE) check-touch-case $(L2_VARS)" \
+  "$(MAKE) check-stamp-case $(L2_VARS)" \
+  "$(MAKE) check-floorplan $(L2_VARS)" \
+  "$(MAKE) equivalence $(L2_VARS) NETLIST=$(L2_LAYOUT_DIR)/placed.v" \
+  "$(MAKE) early $(L2_VARS)" \
   "$(MAKE) check-xcheck"
 
 test: ci
