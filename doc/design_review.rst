@@ -13,8 +13,13 @@ RTL were reviewed the same way, from the interface, the plan and the
 work order, before the layout was signed off (P1 to P10). Release 1.4's
 metal-only ECO plan (ERROR_SEEN and ID revision 3 from spare cells) was
 reviewed from the specification and the plan's new section alone, before
-the ECO script was committed (T1 to T7). Each finding held on its failing
-case, and the plan carries the fix.
+the ECO script was committed (T1 to T7). Release 2.0's plan for the
+two-lane derivative was reviewed by an engineer with no part in it, from
+the interface, the requirements, the locked limits and the plan's two-lane
+section, while the first trial layout was being signed off and before any
+two-lane layout was released. The reviewer also read that trial's flow
+reports and ran one timing session of their own on its netlist (V1 to
+V7). Each finding held on its failing case, and the plan carries the fix.
 No requirement was eased. Bench runs are named as in the testbench, and
 the two protocol models are the segment protocol model and the pipeline
 model.
@@ -446,4 +451,69 @@ model.
      - low
      - The exception names the bound spare flop.
      - frozen
-
+   * - V1
+     - Sign-off takes power and static drop from the 64-byte workload, in
+       which the second lane never works. The first two-lane layout
+       dropped 1.98% on VSS there at 101.1 mW, and the 32-byte run draws
+       104 mW, which would pass the 2% limit unseen.
+     - high
+     - The two-lane configuration judges power and drop on the 32-byte
+       run. The cause of the 1.98% was local: the bank 1 macro clock
+       buffers stood side by side at one tap, in one row between two
+       straps. They now stand two rows apart (a setting of the level).
+     - ir and power on the two-lane configuration (run 20 trials, run 21)
+   * - V2
+     - The port registers spread over 34.6 ps at SS against the 25 ps aim.
+       The fix stage compared escaped database names with the timer's
+       plain ones, so 95 of its 97 moves gave back another port register;
+       and the payload slice's gate, with leaves from 0 to 15 ps late,
+       stayed in place at a mean of 7 ps.
+     - medium
+     - Give-backs now skip port registers. At two lanes a gate is raised
+       once its port registers average 5 ps late rather than 8.
+     - clocks own check, port spread at SS and FF (run 20 trials, run 21)
+   * - V3
+     - At two lanes, 32-byte records add two lines a beat, the stash
+       port's own rate, so a backlog left by a stall cannot drain at line
+       rate, and the 24-cycle window of the latency bound had no
+       derivation or test there.
+     - medium
+     - Measured first: no line that meets the window exceeds 11 cycles
+       (worst 9), because the pipeline passes only while the line buffer
+       has room for two passes, so ing_tready falls before a backlog can
+       grow. The interface now derives the window for both lane counts.
+     - latency testbench at one and two lanes, with stalls of 1 to 8
+       cycles, and its failing case held to 8 cycles (make latency-2l)
+   * - V4
+     - The one-lane spare pitch limit gave 23.4 x 22.2 um on the wider
+       core, diagonal neighbours 32 um apart, and a row site east of bank
+       0 32.6 um from the nearest spare flop. Nothing checked the reach.
+     - low
+     - At most 21.5 um between centres: 7 x 10 points, 58 clusters. The
+       spare report fails when a row site off the macro rows is more than
+       30 um from a spare flop; it failed at 32.62 um on the first grid.
+     - spare report (27.11 um on the new grid)
+   * - V5
+     - The plan said the extract lanes sit next to bank 0 and take the
+       macro read data. They take the tracker's S2 registers and were
+       placed in the middle of the east half.
+     - low
+     - The plan names the doubled fanout that matters (the 1,024-bit
+       window of S2 into two lanes and the split head) and the lanes'
+       place.
+     - placement picture and congestion report of the recorded run
+   * - V6
+     - The plan gave no figure for the loop at two lanes, which gains one
+       dependent select, and did not name the S1-to-S2 gate enable, whose
+       gate is clocked about 180 ps before the loop's flops.
+     - low
+     - The release record lists the loop, the gate enable and the bypass
+       select at SS from sign-off timing.
+     - run 21 record
+   * - V7
+     - The plan's Scan section still gave an older chain split and shift
+       time.
+     - low
+     - Updated to 15 clk_core chains and one hclk chain at both lane
+       counts.
+     - chain report and shift simulation of the recorded run

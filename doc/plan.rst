@@ -278,11 +278,11 @@ walks the flops of one leaf net by placement before it moves to the
 nearest next leaf, and a leaf clocked more than 2 ps later than the last
 costs 20 um of link a ps, so that links between leaves mostly run from a
 later clock to an earlier one. This took the links between leaves from
-8,981 to 881 and the scan wire from 20.2 to 34.3 mm. We
-expect about 12,000 clk_core flops and 1,500 hclk flops. The hclk flops
-take two chains of their own (about 750 each), and the clk_core flops the
-other fourteen (about 860 each), so no chain crosses a domain and no
-lockup latch is needed. A load takes about 8.6 us at 100 MHz. Within a
+8,981 to 881 and the scan wire from 20.2 to 34.3 mm. The hclk flops
+(929, and 928 before release 1.4) take one chain of their own, and the clk_core
+flops the other fifteen (1,130 to 1,131 each at one lane, 1,267 to 1,268
+at two), so no chain crosses a domain and no lockup latch is needed. A
+load takes 11.3 us at 100 MHz at one lane and 12.7 us at two. Within a
 chain, flops are stitched leaf gate by leaf gate to keep shift hold paths
 between neighbours under one gate.
 
@@ -1602,11 +1602,16 @@ keep it.
 - The west edge between the rows gives 134 um for 636 ingress pins and
   the east edge 207 um for 1,790 stash and payload pins, at about 18 pins
   a micron on alternate M4 and M6 tracks.
-- The second lane's extract logic is fed by the tracker's pass (west) and
-  feeds the stash build (east), so it belongs in the north-east region
-  next to lane 0. We place no fence: the global placer puts it by its
-  connections, and the placement picture of each run colours the units so
-  that a lane pulled away from its neighbours shows.
+- Both extract lanes take the tracker's S2 registers, the 1,024-bit window
+  of the beat and the lane records, and feed the stash build, so the second
+  lane belongs east of the tracker beside the first, in the north-east
+  region. We place no fence: the global placer puts it by its connections,
+  and the placement picture of each run colours the units so that a lane
+  pulled away from its neighbours shows. In the first layouts both lanes
+  spread over the middle of the east half, from about y = 40 to 190 um.
+  The doubled fanout is the window's, into two lanes and the split head,
+  and the routing congestion sits where the window data cross east, not at
+  the macros.
 
 Power grid
 ~~~~~~~~~~
@@ -1619,6 +1624,14 @@ against 99.3 mW for one lane, dropped 1.82% against 1.70%. With release
 1.3's grid at 1.77% for one lane, we expect about 1.86% at two lanes, 0.14
 points under the limit. The feed points move with the strap ends and are
 written again from the grid stage for the level's configuration.
+
+The 64-byte workload leaves the second lane idle, so the two-lane
+configuration judges power and drop on the 32-byte run (104 mW in the
+first layout against 101 mW). The first layout dropped 1.98% on VSS, 0.2
+points more than expected, and the excess was local: the macro clock
+buffers of bank 1 stood side by side at one tap, in one row between two
+M5 straps, and drew their current through 10 um of one 18 nm rail. Placed
+two rows apart, as the level's settings now ask, they share no rail.
 
 Clock tree
 ~~~~~~~~~~
@@ -1651,6 +1664,14 @@ from the lane count:
 We therefore aim for 320 ps and 25 ps with the release 1.3 tree, and read
 the first tree's report before routing.
 
+The first layouts measured 315 ps of insertion and a port-register spread
+of 34.6 ps at SS. Two causes set the spread, neither of them run 06's. The
+fix stage gave back port registers to the leaves that it relieved, since
+it compared the database's escaped names with the timer's, and the
+payload slice's gate, whose 26 leaves ranged from 0 to 15 ps late, stayed
+in place at a mean of 7 ps. Give-backs now skip port registers, and at two
+lanes a gate is raised once its port registers average 5 ps late.
+
 Scan
 ~~~~
 
@@ -1662,15 +1683,17 @@ MHz.
 Spare cells
 ~~~~~~~~~~~
 
-The grid is derived again by the same rule for the wider core: cluster
-centres evenly spaced between the clearances, at most 23.5 um apart. On
-the two-lane core that is 6 columns at 23.35 um and 9 rows at 22.21 um.
-The six grid points over the macro banks are left out, so 48 clusters of
-31 cells remain, 1,488 cells with 144 spare flops. At the one-lane
-cluster area of 3.84 um2 a cluster, that is about 1.3% of cell area,
-inside the plan's 1 to 3%. By the pitch a row site lies about 16 um
-from the nearest cluster, more beside the macro rows where grid points
-are left out, and the spare-cell check measures it against 30 um.
+The grid is derived again for the wider core: cluster centres evenly
+spaced between the clearances, so that no two neighbours stand more than
+30 um apart. The one-lane limit of 23.5 um between centres gives 6 columns
+at 23.35 um and 9 rows at 22.21 um here, whose diagonal neighbours stand
+32.2 um apart, so the level limits the pitch to 21.5 um. That gives 7
+columns at 19.46 um and 10 rows at 19.74 um. The twelve grid points over
+the macro banks are left out, so 58 clusters of 31 cells remain, 1,798
+cells with 174 spare flops. At the one-lane cluster area of 3.84 um2 a
+cluster, that is about 1.6% of cell area, inside the plan's 1 to 3%. The
+spare report fails if a row site off the macro rows lies more than 30 um
+from a spare flop: the first grid gave 32.62 um, this one 27.11 um.
 
 Timing and hold
 ~~~~~~~~~~~~~~~
@@ -1682,13 +1705,13 @@ two-lane trial of run 06 met +45.8 ps at SS with that pass, so we keep the
 one-lane settings: setup margin 5 ps, hold margin 6 ps on the sign-off
 extraction, and the same fix stage.
 
-The extract lanes take their bytes from the window and the split state
-from the table, and so sit next to the bank 0 macros. The read data fan
-out to both lanes, which doubles the paths from rclk that hold repair
-sees at FF. rclk runs 32 to 41 ps early, which covers those paths as it
-does at one lane. Run 06 took 6.4% of cell area in hold buffers before
-the hold-buffer work of releases 1.1 to 1.3; release 1.3 took 1.4%, and
-we expect about 1.5% at two lanes, against the 8% limit and the 2.5% aim.
+The macro read data reach only the bank mux, the forwarding select and
+the state read and holding registers, at either lane count, so the paths
+from rclk that hold repair sees at FF do not grow with the second lane.
+rclk runs 32 to 41 ps early, which covers them as at one lane. Run 06
+took 6.4% of cell area in hold buffers before the hold-buffer work of
+releases 1.1 to 1.3; release 1.3 took 1.4%, and we expect about 1.5% at
+two lanes, against the 8% limit and the 2.5% aim.
 
 Constraints and bench
 ~~~~~~~~~~~~~~~~~~~~~
