@@ -265,6 +265,39 @@ two-lane runs left three survivors:
   ``!acknowledge`` term removed instead all 12 fail as well. The
   unchanged RTL passes.
 
+The two-lane level's mutant run leaves the notice-slot mutant as survivor
+22 (``write_ptr[1]`` inverted at line 55, in the first rotate step of
+``slot_entry`` for the notice slot). The sign-off proof does not finish on
+the larger design, and we take the mutant as equivalent:
+
+- The mutated step is selected only when the split or a lane slot of the
+  same pass holds a line. Its result reaches the line buffer only through
+  ``entry_hit``, which also needs the notice bit of ``s4_slots``.
+- ``s4_slots`` is either zero after reset or an earlier ``parse_slots``,
+  so the mutant shows only if the tracker loads a notice together with a
+  split or lane line.
+- A notice is made only in a join pass. ``join_pass`` and
+  ``repeat_pass`` load at the same edges and a join is always a repeat, so
+  ``decide`` is low and no split line is made. The walk then runs from
+  ``update_walk``, which the edge that starts the join pass clears
+  (``!join_needed``). It cannot be set again while the join pass is held,
+  because its gate opens only with ``pipe_en``, and with the gate forced
+  open in test mode ``parse_pass`` is low. Neither lane finds a record.
+
+A property proof of the tracker alone, with every input free
+(``tests/cases/notice_alone.sby``), holds the last point: a notice never
+shares the S2 output register with a split or lane line. The real tracker
+passes in 17 s. Its ``broken`` task reads a copy without the
+``!join_needed`` term (``tests/cases/notice_alone_broken.patch``) and must
+fail, which it does at step 9. Both run from the project's root:
+
+.. code-block:: sh
+
+   mkdir -p build/notice_alone
+   cp rtl/hse_tracker.sv build/notice_alone/
+   patch build/notice_alone/hse_tracker.sv tests/cases/notice_alone_broken.patch
+   sby --prefix build/notice_alone/run -f tests/cases/notice_alone.sby
+
 Release 1.2 bench
 -----------------
 
