@@ -5,7 +5,7 @@ CONFIG := signoff/aplite_hse.toml
 THREADS ?= 8
 SIGNOFF ?= signoff
 
-.PHONY: all test ci unit check-touch check-touch-case model signoff signoff-run own-checks power-sources release-1.2 release-1.4 \
+.PHONY: all test ci unit notice-proof check-touch check-touch-case model signoff signoff-run own-checks power-sources release-1.2 release-1.4 \
   skew-schedule hold-buffer-tables hold-buffers check-hold-buffer-case clean
 
 all: 2l-route
@@ -30,6 +30,7 @@ CI_STEPS := \
   "$(MAKE) unit DESIGN_JSON=design_2l.json UNIT_DIR=build/unit_2l" \
   "$(MAKE) latency-2l" \
   "$(MAKE) latency-2l-case" \
+  "$(MAKE) notice-proof" \
   "$(MAKE) place $(L2_VARS)" \
   "$(MAKE) check-touch $(L2_VARS)" \
   "$(MAKE) check-touch-case $(L2_VARS)" \
@@ -158,6 +159,22 @@ check-stamp-case:
 	cat $(LAYOUT_DIR)/check_stamp_case.log; \
 	test $$result = pass || grep -Eq "update target '[^']+' due to: (.* )?$(LAYOUT_DIR)/stamps/[^ ]+[.]vars" $(LAYOUT_DIR)/check_stamp_case.log || result=crash; \
 	echo "check_stamp_spares: $$result, expected fail"; test $$result = fail
+
+# NOTICE PROOF
+# The tracker never puts a notice in one pass with a split or lane line,
+# which makes the two-lane mutation survivor in the stash build's notice
+# slot equivalent (Aplite-HSE verification, section Coverage and mutants).
+# The broken task proves a copy without the walk's clear, and must fail.
+NOTICE_DIR := build/notice_alone
+notice-proof:
+	rm -rf $(NOTICE_DIR)
+	mkdir -p $(NOTICE_DIR)
+	cp rtl/hse_tracker.sv $(NOTICE_DIR)/
+	patch -s --fuzz=0 $(NOTICE_DIR)/hse_tracker.sv tests/cases/notice_alone_broken.patch
+	sby --prefix $(NOTICE_DIR)/run -f tests/cases/notice_alone.sby > $(NOTICE_DIR).log 2>&1; status=$$?; \
+	  grep -E 'DONE' $(NOTICE_DIR).log; \
+	  grep -q 'run_rtl\] DONE (PASS' $(NOTICE_DIR).log && grep -q 'run_broken\] DONE (FAIL' $(NOTICE_DIR).log || status=1; \
+	  exit $$status
 
 # PROTOCOL MODELS (outside CI)
 model:
