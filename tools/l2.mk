@@ -52,10 +52,12 @@ l2_make = $(MAKE) --no-print-directory
 	$(SIGNOFF) run $(L2_CONFIG) -j $(THREADS)
 
 # The four-state run takes the final netlist, and the floorplan check the
-# final layout.
+# final layout. The small spare cases run in a make of their own, since the
+# layout's CHECK_DEF on a command line would reach them too.
 2l-own-checks:
 	$(l2_make) checks $(L2_CHECK_VARS) XCHECK_NETLIST=$(L2_LAYOUT_DIR)/final.v
-	$(l2_make) check-spares check-spares-case check-cases-spares spare-report $(L2_CHECK_VARS)
+	$(l2_make) check-spares check-spares-case spare-report $(L2_CHECK_VARS)
+	$(l2_make) check-cases-spares CHECKS_DIR=$(L2_CHECKS_DIR)
 	mkdir -p $(L2_CHECKS_DIR)
 	$(l2_make) check-floorplan $(L2_VARS) CHECK_PLACED_DEF=$(L2_LAYOUT_DIR)/final.def \
 	  > $(L2_CHECKS_DIR)/floorplan.log 2>&1; status=$$?; \
