@@ -221,3 +221,15 @@ Area is standard-cell area in um2, macros excluded.
      - 0
      - 12,104
      - 73,213
+   * - 20
+     - d854f54
+     - release 2.0 trials: three two-lane layouts; whole sign-off of the
+       first (all but the record), fixes from it and the design review,
+       whole sign-off of the third, then again with ``--record``
+     - +40.6
+     - 0
+     - +3.4 (FF)
+     - 158 tracks after global routing, none after detailed routing
+     - 0
+     - 13,981
+     - 84,035 (flow count)
