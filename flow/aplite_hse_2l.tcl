@@ -21,3 +21,10 @@ set macro_buffer_row_step 2
 # entries ended up to 16 ps late once routed. Raised from 5 ps, its leaves
 # move about 10 ps earlier.
 set port_leaf_late 5
+
+# PORT BUFFERS
+# Six AHB inputs of the first layouts drove a placement buffer 120 to 180 um
+# inside, and their hold read 5.7 to 8.8 ps better in the timing view than
+# in the block. An input's lone buffer more than 20 um from its pin now
+# counts as logic, so the input gets a port buffer at the pin.
+set port_buffer_reach 20.0

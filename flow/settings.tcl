@@ -132,6 +132,20 @@ proc output_feeds_inside {net} {
   return 0
 }
 
+# Timing-driven placement puts buffers of its own on a few inputs and
+# places them by their loads: in the first two-lane layout six AHB inputs
+# drove one buffer 120 to 180 um inside, and the read-back found their hold
+# 5.7 to 8.8 ps better in the view. A level may count such a buffer as
+# logic by setting a reach. The one-lane releases were laid out without
+# one, and are rebuilt the same way.
+set port_buffer_reach 1e9                ;# um from the pin's centre to the buffer's origin
+proc pin_distance {bterm inst} {
+  set box [$bterm getBBox]
+  lassign [$inst getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}
+}
+
 proc ports_on_logic {} {
   # scan_clk feeds both clock muxes, so it gets a buffer of its own like any
   # other port; the functional clocks each feed one mux input.
@@ -155,7 +169,8 @@ proc ports_on_logic {} {
         set iterm
       }]
       if {[llength $loads] > 1
-          || ([llength $loads] == 1 && ![regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+          || ([llength $loads] == 1 && ![regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]])
+          || ([llength $loads] == 1 && [pin_distance $bterm [[lindex $loads 0] getInst]] > $::port_buffer_reach)} {
         lappend found [$bterm getName]
       }
       continue
