@@ -28,3 +28,13 @@ set port_leaf_late 5
 # in the block. An input's lone buffer more than 20 um from its pin now
 # counts as logic, so the input gets a port buffer at the pin.
 set port_buffer_reach 20.0
+# The clock tree's legalization then pushed the port buffer of
+# ahb_hwdata[0], next to the clock pins, 36 um away, so port buffers are
+# locked at their pins from the placement on.
+set lock_port_buffers 1
+
+# FIX
+# Port leaves still 8 ps late on average on the extracted wires are raised
+# one level in the fix stage (run 20, layout E: the payload head entries at
+# 16 ps on full leaves, a spread of 28.6 ps).
+set fix_leaf_late 8

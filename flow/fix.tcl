@@ -71,6 +71,7 @@ dict for {pin time} $arrivals {
 }
 set ports [port_registers]
 set moved 0
+set moved_registers {}
 dict for {pin time} $arrivals {
   set name [get_full_name $pin]
   if {![dict exists $ports $name] || $time - $mean <= $port_move_late} continue
@@ -126,11 +127,55 @@ dict for {pin time} $arrivals {
   $iterm disconnect
   $iterm connect $best
   incr moved
+  dict set moved_registers $name 1
   puts $summary [format "port register %s: %.1f ps after the mean, moved from %s to %s (%.1f um)%s" $name \
     [expr {$time - $mean}] [$old_net getName] [$best getName] $best_distance \
     [expr {$given eq "" ? "" : ", which gave [$given getName] back"}]]
 }
 puts $summary "$moved port registers moved to another leaf"
+flush $summary
+
+# LATE LEAVES
+# A level may also raise the driver of a leaf whose port registers still sit
+# late on average on the extracted wires: a leaf buffer or gate clone hangs
+# one level higher, on a buffer of its own next to the driver of the net it
+# joins, as the tree stage does with gates on its estimates. A driver whose
+# input comes straight from a clock gate stays, since it would leave the
+# gate. In the third two-lane layout the payload slice's head entries ended
+# 16 ps late on leaves full of port registers, so no move could help them.
+set raised 0
+if {$fix_leaf_late ne ""} {
+  unset_dont_use [lindex $clock_buffers 2]
+  set leaf_offsets {}
+  dict for {pin time} $arrivals {
+    set name [get_full_name $pin]
+    if {![dict exists $ports $name] || [dict exists $moved_registers $name]} continue
+    set driver [driver_inst [[$block findITerm $name] getNet]]
+    if {$driver ne "NULL"} {
+      dict lappend leaf_offsets [$driver getName] [expr {$time - $mean}]
+    }
+  }
+  dict for {name offsets} $leaf_offsets {
+    set late [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    if {$late <= $fix_leaf_late} continue
+    set inst [$block findInst $name]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set upper [driver_inst [$input getNet]]
+    if {$upper eq "NULL" || ![string match BUF* [[$upper getMaster] getName]]} {
+      puts $summary [format "leaf driver %s: port registers %.1f ps late, no buffer above it" $name $late]
+      continue
+    }
+    lassign [$upper getLocation] x y
+    $input disconnect
+    $input connect [[$upper findITerm A] getNet]
+    insert_buffer -buffer_cell [lindex $clock_buffers 2] -load_pins [get_pins $name/[[$input getMTerm] getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name fix_leaf_buffer -net_name fix_leaf_net
+    incr raised
+    puts $summary [format "leaf driver %s: port registers %.1f ps late on average (%d), raised one level" $name $late [llength $offsets]]
+  }
+}
+puts $summary "$raised leaf drivers raised"
 flush $summary
 
 # SLEW, LOAD AND SETUP

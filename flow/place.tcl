@@ -266,6 +266,16 @@ foreach name [ports_on_logic] {
   lappend problems "port $name meets logic with no buffer"
 }
 
+# PORT BUFFER LOCK
+# A level may hold its port buffers at their pins through the later stages.
+if {$lock_port_buffers} {
+  foreach inst [$block getInsts] {
+    if {[string match port_buffer* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
 # SUPPLY CHECK
 global_connect
 foreach net {VDD VSS} {

@@ -139,6 +139,7 @@ proc output_feeds_inside {net} {
 # logic by setting a reach. The one-lane releases were laid out without
 # one, and are rebuilt the same way.
 set port_buffer_reach 1e9                ;# um from the pin's centre to the buffer's origin
+set lock_port_buffers 0                  ;# hold port buffers in place after placement
 proc pin_distance {bterm inst} {
   set box [$bterm getBBox]
   lassign [$inst getLocation] x y
@@ -388,6 +389,7 @@ set route_setup_gate -30                 ;# ps, worst setup slack below which de
 # Release 1.3 and later run a last scripted fix on the ECO's result.
 set fix_slew_margin 5                    ;# percent under each pin's slew limit
 set fix_cap_margin 5                     ;# percent under each pin's load limit
+set fix_leaf_late ""                     ;# ps after the mean at SS beyond which a level raises a port leaf, empty for none
 
 # FINISH
 set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
