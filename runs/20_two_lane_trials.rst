@@ -7,8 +7,9 @@ synthesis, at 8 threads, in the working checkout. The first (A, at
 figures and the review's findings (V1 to V7 in the design review) decided
 the fixes of ``a35381d`` and ``d854f54``. B checked the first two of them
 at the flow's own figures, and C (at ``d854f54``) carries them all and was
-signed off whole, then again with ``--record``. C is the release
-candidate.
+signed off whole, then again with ``--record`` (SIGNOFF PASS, whose
+figures are the level's rows in ``runs/signoff.csv``). The read-back of
+C's hand-off views then failed, which run 21 records.
 
 Synthesis gave 70,672 cells and 19,951 registers, exactly the netlist from
 which the locked outline was derived, so the outline (768 rows of 2,549

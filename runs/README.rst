@@ -225,7 +225,8 @@ Area is standard-cell area in um2, macros excluded.
      - d854f54
      - release 2.0 trials: three two-lane layouts; whole sign-off of the
        first (all but the record), fixes from it and the design review,
-       whole sign-off of the third, then again with ``--record``
+       whole sign-off of the third, then again with ``--record`` (SIGNOFF
+       PASS)
      - +40.6
      - 0
      - +3.4 (FF)
@@ -233,3 +234,15 @@ Area is standard-cell area in um2, macros excluded.
      - 0
      - 13,981
      - 84,035 (flow count)
+   * - 21
+     - 5968c1e
+     - release 2.0 trials: read-back of run 20's layout failed on AHB input
+       hold; four layouts with port buffers at the pins, locked, and late
+       port leaves raised in the fix stage; read-back passed
+     - +40.7 (flow)
+     - 0
+     - +6.1 (FF, flow)
+     - not read
+     - not run
+     - 13,988 (flow)
+     - 84,750 (flow count)
