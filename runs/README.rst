@@ -242,7 +242,7 @@ Area is standard-cell area in um2, macros excluded.
      - +40.7 (flow)
      - 0
      - +6.1 (FF, flow)
-     - 114 tracks after global routing, none after detailed routing
+     - 130 tracks after global routing, none after detailed routing
      - 0 (router)
      - 13,988 (flow)
      - 84,750 (flow count)
