@@ -1,6 +1,232 @@
 Aplite-HSE releases
 ===================
 
+Release 2.0
+-----------
+
+Release 2.0 is the two-lane derivative, level ``aplite_hse_2l``: release
+1.4's function with two record lanes, so that 32-byte records hold line
+rate as 64-byte records do at one lane. It is the RTL of ``rtl/`` built
+with ``HSE_RECORD_LANES`` defined as 2 by its own design file
+(``design_2l.json``), laid out afresh on an outline of its own and signed
+off with ``signoff/aplite_hse_2l.toml`` at the same limits as the
+one-lane block, with a cell ceiling of 140,000. It is commit
+``5968c1e``, built and signed off from a clean checkout in run 22. The
+one-lane releases are rebuilt from the same commit (``make release-1.4``,
+``make release-1.2``).
+
+What changed
+~~~~~~~~~~~~
+
+- Release 1.4 is folded into ``rtl/`` and ``tb/``: the folded tree equals
+  release 1.3's with the three patches of ``eco/error_seen/`` applied
+  (empty diff), and the bench is the locked release 1.4 bench. The top
+  file reads its lane count from ``HSE_RECORD_LANES`` (1 unless a design
+  file defines it); this is the only other RTL change.
+- The two-lane level's own layout settings (``flow/aplite_hse_2l.tcl``):
+  the locked outline of 768 rows of 2,549 sites (die 141.97 x 211.68 um,
+  30,051 um2), a spare pitch of at most 21.5 um (58 clusters), macro
+  clock buffers that share a tap two rows apart, and port leaves raised
+  from 5 ps late. One-lane settings are unchanged.
+- The fix stage no longer gives back a port register when it moves one to
+  a full leaf (it compared escaped names with plain ones); the one-lane
+  layouts gave back none, so they rebuild unchanged.
+- The spare report fails when a row site off the macro rows lies more
+  than 30 um from a spare flop.
+- Power and static drop of the two-lane level are judged on the 32-byte
+  run, which keeps both lanes busy.
+- The interface derives the latency bound's window for both lane counts,
+  and a latency testbench of the project's own (``make latency-2l``)
+  holds it after stalls of 1 to 8 cycles.
+- The constraints are the same SDC files for both lane counts: nothing in
+  them depends on the lane count.
+
+Sign-off of the release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 22 started from a fresh clone of ``5968c1e`` with an empty
+``build/``, beside a copy of the locked files, at 8 threads:
+
+- ``make signoff``: SIGNOFF PASS for ``aplite_hse_2l``, 29 passed (lock and
+  record among them); frozen, antenna, rebuilt, levels and faults N/A.
+- Own checks of the layout: 81 CHECK lines passed, among them the
+  four-state run on the final netlist, cells, clocks in both modes at SS
+  and FF, the scan trace and shift through 16 chains, the spare-cell check
+  and report, and the floorplan targets; the 19 small spare, scan and
+  clock cases gave their expected results. The first own-check pass ran
+  out of disk space on the machine and was run again on the same layout.
+- Hand-off views: READBACK PASS at SS and FF, worst 0.8 ps; the read-back
+  failing case failed as expected.
+- ``signoff run --release`` and ``signoff lock``: see run 22's record.
+- ``make release-1.4`` (in a clone of ``240303c``): SIGNOFF PASS for
+  release 1.3 (29 passed) and 1.4 (30 passed), 169 own-check lines passed
+  with every failing case failing, and the DEF and GDS (dates left out)
+  of both layouts equal run 19's. The files that it reads changed after
+  ``240303c`` only by settings that are off for one lane.
+- ``make release-1.2`` (in a clone of ``00068fb``): see run 22's record.
+
+Targets and measured results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit or aim
+     - release 2.0 (run 22)
+     - release 1.4 (run 19)
+     - run 06, two lanes
+   * - clk_core setup, SS
+     - aim at least +30 ps
+     - +28.1 ps
+     - +32.1 ps
+     - +45.8 ps
+   * - hold, SS and FF, both modes
+     - no violation
+     - +6.1 ps (FF)
+     - +4.1 ps (FF)
+     - +11.3 ps (FF)
+   * - clk_core insertion, SS, max
+     - 350 ps; aim 320 ps
+     - 301.0 ps
+     - 300.0 ps
+     - 337.3 ps
+   * - clk_core port-register spread, SS and FF
+     - 80 ps; aim 25 ps
+     - 26.5 and 16.6 ps
+     - 24.2 and 23.7 ps
+     - 28.0 ps (SS)
+   * - hold buffers
+     - under 8%; aim 2.5%
+     - 1.20%, 2,062
+     - 1.38%, 2,188
+     - 6.41%
+   * - SLVT cells
+     - at most 25%
+     - 5.2%
+     - 3.0%
+     - 4.26%
+   * - static IR drop, power
+     - 2%
+     - 1.71% at 104.1 mW (32-byte run)
+     - 1.77% at 99.1 mW
+     - 1.82% at 104.1 mW
+   * - ingress rate, 64-byte and 32-byte records
+     - at least 512 Gb/s each
+     - 512 and 512 Gb/s
+     - 512 and 260 Gb/s
+     - 512 Gb/s (32-byte)
+   * - synthesized cells, placed cells
+     - ceiling 140,000
+     - 70,672 and 85,914
+     - 59,519 and 73,213
+     - 69,696 and 93,837
+   * - die
+     - goal at most 30,052 um2
+     - 30,051.4 um2
+     - 26,376.5 um2
+     - 29,847 um2
+   * - cell area, wire length
+     - none
+     - 14,039 um2, 906.7k um
+     - 12,104 um2, 749.4k um
+     - 14,300 um2
+   * - spare cells
+     - 1 to 3%, neighbours within 30 um
+     - 1.58%, 58 clusters, reach 27.11 um
+     - 1.26%, 42 clusters, reach 29.97 um
+     - none
+   * - hand-off read-back
+     - within 5 ps
+     - 0.8 ps
+     - 0.7 ps (SS), 0.5 ps (FF)
+     - failed (fixed in run 07)
+
+Run 06 predates releases 1.1 to 1.4 (release 1.0's function, no spare
+cells); its figures come from the run 07 record. The insertion of 337 ps
+sat on the macro write clocks behind buffers placed at the macros; since
+run 07 each macro clock buffer stands beside its tap's driver, and run 22
+reaches 301 ps. Its port spread of 28 ps came from the stash output
+registers and the chain ends; the balance after the tree, the fix stage's
+moves and, at two lanes, the raised port leaves bring run 22 to 26.5 ps.
+
+The hold-buffer report, skew schedule and spare-cell report of this layout
+are ``doc/hold_buffers_2.0.txt``, ``doc/skew_schedule_2.0.txt`` and
+``doc/spare_cells_2.0.txt``.
+
+Loop paths at SS on run 22's sign-off parasitics, from a timing session of
+our own with the functional constraints (design review V6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack
+   * - tracker update register to update register
+     - +120.1 ps
+   * - into the update registers (from ``repeat_pass``)
+     - +52.8 ps
+   * - S1-to-S2 gate enable (``u_window.u_gate_s2``)
+     - +64.4 ps
+   * - lane sequence registers (``lane_seq_q``)
+     - +71.5 ps
+
+The worst setup path of the design runs from ``stash_tready`` through the
+hold cell on its stem (48 ps) and the ready tree into the stash slice's
+head registers, with the budget counted from a payload head register
+that sits 23 ps after the mean at SS. The flow's own timer read +40.7 ps on
+the same layout.
+
+Design review
+~~~~~~~~~~~~~
+
+The two-lane plan was reviewed by an engineer with no part in it while the
+first trial layout was being signed off (V1 to V7 in the design review).
+The high finding was V1: the 64-byte workload left the second lane idle,
+so the drop at the real operating point went unjudged, and the first
+layout already read 1.98%. V2 to V4 were the port-register spread, the
+latency bound's window at two lanes and the spare reach. Run 20 records
+the layouts that fixed them.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- The macro's views are typical only, DRC ran on a sample of the die's
+  windows, and no parent level has used the hand-off views.
+- The latency testbench runs in the team's simulator, outside sign-off.
+
+What is open
+~~~~~~~~~~~~
+
+- Setup (+28.1 ps) misses the project's +30 ps aim by 1.9 ps, and the
+  clk_core port spread (26.5 ps at SS) the 25 ps aim by 1.5 ps. Both meet
+  the requirements' limits. Runs 20 and 21 record three attempts at the
+  spread; what limits it is the tree stage's estimates on the payload
+  leaves (about 10 ps early against the extraction) and two scan chain
+  ends at -12.3 and +14.2 ps. The flow's timer reads the stash ready
+  paths 12.6 ps better than sign-off does.
+- The fix stage's leaf raise and the port-buffer lock are settings of the
+  two-lane level; the one-lane releases are rebuilt without them.
+- As in release 1.4: the macro's views are typical only, rclk early by 32
+  to 41 ps, the payload-reset mutant argued equivalent, reset_ahb's 288
+  candidate orders, no parent level has used the views.
+
+Rebuilding the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+Check out the release commit beside the locked files, with ``build/``
+empty, and run::
+
+  make signoff THREADS=8
+  make 2l-handoff 2l-readback-case THREADS=8
+  make 2l-reports RUN=22
+  signoff run signoff/aplite_hse_2l.toml --release -j 8 --out build/signoff/release20
+
+``make signoff`` synthesizes the two-lane netlist, lays it out into
+``build/2l/``, writes the feed points, signs it off and runs the own
+checks. Releases 1.4 and 1.2 are rebuilt from the same commit with ``make
+release-1.4`` and ``make release-1.2``, as the sections below describe.
+
 Release 1.4
 -----------
 

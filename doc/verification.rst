@@ -358,8 +358,10 @@ release.
 Release 1.4 bench
 -----------------
 
-Release 1.4's bench is a patch (``eco/error_seen/tb.patch``) applied with
-the RTL patch to a copy of the tree, written from the interface (section
+Release 1.4's bench was a patch (``eco/error_seen/tb.patch``) applied with
+the RTL patch to a copy of the tree; since release 2.0 both are folded into
+``tb/`` and ``rtl/``, and the patches serve the rebuild of release 1.3. It
+was written from the interface (section
 Registers, Error flag) and not from the RTL patch. The reference model
 keeps ERROR_SEEN one hclk edge behind the bus: a refused CMD_OP or CONTROL
 write sets it, a STATUS write with bit 4 set clears it, the set wins at a
@@ -438,9 +440,10 @@ starts, so that the extra passes of the beats still inside the block fall
 while a beat is offered. Without them two of the 619 waits are never seen.
 
 The test used to expect no wait at all, the rate of a two-lane build, and
-was a listed miss at one lane. The bench files are locked, so the change
-is a patch (``tb/unit/front_rate.patch``) that ``make unit`` applies to a
-copy of ``tb/unit``, and a patch that does not apply fails the step. The
+was a listed miss at one lane. The change was first a patch
+(``eco/error_seen/front_rate.patch``) applied to a copy of ``tb/unit``;
+since release 2.0 it is folded into ``tb/unit``, and ``make unit`` runs it
+at one lane and, in CI, at two. The
 changed test fails when it expects the two-lane figure at one lane
 (``ingress waited 619 cycles, expected 0``) and on a copy of the RTL whose
 ingress drops ``ing_tready`` for one more cycle (620 waits against 619 at
