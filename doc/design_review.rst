@@ -461,7 +461,7 @@ model.
        run. The cause of the 1.98% was local: the bank 1 macro clock
        buffers stood side by side at one tap, in one row between two
        straps. They now stand two rows apart (a setting of the level).
-     - ir and power on the two-lane configuration (run 20 trials, run 21)
+     - ir and power on the two-lane configuration (runs 20 and 22)
    * - V2
      - The port registers spread over 34.6 ps at SS against the 25 ps aim.
        The fix stage compared escaped database names with the timer's
@@ -470,8 +470,11 @@ model.
        stayed in place at a mean of 7 ps.
      - medium
      - Give-backs now skip port registers. At two lanes a gate is raised
-       once its port registers average 5 ps late rather than 8.
-     - clocks own check, port spread at SS and FF (run 20 trials, run 21)
+       once its port registers average 5 ps late rather than 8, and the
+       fix stage raises a leaf whose port registers sit more than 8 ps
+       late on the extracted wires.
+     - clocks own check, port spread at SS and FF (runs 20 to 22); the
+       25 ps aim stays open at 26.5 ps
    * - V3
      - At two lanes, 32-byte records add two lines a beat, the stash
        port's own rate, so a backlog left by a stall cannot drain at line
@@ -509,7 +512,7 @@ model.
      - low
      - The release record lists the loop, the gate enable and the bypass
        select at SS from sign-off timing.
-     - run 21 record
+     - run 22 record
    * - V7
      - The plan's Scan section still gave an older chain split and shift
        time.
