@@ -246,3 +246,15 @@ Area is standard-cell area in um2, macros excluded.
      - 0 (router)
      - 13,988 (flow)
      - 84,750 (flow count)
+   * - 22
+     - 5968c1e
+     - release 2.0: make signoff from a clean checkout, own checks,
+       read-back, reports, release run, lock; make release-1.4 at 240303c
+       and make release-1.2 at 00068fb; CI rehearsal
+     - +28.1
+     - 0
+     - +6.1 (FF)
+     - 130 tracks after global routing, none after detailed routing
+     - 0
+     - 14,039
+     - 85,914
