@@ -57,7 +57,10 @@ Run 22 started from a fresh clone of ``5968c1e`` with an empty
   out of disk space on the machine and was run again on the same layout.
 - Hand-off views: READBACK PASS at SS and FF, worst 0.8 ps; the read-back
   failing case failed as expected.
-- ``signoff run --release`` and ``signoff lock``: see run 22's record.
+- ``signoff run --release``: SIGNOFF PASS, 29 passed, release true, nothing
+  left unrun. ``signoff lock``: LOCK PASS.
+- CI rehearsal on ``00068fb`` (``.ci/run``, empty HOME): 15 passed, 0
+  failed, 15.9 minutes beside the release runs.
 - ``make release-1.4`` (in a clone of ``240303c``): SIGNOFF PASS for
   release 1.3 (29 passed) and 1.4 (30 passed), 169 own-check lines passed
   with every failing case failing, and the DEF and GDS (dates left out)
