@@ -38,3 +38,15 @@ set lock_port_buffers 1
 # one level in the fix stage (run 20, layout E: the payload head entries at
 # 16 ps on full leaves, a spread of 28.6 ps).
 set fix_leaf_late 8
+
+# Setup is repaired to a margin over the project's 30 ps that covers the gap
+# between the flow's timer and sign-off's. On port paths that gap is the
+# input budget's reference register: both take the register nearest the mean
+# clock arrival, but the flow chooses it in a session of both corners on the
+# parasitics that it has when the constraints are read, and sign-off at one
+# corner on its own extraction. On run 22's layout the flow's reference
+# (u_front.u_tracker.lane_seq_q[0]) took its clock 13.0 ps before sign-off's
+# (u_back.u_payload.head[183]), and the stash ready paths read +40.7 ps in
+# the flow and +28.1 ps at sign-off. The margin is 30 ps, those 13 ps and
+# 2 ps of guard.
+set fix_setup_margin 45

@@ -186,7 +186,6 @@ flush $summary
 # cell on a ready input's stem took 25 ps from the stash head registers in a
 # trial. Setup is repaired back to the release's margin, and hold again to
 # the ECO's margin without giving setup below it.
-set fix_setup_margin 40                  ;# ps: the release's 30 ps, the timers' 8 ps and a guard
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1

@@ -390,6 +390,7 @@ set route_setup_gate -30                 ;# ps, worst setup slack below which de
 set fix_slew_margin 5                    ;# percent under each pin's slew limit
 set fix_cap_margin 5                     ;# percent under each pin's load limit
 set fix_leaf_late ""                     ;# ps after the mean at SS beyond which a level raises a port leaf, empty for none
+set fix_setup_margin 40                  ;# ps: the release's 30 ps, the timers' 8 ps and a guard
 
 # FINISH
 set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
