@@ -20,19 +20,19 @@ aplite_hse_2l,bench_cycles,5522
 aplite_hse_2l,bench_ingress_gbps,512
 aplite_hse_2l,bench_short_ingress_gbps,512
 aplite_hse_2l,bench_short_latency_cycles,9
-aplite_hse_2l,cell_area_um2,13980.5
+aplite_hse_2l,cell_area_um2,14039.4
 aplite_hse_2l,core_area_um2,28542.3
 aplite_hse_2l,die_area_um2,30051.4
 aplite_hse_2l,excepted_endpoints,1770
 aplite_hse_2l,exceptions,13
-aplite_hse_2l,hold_slack_ns,0.003387
+aplite_hse_2l,hold_slack_ns,0.006077
 aplite_hse_2l,max_delays_ns,13
 aplite_hse_2l,period_ns,1
-aplite_hse_2l,power_mw,104.316
-aplite_hse_2l,setup_slack_ns,0.04058
+aplite_hse_2l,power_mw,104.138
+aplite_hse_2l,setup_slack_ns,0.036053
 aplite_hse_2l,synth_cells,70672
-aplite_hse_2l,timed_endpoints,84287
-aplite_hse_2l,wire_length_um,910860
+aplite_hse_2l,timed_endpoints,84283
+aplite_hse_2l,wire_length_um,906659
 aplite_hse_eco,bench_cycles,5511
 aplite_hse_eco,bench_ingress_gbps,512
 aplite_hse_eco,bench_short_ingress_gbps,260.2
