@@ -1703,7 +1703,18 @@ the lane count, but the second lane widens the pass: the loop selects two
 starts, and the bypass compare feeds both lanes' extract selects. The
 two-lane trial of run 06 met +45.8 ps at SS with that pass, so we keep the
 one-lane settings: setup margin 5 ps, hold margin 6 ps on the sign-off
-extraction, and the same fix stage.
+extraction, and the same fix stage, whose setup margin alone rises.
+
+The fix stage repairs setup to a margin above the project's +30 ps. At one
+lane that is 40 ps, for the 8 ps that the flow's timer and sign-off's
+differ by on single endpoints. At two lanes the worst paths are the stash
+ready input's, whose budget counts from the register nearest the mean
+clock arrival. The flow chooses that register in a session of both
+corners before the parasitics are read, and sign-off at one corner on its
+extraction: on run 22's layout the flow's choice took its clock 13.0 ps
+before sign-off's, and the paths read +40.7 ps in the flow against +28.1
+ps at sign-off. The two-lane margin is therefore 30 + 13 + 2 = 45 ps, which
+brought sign-off to +36.1 ps in run 23 with the same tree and hold.
 
 The macro read data reach only the bank mux, the forwarding select and
 the state read and holding registers, at either lane count, so the paths

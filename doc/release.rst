@@ -11,9 +11,10 @@ with ``HSE_RECORD_LANES`` defined as 2 by its own design file
 (``design_2l.json``), laid out afresh on an outline of its own and signed
 off with ``signoff/aplite_hse_2l.toml`` at the same limits as the
 one-lane block, with a cell ceiling of 140,000. It is commit
-``5968c1e``, built and signed off from a clean checkout in run 22. The
+``54785a7``, built and signed off from a clean checkout in run 23. The
 one-lane releases are rebuilt from the same commit (``make release-1.4``,
-``make release-1.2``).
+``make release-1.2``). Run 22 signed off the candidate before it,
+``5968c1e``, whose setup slack missed the project's aim.
 
 What changed
 ~~~~~~~~~~~~
@@ -28,6 +29,14 @@ What changed
   30,051 um2), a spare pitch of at most 21.5 um (58 clusters), macro
   clock buffers that share a tap two rows apart, and port leaves raised
   from 5 ps late. One-lane settings are unchanged.
+- The fix stage's setup margin is a setting: 40 ps at one lane, as
+  before, and 45 ps at two lanes. The flow's timer takes the port
+  budgets' reference register in a session of both corners before the
+  parasitics are read, and sign-off at one corner on its extraction; on
+  run 22's layout the flow's register took its clock 13.0 ps before
+  sign-off's, so the stash ready paths read +40.7 ps in the flow against
+  +28.1 ps at sign-off. The margin is the aim, those 13 ps and a guard
+  (run 23).
 - The fix stage no longer gives back a port register when it moves one to
   a full leaf (it compared escaped names with plain ones); the one-lane
   layouts gave back none, so they rebuild unchanged.
@@ -44,7 +53,7 @@ What changed
 Sign-off of the release
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 22 started from a fresh clone of ``5968c1e`` with an empty
+Run 23 started from a fresh clone of ``54785a7`` with an empty
 ``build/``, beside a copy of the locked files, at 8 threads:
 
 - ``make signoff``: SIGNOFF PASS for ``aplite_hse_2l``, 29 passed (lock and
@@ -53,20 +62,21 @@ Run 22 started from a fresh clone of ``5968c1e`` with an empty
   four-state run on the final netlist, cells, clocks in both modes at SS
   and FF, the scan trace and shift through 16 chains, the spare-cell check
   and report, and the floorplan targets; the 19 small spare, scan and
-  clock cases gave their expected results. The first own-check pass ran
-  out of disk space on the machine and was run again on the same layout.
+  clock cases gave their expected results.
 - Hand-off views: READBACK PASS at SS and FF, worst 0.8 ps; the read-back
   failing case failed as expected.
 - ``signoff run --release``: SIGNOFF PASS, 29 passed, release true, nothing
   left unrun. ``signoff lock``: LOCK PASS.
-- CI rehearsal on ``00068fb`` (``.ci/run``, empty HOME): 15 passed, 0
-  failed, 15.9 minutes beside the release runs.
-- ``make release-1.4`` (in a clone of ``240303c``): SIGNOFF PASS for
+- CI rehearsal on ``54785a7`` (``.ci/run``, empty HOME): 15 passed, 0
+  failed, 16 minutes beside the release 1.2 rebuild.
+- ``make release-1.4`` (in a clone of ``54785a7``): SIGNOFF PASS for
   release 1.3 (29 passed) and 1.4 (30 passed), 169 own-check lines passed
-  with every failing case failing, and the DEF and GDS (dates left out)
-  of both layouts equal run 19's. The files that it reads changed after
-  ``240303c`` only by settings that are off for one lane.
-- ``make release-1.2`` (in a clone of ``00068fb``): see run 22's record.
+  with every small case giving its expected result, and the DEF and GDS
+  (dates left out) of both layouts equal run 19's.
+- ``make release-1.2`` (in a clone of ``3164f3f``, the commit before the
+  margin became a setting, whose one-lane value is the former 40 ps):
+  SIGNOFF PASS for release 1.1 (29 passed) and 1.2 (30 passed), 131
+  own-check lines passed and the tap-move case failed as expected.
 
 Targets and measured results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -76,12 +86,12 @@ Targets and measured results
 
    * - target
      - limit or aim
-     - release 2.0 (run 22)
+     - release 2.0 (run 23)
      - release 1.4 (run 19)
      - run 06, two lanes
    * - clk_core setup, SS
      - aim at least +30 ps
-     - +28.1 ps
+     - +36.1 ps
      - +32.1 ps
      - +45.8 ps
    * - hold, SS and FF, both modes
@@ -148,17 +158,19 @@ Targets and measured results
 Run 06 predates releases 1.1 to 1.4 (release 1.0's function, no spare
 cells); its figures come from the run 07 record. The insertion of 337 ps
 sat on the macro write clocks behind buffers placed at the macros; since
-run 07 each macro clock buffer stands beside its tap's driver, and run 22
+run 07 each macro clock buffer stands beside its tap's driver, and run 23
 reaches 301 ps. Its port spread of 28 ps came from the stash output
 registers and the chain ends; the balance after the tree, the fix stage's
-moves and, at two lanes, the raised port leaves bring run 22 to 26.5 ps.
+moves and, at two lanes, the raised port leaves bring run 23 to 26.5 ps.
 
 The hold-buffer report, skew schedule and spare-cell report of this layout
 are ``doc/hold_buffers_2.0.txt``, ``doc/skew_schedule_2.0.txt`` and
 ``doc/spare_cells_2.0.txt``.
 
 Loop paths at SS on run 22's sign-off parasitics, from a timing session of
-our own with the functional constraints (design review V6):
+our own with the functional constraints (design review V6); they were not
+measured again on run 23's layout, whose fix stage changed two cells'
+threshold and nothing else:
 
 .. list-table::
    :header-rows: 1
@@ -176,9 +188,9 @@ our own with the functional constraints (design review V6):
 
 The worst setup path of the design runs from ``stash_tready`` through the
 hold cell on its stem (48 ps) and the ready tree into the stash slice's
-head registers, with the budget counted from a payload head register
-that sits 23 ps after the mean at SS. The flow's own timer read +40.7 ps on
-the same layout.
+head registers, +36.1 ps with the budget counted from an ingress register
+whose clock arrives at 271.5 ps at SS. The flow's own timer read +46.3 ps
+on the same layout.
 
 Design review
 ~~~~~~~~~~~~~
@@ -201,15 +213,18 @@ What was not checked
 What is open
 ~~~~~~~~~~~~
 
-- Setup (+28.1 ps) misses the project's +30 ps aim by 1.9 ps, and the
-  clk_core port spread (26.5 ps at SS) the 25 ps aim by 1.5 ps. Both meet
-  the requirements' limits. Runs 20 and 21 record three attempts at the
-  spread; what limits it is the tree stage's estimates on the payload
+- The clk_core port spread (26.5 ps at SS) misses the 25 ps aim by 1.5
+  ps, inside the requirements' 80 ps. Runs 20 and 21 record three
+  attempts; what limits it is the tree stage's estimates on the payload
   leaves (about 10 ps early against the extraction) and two scan chain
-  ends at -12.3 and +14.2 ps. The flow's timer reads the stash ready
-  paths 12.6 ps better than sign-off does.
-- The fix stage's leaf raise and the port-buffer lock are settings of the
-  two-lane level; the one-lane releases are rebuilt without them.
+  ends at -12.3 and +14.2 ps.
+- The flow's timer still takes another reference register for the port
+  budgets than sign-off does (10.2 ps apart on run 23's layout); the
+  two-lane fix stage's margin covers the 13 ps measured on run 22's, not
+  the rule itself.
+- The fix stage's leaf raise, its 45 ps setup margin and the port-buffer
+  lock are settings of the two-lane level; the one-lane releases are
+  rebuilt without them.
 - As in release 1.4: the macro's views are typical only, rclk early by 32
   to 41 ps, the payload-reset mutant argued equivalent, reset_ahb's 288
   candidate orders, no parent level has used the views.

@@ -258,3 +258,17 @@ Area is standard-cell area in um2, macros excluded.
      - 0
      - 14,039
      - 85,914
+   * - 23
+     - 54785a7
+     - release 2.0 again: the flow's port reference register found 13 ps
+       earlier than sign-off's, the two-lane fix stage's setup margin
+       raised to 45 ps, record renewed; make signoff from a clean checkout,
+       own checks, read-back, reports, release run, lock; make release-1.4
+       at 54785a7 and make release-1.2 at 3164f3f; CI rehearsal
+     - +36.1
+     - 0
+     - +6.1 (FF)
+     - 130 tracks after global routing, none after detailed routing
+     - 0
+     - 14,039
+     - 85,914
