@@ -55,7 +55,9 @@ Verdicts
        used-spare case failed as expected; both DEFs and both GDS (dates
        left out) equal run 19's; 72 minutes
    * - ``make release-1.2`` at ``00068fb``
-     - RELEASE12_VERDICT
+     - not finished: the machine was shut down while release 1.2's
+       sign-off ran, after release 1.1's had passed (29 passed). Run 23
+       rebuilt release 1.2 in clones of ``3164f3f`` and ``54785a7``
    * - CI rehearsal (``.ci/run``, empty HOME) at ``00068fb``
      - 15 passed, 0 failed, 15.9 minutes beside the release runs: the
        one-lane function items (lock, design, bench, coverage, mutants),

@@ -250,7 +250,8 @@ Area is standard-cell area in um2, macros excluded.
      - 5968c1e
      - release 2.0: make signoff from a clean checkout, own checks,
        read-back, reports, release run, lock; make release-1.4 at 240303c
-       and make release-1.2 at 00068fb; CI rehearsal
+       and make release-1.2 at 00068fb (not finished: the machine was shut
+       down); CI rehearsal
      - +28.1
      - 0
      - +6.1 (FF)
