@@ -24,7 +24,7 @@ L2_HANDOFF_VARS = $(L2_VARS) HANDOFF_DIR=$(L2_HANDOFF_DIR) HANDOFF_SPEF_DIR=$(L2
 l2_make = $(MAKE) --no-print-directory
 
 .PHONY: 2l-synth 2l-place 2l-route 2l-power-sources 2l-signoff 2l-signoff-run 2l-own-checks 2l-handoff \
-  2l-readback-case 2l-pictures 2l-reports
+  2l-readback-case 2l-pictures 2l-reports 2l-loop-paths
 
 2l-synth:
 	$(l2_make) synth $(L2_VARS)
@@ -74,6 +74,11 @@ l2_make = $(MAKE) --no-print-directory
 # The placement with the units coloured, and the routed layout.
 2l-pictures:
 	$(l2_make) $(L2_LAYOUT_DIR)/$(TOP)_floorplan.png $(L2_LAYOUT_DIR)/$(TOP).png $(L2_VARS)
+
+# LOOP PATHS
+# The pass loop at SS on the level's sign-off parasitics (design review V6).
+2l-loop-paths:
+	$(l2_make) loop-paths $(L2_VARS) LOOP_SPEF=$(L2_SIGNOFF_DIR)/parasitics/SS.spef LOOP_LOG=$(L2_CHECKS_DIR)/loop_paths.log
 
 # REPORTS
 # Generated for the release 2.0 layout and kept in doc/.

@@ -32,7 +32,7 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=
 layout_stage = mkdir -p $(LAYOUT_DIR)/reports && env $(LAYOUT_ENV) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) \
   -log $(LAYOUT_DIR)/$(1).log -exit flow/$(2).tcl > /dev/null || { tail -20 $(LAYOUT_DIR)/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb; exit 1; }
 
-.PHONY: floorplan place stitch cts route eco finish gds picture spare-picture early check-floorplan hold-correlation
+.PHONY: floorplan place stitch cts route eco finish gds picture spare-picture early check-floorplan hold-correlation loop-paths
 
 # CONTENT STAMPS
 # A stage depends on a stamp of each script and constraint file, rewritten only
@@ -197,6 +197,18 @@ check-floorplan: $(LAYOUT_DIR)/4_place.odb
 
 early: $(LAYOUT_DIR)/4_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_DIR)/4_place.def
+
+# LOOP PATHS
+# After a sign-off run: the pass loop's setup slack at SS as sign-off times
+# it, on its SS parasitics (scripts/loop_paths.tcl).
+LOOP_SPEF ?= build/signoff/$(TOP)/parasitics/SS.spef
+LOOP_LOG ?= build/checks/loop_paths.log
+loop-paths:
+	mkdir -p $(dir $(LOOP_LOG))
+	env $(LAYOUT_ENV) LOOP_DB=$(LAYOUT_DIR)/final.odb LOOP_SPEF=$(LOOP_SPEF) $(LAYPNR) -no_splash \
+	  -threads $(LAYOUT_THREADS) -exit scripts/loop_paths.tcl > $(LOOP_LOG) 2>&1; status=$$?; \
+	  grep -E '^(LOOP|update)|Error' $(LOOP_LOG); \
+	  test $$status -eq 0 && test $$(grep -c '^LOOP' $(LOOP_LOG)) -eq 4
 
 # HOLD CORRELATION
 # After a sign-off run: the flow's hold slack under each parasitic model
