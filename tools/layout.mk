@@ -208,7 +208,7 @@ loop-paths:
 	env $(LAYOUT_ENV) LOOP_DB=$(LAYOUT_DIR)/final.odb LOOP_SPEF=$(LOOP_SPEF) $(LAYPNR) -no_splash \
 	  -threads $(LAYOUT_THREADS) -exit scripts/loop_paths.tcl > $(LOOP_LOG) 2>&1; status=$$?; \
 	  grep -E '^(LOOP|update)|Error' $(LOOP_LOG); \
-	  test $$status -eq 0 && test $$(grep -c '^LOOP' $(LOOP_LOG)) -eq 4
+	  test $$status -eq 0 && test $$(grep -c '^LOOP' $(LOOP_LOG)) -eq 5
 
 # HOLD CORRELATION
 # After a sign-off run: the flow's hold slack under each parasitic model
