@@ -6,6 +6,7 @@
 #   into_update       any path into the update registers (repeat_pass)
 #   gate_s2_enable    the enable of the S1-to-S2 clock gate
 #   lane_seq          the lane sequence registers
+#   bypass_select     any path from the registered bypass select
 # Each line is "LOOP name slack_ps from START to END". A group that finds no
 # register or no path stops the report with an error, so that a renamed
 # register is never read as a slack.
@@ -50,9 +51,11 @@ proc loop_line {name args} {
 set update [need "update registers" [get_cells -hierarchical -filter "ref_name =~ SDFH*" u_front.u_tracker.update_*]]
 set gate [need "S1-to-S2 clock gate" [get_cells u_front.u_window.u_gate_s2.u_icg]]
 set sequence [need "lane sequence registers" [get_cells -hierarchical -filter "ref_name =~ SDFH*" u_front.u_tracker.lane_seq_q*]]
-puts "update registers [llength $update], lane sequence registers [llength $sequence]"
+set bypass [need "bypass select register" [get_cells -hierarchical -filter "ref_name =~ SDFH*" u_front.u_conn_table.s2_bypass*]]
+puts "update registers [llength $update], lane sequence registers [llength $sequence], bypass select registers [llength $bypass]"
 
 loop_line update_to_update -from $update -to $update
 loop_line into_update -to $update
 loop_line gate_s2_enable -to [get_pins -of_objects $gate -filter "direction == input && name == ENA"]
 loop_line lane_seq -to $sequence
+loop_line bypass_select -from $bypass
