@@ -512,7 +512,7 @@ model.
      - low
      - The release record lists the loop, the gate enable and the bypass
        select at SS from sign-off timing.
-     - run 22 record
+     - run 23 record (``make 2l-loop-paths``)
    * - V7
      - The plan's Scan section still gave an older chain split and shift
        time.

@@ -167,10 +167,11 @@ The hold-buffer report, skew schedule and spare-cell report of this layout
 are ``doc/hold_buffers_2.0.txt``, ``doc/skew_schedule_2.0.txt`` and
 ``doc/spare_cells_2.0.txt``.
 
-Loop paths at SS on run 22's sign-off parasitics, from a timing session of
-our own with the functional constraints (design review V6); they were not
-measured again on run 23's layout, whose fix stage changed two cells'
-threshold and nothing else:
+Loop paths at SS on run 23's sign-off parasitics, from ``make
+2l-loop-paths`` (one corner, the parasitics read before the functional
+constraints; design review V6). Run 22's layout gives the same figures;
+run 22's record gave +52.8 ps into the update registers and +64.4 ps at
+the gate enable from a session whose script was not kept:
 
 .. list-table::
    :header-rows: 1
@@ -178,13 +179,15 @@ threshold and nothing else:
    * - path
      - slack
    * - tracker update register to update register
-     - +120.1 ps
+     - +120.0 ps
    * - into the update registers (from ``repeat_pass``)
-     - +52.8 ps
+     - +46.3 ps
    * - S1-to-S2 gate enable (``u_window.u_gate_s2``)
-     - +64.4 ps
+     - +62.0 ps
    * - lane sequence registers (``lane_seq_q``)
-     - +71.5 ps
+     - +71.3 ps
+   * - from the registered bypass select (``s2_bypass``)
+     - +70.9 ps
 
 The worst setup path of the design runs from ``stash_tready`` through the
 hold cell on its stem (48 ps) and the ready tree into the stash slice's

@@ -112,7 +112,9 @@ after the launch's. It keeps the flow's 6 ps margin.
 Loop paths at SS on the sign-off parasitics, from a timing session of our
 own with the functional constraints: update register to update register
 +120.1 ps, into the update registers +52.8 ps (from ``repeat_pass``),
-S1-to-S2 gate enable +64.4 ps, lane sequence registers +71.5 ps.
+S1-to-S2 gate enable +64.4 ps, lane sequence registers +71.5 ps. The
+script of that session was not kept; run 23's committed report (``make
+2l-loop-paths``) reads +120.0, +46.3, +62.0 and +71.3 ps on this layout.
 
 Against release 1.4 and run 06
 ------------------------------

@@ -154,9 +154,37 @@ group, the stash output's valid to its port, has +155.7 ps.
 Hold, +6.1 ps at FF in both modes: from ``u_tracker.parse_beat[1120]``
 through one inverter to ``u_payload.third[26]``, as in run 22.
 
-The loop paths of run 22 (+120.1, +52.8, +64.4 and +71.5 ps) were not
-measured again; the fix stage changed two cells' threshold and no
-placement.
+Loop paths at SS, from ``make 2l-loop-paths`` (one corner, sign-off's SS
+parasitics read before the functional constraints) in the working
+checkout, on this layout (same DEF checksum as the clean clone's) and on
+run 22's, with the same figures on both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack
+     - worst path
+   * - update register to update register
+     - +120.0 ps
+     - ``update_entry[37]`` to ``update_entry[54]``
+   * - into the update registers
+     - +46.3 ps
+     - ``repeat_pass`` to ``update_entry[42]``
+   * - S1-to-S2 gate enable
+     - +62.0 ps
+     - ``repeat_pass`` to ``u_window.u_gate_s2``
+   * - lane sequence registers
+     - +71.3 ps
+     - ``repeat_pass`` to ``lane_seq_q[55]``
+   * - from the registered bypass select
+     - +70.9 ps
+     - ``u_conn_table.s2_bypass`` to ``write_entry_q[55]``
+
+Run 22 gave +120.1, +52.8, +64.4 and +71.5 ps for the first four from a
+timing session whose script was not kept, and no bypass figure; on its own layout the committed report
+reads 6.5 ps less into the update registers and 2.4 ps less at the gate
+enable.
 
 Against run 22, release 1.4 and run 06
 --------------------------------------
@@ -220,6 +248,9 @@ Run 06's figures come from the run 07 record.
 Not checked or open
 -------------------
 
+- ``repeat_pass`` starts the worst path into the loop's update registers,
+  the gate enable and the lane sequence: +46.3 ps, the least margin of the
+  loop.
 - The flow's reference register for port budgets still differs from
   sign-off's; the fix stage's margin covers the 13 ps measured here, not
   the rule itself. A layout whose references differ by more would need a
