@@ -73,10 +73,10 @@ Run 23 started from a fresh clone of ``54785a7`` with an empty
   release 1.3 (29 passed) and 1.4 (30 passed), 169 own-check lines passed
   with every small case giving its expected result, and the DEF and GDS
   (dates left out) of both layouts equal run 19's.
-- ``make release-1.2`` (in a clone of ``3164f3f``, the commit before the
-  margin became a setting, whose one-lane value is the former 40 ps):
-  SIGNOFF PASS for release 1.1 (29 passed) and 1.2 (30 passed), 131
-  own-check lines passed and the tap-move case failed as expected.
+- ``make release-1.2`` (in a clone of ``54785a7``): SIGNOFF PASS for
+  release 1.1 (29 passed) and 1.2 (30 passed), 131 own-check lines passed
+  and the tap-move case failed as expected. A first run in a clone of
+  ``3164f3f``, before the margin became a setting, gave the same.
 
 Targets and measured results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -6,7 +6,8 @@ slack, 1.9 ps short of the project's +30 ps aim, while the flow's own timer
 read +40.7 ps on the same layout. This run found the cause of that gap,
 raised the two-lane fix stage's setup margin by it (``c02b2d3``), renewed
 the level's sign-off record (``54785a7``) and built release 2.0 again from
-a clean checkout of ``54785a7``, at 8 threads.
+a clean checkout of ``54785a7``, at 8 threads. ``make release-1.4`` and
+``make release-1.2`` ran in clones of the same commit.
 
 .. image:: 23_placement.png
    :width: 400
@@ -105,6 +106,10 @@ Verdicts
        own-check lines passed, and the 23 small cases gave their expected
        results (the M2 mask case among the failing ones); both DEFs and both
        GDS (dates left out) equal run 19's; 93 minutes
+   * - ``make release-1.2`` at ``54785a7``, clean clone
+     - SIGNOFF PASS for release 1.1 (29 passed) and 1.2 (30 passed), 131
+       own-check lines passed and the tap-move case failed as expected; 96
+       minutes, beside the CI rehearsal
    * - ``make release-1.2`` at ``3164f3f``, clean clone
      - SIGNOFF PASS for release 1.1 (29 passed) and 1.2 (30 passed), 131
        own-check lines passed and the tap-move case failed as expected; 83

@@ -265,7 +265,7 @@ Area is standard-cell area in um2, macros excluded.
        earlier than sign-off's, the two-lane fix stage's setup margin
        raised to 45 ps, record renewed; make signoff from a clean checkout,
        own checks, read-back, reports, release run, lock; make release-1.4
-       at 54785a7 and make release-1.2 at 3164f3f; CI rehearsal
+       and make release-1.2 at 54785a7 (and 3164f3f); CI rehearsal
      - +36.1
      - 0
      - +6.1 (FF)
