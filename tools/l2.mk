@@ -24,7 +24,7 @@ L2_HANDOFF_VARS = $(L2_VARS) HANDOFF_DIR=$(L2_HANDOFF_DIR) HANDOFF_SPEF_DIR=$(L2
 l2_make = $(MAKE) --no-print-directory
 
 .PHONY: 2l-synth 2l-place 2l-route 2l-power-sources 2l-signoff 2l-signoff-run 2l-own-checks 2l-handoff \
-  2l-readback-case 2l-pictures 2l-reports 2l-loop-paths
+  2l-readback-case 2l-pictures 2l-reports 2l-loop-paths 2l-port-reference
 
 2l-synth:
 	$(l2_make) synth $(L2_VARS)
@@ -71,9 +71,10 @@ l2_make = $(MAKE) --no-print-directory
 	$(l2_make) check-readback-case $(L2_HANDOFF_VARS)
 
 # PICTURES
-# The placement with the units coloured, and the routed layout.
+# The placement with the units coloured, the routed layout, and each signal
+# layer of it alone.
 2l-pictures:
-	$(l2_make) $(L2_LAYOUT_DIR)/$(TOP)_floorplan.png $(L2_LAYOUT_DIR)/$(TOP).png $(L2_VARS)
+	$(l2_make) $(L2_LAYOUT_DIR)/$(TOP)_floorplan.png $(L2_LAYOUT_DIR)/$(TOP).png $(L2_LAYOUT_DIR)/$(TOP)_layers.png $(L2_VARS)
 
 # LOOP PATHS
 # The pass loop at SS on the level's sign-off parasitics (design review V6).
@@ -88,3 +89,21 @@ l2_make = $(MAKE) --no-print-directory
 	$(MAKE) hold-buffers $(L2_VARS) HOLD_SPEF_DIR=$(L2_SIGNOFF_DIR)/parasitics HOLD_CHECKS_DIR=$(L2_CHECKS_DIR) \
 	  HOLD_DOC=doc/hold_buffers_2.0.txt
 	$(MAKE) spare-report-doc $(L2_CHECK_VARS) SPARE_DOC=doc/spare_cells_2.0.txt
+
+# PORT BUDGET REFERENCE
+# After a sign-off run: the port paths of the release 2.0 layout in the
+# flow's timer on sign-off's parasitics, with the reference register taken by
+# each rule of flow/settings.tcl, against sign-off's own slacks.
+L2_PORT_DIR := $(L2_CHECKS_DIR)/port_reference
+2l-port-reference:
+	mkdir -p $(L2_PORT_DIR)
+	for rule in shared per_corner; do \
+	  env $(LAYOUT_ENV) LEVEL_SETTINGS=$(L2_SETTINGS) PORT_DB=$(L2_LAYOUT_DIR)/final.odb \
+	    PORT_SPEF_SS=$(L2_SIGNOFF_DIR)/parasitics/SS.spef PORT_SPEF_FF=$(L2_SIGNOFF_DIR)/parasitics/FF.spef \
+	    PORT_RULE=$$rule PORT_OUT=$(L2_PORT_DIR)/$$rule.tsv $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) \
+	    -exit scripts/port_reference.tcl > $(L2_PORT_DIR)/$$rule.log 2>&1 || { tail -20 $(L2_PORT_DIR)/$$rule.log; exit 1; }; \
+	  grep '^REFERENCE' $(L2_PORT_DIR)/$$rule.log; \
+	  $(PYTHON) scripts/port_reference.py --flow $(L2_PORT_DIR)/$$rule.tsv --label $$rule \
+	    --signoff-ss $(L2_SIGNOFF_DIR)/timing/func/SS/sta.tsv --signoff-ff $(L2_SIGNOFF_DIR)/timing/func/FF/sta.tsv \
+	    | tee $(L2_PORT_DIR)/$$rule.txt || exit 1; \
+	done

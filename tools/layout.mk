@@ -29,7 +29,7 @@ SPARES ?= 1
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports \
   SYNTH_NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) FINISH_DB=$(LAYOUT_DIR)/$(FINISH_FROM).odb \
   ECO_SPEF=$(LAYOUT_DIR)/7_route.spef FIX_SPEF=$(LAYOUT_DIR)/8_eco.spef FINAL_SPEF=$(LAYOUT_DIR)/$(FINISH_FROM).spef LAYOUT_HOOKS=$(LAYOUT_HOOKS) SPARES=$(SPARES) LEVEL_SETTINGS=$(LEVEL_SETTINGS)
-layout_stage = mkdir -p $(LAYOUT_DIR)/reports && env $(LAYOUT_ENV) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) \
+layout_stage = mkdir -p $(LAYOUT_DIR)/reports && env $(LAYOUT_ENV) $(STAGE_ENV) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) \
   -log $(LAYOUT_DIR)/$(1).log -exit flow/$(2).tcl > /dev/null || { tail -20 $(LAYOUT_DIR)/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb; exit 1; }
 
 .PHONY: floorplan place stitch cts route eco finish gds picture spare-picture early check-floorplan hold-correlation loop-paths
@@ -126,13 +126,20 @@ $(LAYOUT_DIR)/5_stitch.odb: $(LAYOUT_DIR)/4_place.odb $(call stage_inputs,5_stit
 	$(call layout_stage,5_stitch,scan_stitch)
 	grep -E '^chain|^scan_en' $(LAYOUT_DIR)/5_stitch.log
 
-$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_stitch.odb $(call stage_inputs,6_cts,$(LAYOUT_SDC) $(SHIFT_SDC) flow/cts.tcl flow/scan_order.tcl)
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_stitch.odb $(call stage_inputs,6_cts,$(LAYOUT_SDC) $(SHIFT_SDC) flow/cts.tcl flow/scan_order.tcl flow/hold_branches.tcl)
 	$(call layout_stage,6_cts,cts)
 	sed -n '/^after repair/,/^hold cells/p' $(LAYOUT_DIR)/reports/6_cts.rpt
 
-$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb $(call stage_inputs,7_route,$(LAYOUT_SDC) $(SHIFT_SDC) flow/route.tcl)
+$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb $(call stage_inputs,7_route,$(LAYOUT_SDC) $(SHIFT_SDC) flow/route.tcl flow/hold_branches.tcl)
 	$(call layout_stage,7_route,route)
 	sed -n '/^after detailed route/,$$p' $(LAYOUT_DIR)/reports/7_route.rpt | head -12
+
+# A trial stops after the repair on global routes, with no detailed route.
+$(LAYOUT_DIR)/7_global_route.odb: private STAGE_ENV = ROUTE_STOP=global
+$(LAYOUT_DIR)/7_global_route.odb: $(LAYOUT_DIR)/6_cts.odb \
+    $(call stage_inputs,7_route,$(LAYOUT_SDC) $(SHIFT_SDC) flow/route.tcl flow/hold_branches.tcl scripts/path_classes.tcl)
+	$(call layout_stage,7_global_route,route)
+	sed -n '/^after repair on global routes/,$$p' $(LAYOUT_DIR)/reports/7_route.rpt | head -12
 
 # The routed layout is extracted by OpenROAD, as the sign-off extracts it, and
 # the ECO stage repairs hold on those parasitics. The final timing reads the
@@ -143,7 +150,7 @@ extract_stage = env $(LAYOUT_ENV) EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) $(OPENROAD)
 $(LAYOUT_DIR)/7_route.spef: $(LAYOUT_DIR)/7_route.odb $(call stage_inputs,extract,flow/extract.tcl)
 	$(call extract_stage,$(LAYOUT_DIR)/7_route.def,$@)
 
-$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/7_route.spef $(call stage_inputs,8_eco,$(LAYOUT_SDC) $(SHIFT_SDC) flow/eco.tcl)
+$(LAYOUT_DIR)/8_eco.odb: $(LAYOUT_DIR)/7_route.spef $(call stage_inputs,8_eco,$(LAYOUT_SDC) $(SHIFT_SDC) flow/eco.tcl flow/hold_branches.tcl)
 	$(call layout_stage,8_eco,eco)
 	cat $(LAYOUT_DIR)/reports/8_eco.rpt
 
@@ -152,7 +159,7 @@ $(LAYOUT_DIR)/8_eco.spef: $(LAYOUT_DIR)/8_eco.odb $(call stage_inputs,extract,fl
 
 # Release 1.3 and later take a last scripted fix on the ECO's result, which
 # release 1.1 (SPARES=0) did not have.
-$(LAYOUT_DIR)/9_fix.odb: $(LAYOUT_DIR)/8_eco.spef $(call stage_inputs,9_fix,$(LAYOUT_SDC) $(SHIFT_SDC) flow/fix.tcl)
+$(LAYOUT_DIR)/9_fix.odb: $(LAYOUT_DIR)/8_eco.spef $(call stage_inputs,9_fix,$(LAYOUT_SDC) $(SHIFT_SDC) flow/fix.tcl flow/hold_branches.tcl)
 	$(call layout_stage,9_fix,fix)
 	cat $(LAYOUT_DIR)/reports/9_fix.rpt | grep -v '^ ' | head -24
 
@@ -173,6 +180,16 @@ PICTURE_DEF ?= $(if $(wildcard $(LAYOUT_DIR)/final.def),$(LAYOUT_DIR)/final.def,
 $(LAYOUT_DIR)/$(TOP).png: $(PICTURE_DEF) $(call stamp,flow/picture.tcl)
 	env $(LAYOUT_ENV) PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	test -s $@
+
+# The signal layers side by side, each alone, without supplies or cells.
+$(LAYOUT_DIR)/$(TOP)_layers.png: $(PICTURE_DEF) $(call stamp,flow/picture_layers.tcl)
+	rm -rf $(LAYOUT_DIR)/layers && mkdir -p $(LAYOUT_DIR)/layers
+	env $(LAYOUT_ENV) PICTURE_DEF=$(PICTURE_DEF) PICTURE_DIR=$(abspath $(LAYOUT_DIR)/layers) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_splash -exit flow/picture_layers.tcl > $(LAYOUT_DIR)/picture_layers.log 2>&1
+	cd $(LAYOUT_DIR)/layers && montage -font DejaVu-Sans -label '%t' $$(ls M*.png | sort -V) -tile x1 -geometry +4+4 \
+	  -background black -fill white $(abspath $@)
+	convert $@ -resize 1200x -colors 32 PNG8:$@
 	test -s $@
 
 # The floorplan picture shows the placement without wires, each unit's
