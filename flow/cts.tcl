@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] scan_order.tcl]
 
 read_db $results_dir/5_stitch.odb
 read_corner_libraries
-read_sdc -mode func $::env(SDC_FILE)
+read_functional_sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
@@ -195,6 +195,11 @@ puts $summary "[llength $trunk_nets] trunk nets at double width"
 # The balance is judged on the placed tree at SS, with the clocks
 # propagated through the first constraints.
 set ::clock_tree_built 1
+if {$port_reference_rule eq "per_corner"} {
+  set_mode func_fast
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -324,6 +329,7 @@ estimate_parasitics -placement
 
 puts $summary "\nafter the tree"
 puts $summary [slack_summary]
+puts $summary [reference_summary]
 puts $summary [clock_summary]
 puts $summary [cell_summary]
 flush $summary
@@ -337,6 +343,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 repair_timing -hold -hold_margin $estimate_hold_margin {*}$hold_repair_extra_options
+if {$hold_delay_on_branches} {
+  source [file join [file dirname [info script]] hold_branches.tcl]
+  puts $summary [move_hold_to_branches $estimate_hold_margin $setup_margin]
+}
 detailed_placement
 check_placement
 

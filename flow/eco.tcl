@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] settings.tcl]
 read_db $results_dir/7_route.odb
 read_corner_libraries
 set ::clock_tree_built 1
-read_modes
+if {$port_reference_rule ne "per_corner"} {
+  read_modes
+}
 source $platform_dir/setRC.tcl
 set_dont_use $repair_dont_use_cells
 unset_dont_use $hold_cells
@@ -15,6 +17,9 @@ set summary [open $report w]
 # PARASITICS
 # The routed layout as the sign-off extracts it (flow/extract.tcl).
 read_spef $::env(ECO_SPEF)
+if {$port_reference_rule eq "per_corner"} {
+  read_modes
+}
 puts $summary "before the ECO, sign-off extraction"
 puts $summary [slack_summary]
 flush $summary
@@ -64,6 +69,10 @@ if {[llength $removable] > 0} {
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_extra_options
+if {$hold_delay_on_branches} {
+  source [file join [file dirname [info script]] hold_branches.tcl]
+  puts $summary [move_hold_to_branches $hold_margin $setup_margin]
+}
 detailed_placement
 check_placement
 global_route -end_incremental

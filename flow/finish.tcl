@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] settings.tcl]
 read_db $::env(FINISH_DB)
 read_corner_libraries
 set ::clock_tree_built 1
-read_modes
+if {$port_reference_rule ne "per_corner"} {
+  read_modes
+}
 source $platform_dir/setRC.tcl
 
 # FILL
@@ -46,6 +48,9 @@ write_verilog -include_pwr_gnd $results_dir/final_pg.v
 # FINAL TIMING
 # Fill adds no wire, so the extraction of the ECO's result stands.
 read_spef $::env(FINAL_SPEF)
+if {$port_reference_rule eq "per_corner"} {
+  read_modes
+}
 set report $reports_dir/final.rpt
 set summary [open $report w]
 puts $summary [slack_summary]

@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] settings.tcl]
 read_db $results_dir/8_eco.odb
 read_corner_libraries
 set ::clock_tree_built 1
-read_modes
+if {$port_reference_rule ne "per_corner"} {
+  read_modes
+}
 source $platform_dir/setRC.tcl
 set_dont_use $repair_dont_use_cells
 unset_dont_use $hold_cells
@@ -15,6 +17,9 @@ set summary [open $report w]
 # PARASITICS
 # The ECO's result as the sign-off extracts it.
 read_spef $::env(FIX_SPEF)
+if {$port_reference_rule eq "per_corner"} {
+  read_modes
+}
 puts $summary "before the fix, sign-off extraction"
 puts $summary [slack_summary]
 set violators [sta::max_slew_violation_count]
@@ -193,6 +198,10 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin $fix_slew_margin -cap_margin $fix_cap_margin
 repair_timing -setup -setup_margin $fix_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -setup_margin $fix_setup_margin {*}$hold_repair_extra_options
+if {$hold_delay_on_branches} {
+  source [file join [file dirname [info script]] hold_branches.tcl]
+  puts $summary [move_hold_to_branches $hold_margin $fix_setup_margin]
+}
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {

@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] settings.tcl]
 read_db $results_dir/6_cts.odb
 read_corner_libraries
 set ::clock_tree_built 1
-read_modes
+if {$port_reference_rule ne "per_corner"} {
+  read_modes
+}
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $repair_dont_use_cells
@@ -18,9 +20,17 @@ set summary [open $report w]
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_report_file $reports_dir/7_congestion.rpt -verbose
 estimate_parasitics -global_routing
+if {$port_reference_rule eq "per_corner"} {
+  read_modes
+}
 puts $summary "after global route"
 puts $summary [slack_summary]
+puts $summary [reference_summary]
 flush $summary
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+  set ::env(CLASS_OUT) $reports_dir/7_path_classes_before.txt
+  source [file join [file dirname [info script]] .. scripts path_classes.tcl]
+}
 
 # REPAIR ON GLOBAL ROUTES
 # Only what the tree stage left or the routes made worse is repaired here. The
@@ -29,6 +39,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $estimate_hold_margin {*}$hold_repair_extra_options
+if {$hold_delay_on_branches} {
+  source [file join [file dirname [info script]] hold_branches.tcl]
+  puts $summary [move_hold_to_branches $estimate_hold_margin $setup_margin]
+}
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports_dir/7_congestion_repaired.rpt
@@ -38,6 +52,19 @@ puts $summary [slack_summary]
 puts $summary [clock_summary]
 puts $summary [cell_summary]
 flush $summary
+
+# TRIAL
+# A trial of a new period ends here, on the repaired global routes.
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+  close $summary
+  report_checks -path_delay max -scenes slow -group_path_count 50 -format end -digits 1 >> $report
+  report_checks -path_delay min -scenes fast -group_path_count 10 -format end -digits 1 >> $report
+  set ::env(CLASS_OUT) $reports_dir/7_path_classes.txt
+  source [file join [file dirname [info script]] .. scripts path_classes.tcl]
+  write_db $results_dir/7_global_route.odb
+  write_def $results_dir/7_global_route.def
+  exit
+}
 
 # GATE
 # Detailed routing takes most of the run, so it starts only from a design that

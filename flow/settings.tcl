@@ -37,12 +37,91 @@ proc read_libraries {} {
 # Setup is repaired at SS and hold at SS and FF. The macro has one typical
 # view, which serves both corners under its own derate.
 proc read_corner_libraries {} {
+  if {$::port_reference_rule eq "per_corner"} {
+    read_scene_libraries
+    return
+  }
   define_corners slow fast
   foreach lib [concat $::slow_libs $::macro_libs] {
     read_liberty -corner slow $lib
   }
   foreach lib [concat $::fast_libs $::macro_libs] {
     read_liberty -corner fast $lib
+  }
+}
+
+# PORT BUDGET REFERENCE
+# Port budgets count from the register nearest the mean clock arrival, which
+# sign-off takes at each corner in a session of its own. With the rule
+# "shared" both corners share one functional mode, whose constraints take one
+# register for both. With "per_corner" each corner has a functional mode of
+# its own (func at SS, func_fast at FF), and the register is taken from that
+# mode's corner alone: sign-off's helper is narrowed to the scenes named in
+# port_reference_scenes whenever an SDC sources it.
+set port_reference_rule shared
+
+proc read_scene_libraries {{slow_spef ""} {fast_spef ""}} {
+  foreach lib [concat $::slow_libs $::macro_libs $::fast_libs] {
+    read_liberty $lib
+  }
+  set_mode func
+  define_scene slow -liberty [concat $::slow_libs $::macro_libs] {*}[expr {$slow_spef ne "" ? [list -spef $slow_spef] : {}}]
+  set_mode func_fast
+  define_scene fast -liberty [concat $::fast_libs $::macro_libs] {*}[expr {$fast_spef ne "" ? [list -spef $fast_spef] : {}}]
+  set_mode func
+}
+
+proc narrow_port_reference {command code result op} {
+  if {![info exists ::port_reference_scenes] || ![string match */signoff/sdc.tcl [lindex $command end]]} {
+    return
+  }
+  if {[info commands ::clock_arrival::all_sinks] ne ""} {
+    rename ::clock_arrival::all_sinks ""
+  }
+  rename ::clock_arrival::sinks ::clock_arrival::all_sinks
+  proc ::clock_arrival::sinks {clock} {
+    set found [::clock_arrival::all_sinks $clock]
+    if {[info exists ::port_reference_scenes]} {
+      set found [dict filter $found script {scene pins} {expr {$scene in $::port_reference_scenes}}]
+    }
+    return $found
+  }
+}
+
+proc read_functional_sdc {} {
+  if {$::port_reference_rule ne "per_corner"} {
+    read_sdc -mode func $::env(SDC_FILE)
+    note_port_references func
+    return
+  }
+  if {[lsearch [trace info execution source] {leave narrow_port_reference}] < 0} {
+    trace add execution source leave narrow_port_reference
+  }
+  foreach {mode scene} {func slow func_fast fast} {
+    set ::port_reference_scenes $scene
+    read_sdc -mode $mode $::env(SDC_FILE)
+    note_port_references $mode
+  }
+  unset ::port_reference_scenes
+}
+
+# The reference pins that the constraints took, by mode and clock, for the
+# stage reports.
+proc reference_summary {} {
+  set lines {}
+  dict for {mode clocks} $::port_references {
+    dict for {clock pin} $clocks {
+      lappend lines [format "port budget reference %-9s %-8s %s" $mode $clock $pin]
+    }
+  }
+  join $lines \n
+}
+
+proc note_port_references {mode} {
+  foreach {clock words} [list clk_core [expr {[info exists ::outside_core] ? $::outside_core : ""}] \
+      hclk [expr {[info exists ::outside_hclk] ? $::outside_hclk : ""}]] {
+    set at [lsearch $words -reference_pin]
+    dict set ::port_references $mode $clock [expr {$at < 0 ? "none" : [get_full_name [lindex $words $at+1]]}]
   }
 }
 
@@ -226,6 +305,8 @@ set hold_margin 6                        ;# ps, on the sign-off extraction; deri
 set estimate_hold_margin 0               ;# ps, on placement and global-route estimates
 set hold_removal_guard 2                 ;# ps
 set hold_area_limit 0.08                 ;# of cell area
+set hold_delay_on_branches 0             ;# 1: flow/hold_branches.tcl moves hold delay off setup-critical stems
+set hold_branch_setup_limit 60           ;# ps of setup slack at SS that makes a load setup-critical
 set slvt_share_limit 0.25
 
 # MODES
@@ -234,12 +315,12 @@ set slvt_share_limit 0.25
 # The shift scenes must exist before the shift constraints are read, or the
 # port delays find no clock arrival to count from.
 proc read_modes {} {
-  read_sdc -mode func $::env(SDC_FILE)
+  read_functional_sdc
   set_mode shift
   define_scene shift_slow -mode shift -liberty [concat $::slow_libs $::macro_libs]
   define_scene shift_fast -mode shift -liberty [concat $::fast_libs $::macro_libs]
   read_sdc -mode shift $::env(SHIFT_SDC_FILE)
-  foreach mode {shift func} {
+  foreach mode [expr {$::port_reference_rule eq "per_corner" ? {shift func_fast func} : {shift func}}] {
     set_mode $mode
     set_propagated_clock [all_clocks]
   }
