@@ -18,6 +18,7 @@ include tools/r13.mk
 include tools/eco.mk
 include tools/r14.mk
 include tools/l2.mk
+include tools/l2_1100.mk
 include tools/latency.mk
 include tb/bench.mk
 
@@ -26,6 +27,9 @@ include tb/bench.mk
 CI_STEPS := \
   "$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function" \
   "$(SIGNOFF) run signoff/aplite_hse_2l.toml --only design,bench -j $(THREADS) --out build/signoff/ci_2l_function" \
+  "$(SIGNOFF) run signoff/aplite_hse_2l_1100.toml --only design,bench -j $(THREADS) --out build/signoff/ci_2l_1100_function" \
+  "$(MAKE) check-sdc-1100" \
+  "$(MAKE) check-sdc-1100-case" \
   "$(MAKE) unit" \
   "$(MAKE) unit DESIGN_JSON=design_2l.json UNIT_DIR=build/unit_2l" \
   "$(MAKE) latency-2l" \

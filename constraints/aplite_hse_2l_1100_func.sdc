@@ -1,0 +1,101 @@
+# Functional mode of the 1.1 GHz grade (level aplite_hse_2l_1100). This is the
+# functional SDC of release 2.0 with the grade's clk_core period (909 ps), the
+# clk_core port budgets of the grade (ingress 364 ps, payload 410 ps, stash
+# 500 ps) and the bounds that are one clk_core period (the core reset and both
+# crossing directions, 909 ps). hclk, the AHB budgets, the scan port budgets
+# (200 ps on clk_core, at least the 20% of the period that the specification
+# asks) and everything else are unchanged; make check-sdc-1100 holds the two
+# files to exactly these differences.
+
+# CLOCKS
+create_clock -name clk_core -period 909 [get_ports clk_core]
+create_clock -name hclk -period 2000 [get_ports hclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk_core hclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core hclk}]
+
+# MODE
+# Functional mode: both clock muxes pass their own clock and the scan chains hold.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set outside_core [at_mean_arrival clk_core]
+set outside_hclk [at_mean_arrival hclk]
+
+# INGRESS
+set ingress_inputs [get_ports -filter {direction == input} ing_*]
+set_input_delay {*}$outside_core -max 364 $ingress_inputs
+set_input_delay {*}$outside_core -min 0 $ingress_inputs
+set_output_delay {*}$outside_core -max 364 [get_ports ing_tready]
+set_output_delay {*}$outside_core -min 0 [get_ports ing_tready]
+
+# STASH
+set stash_outputs [get_ports -filter {direction == output} stash_*]
+set_input_delay {*}$outside_core -max 500 [get_ports stash_tready]
+set_input_delay {*}$outside_core -min 0 [get_ports stash_tready]
+set_output_delay {*}$outside_core -max 500 $stash_outputs
+set_output_delay {*}$outside_core -min 0 $stash_outputs
+
+# PAYLOAD
+set payload_outputs [get_ports -filter {direction == output} pay_*]
+set_input_delay {*}$outside_core -max 410 [get_ports pay_tready]
+set_input_delay {*}$outside_core -min 0 [get_ports pay_tready]
+set_output_delay {*}$outside_core -max 410 $payload_outputs
+set_output_delay {*}$outside_core -min 0 $payload_outputs
+
+# REGISTERS
+set bus_inputs [get_ports -filter {direction == input} ahb_*]
+set bus_outputs [get_ports -filter {direction == output} ahb_*]
+set_input_delay {*}$outside_hclk -max 900 $bus_inputs
+set_input_delay {*}$outside_hclk -min 0 $bus_inputs
+set_output_delay {*}$outside_hclk -max 900 $bus_outputs
+set_output_delay {*}$outside_hclk -min 0 $bus_outputs
+
+# TEST PORTS
+# scan_mode selects and scan_en gates the clock ahead of every register, so their delays count from the
+# clock's own edge. A reference pin behind them would send the path search round the clock network.
+set_input_delay 200 -clock clk_core -max [get_ports {scan_mode scan_en}]
+set_input_delay 0 -clock clk_core -min [get_ports {scan_mode scan_en}]
+
+# The chains are stitched after placement and either domain's chain can sit on any scan port, so each
+# port is timed against both clocks. The crossing bounds below cover the clock that the chain does not use.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$outside_core -max 200 $scan_inputs
+set_input_delay {*}$outside_core -min 0 $scan_inputs
+set_input_delay {*}$outside_hclk -max 400 -add_delay $scan_inputs
+set_input_delay {*}$outside_hclk -min 0 -add_delay $scan_inputs
+set_output_delay {*}$outside_core -max 200 $scan_outputs
+set_output_delay {*}$outside_core -min 0 $scan_outputs
+set_output_delay {*}$outside_hclk -max 400 -add_delay $scan_outputs
+set_output_delay {*}$outside_hclk -min 0 -add_delay $scan_outputs
+
+# RESETS
+# rst_core_n and hresetn assert asynchronously into the synchronizers of their own domains and carry no
+# input delay. Each is held to one period of its domain from the port, and removal is left to the synchronizers.
+set_max_delay 909 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
+set_false_path -hold -from [get_ports {rst_core_n hresetn}]
+
+# CLOCK CROSSINGS
+# clk_core and hclk are asynchronous. Every path between them ends on a synchronizer or on a register
+# loaded under a synchronized handshake, so it gets one clk_core period whatever the two trees do, and no hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The table macro has only a typical view, so its delays and checks get 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
