@@ -68,6 +68,9 @@ proc read_scene_libraries {{slow_spef ""} {fast_spef ""}} {
   define_scene slow -liberty [concat $::slow_libs $::macro_libs] {*}[expr {$slow_spef ne "" ? [list -spef $slow_spef] : {}}]
   set_mode func_fast
   define_scene fast -liberty [concat $::fast_libs $::macro_libs] {*}[expr {$fast_spef ne "" ? [list -spef $fast_spef] : {}}]
+  set_mode shift
+  define_scene shift_slow -liberty [concat $::slow_libs $::macro_libs] {*}[expr {$slow_spef ne "" ? [list -spef $slow_spef] : {}}]
+  define_scene shift_fast -liberty [concat $::fast_libs $::macro_libs] {*}[expr {$fast_spef ne "" ? [list -spef $fast_spef] : {}}]
   set_mode func
 }
 
@@ -314,11 +317,15 @@ set slvt_share_limit 0.25
 # domains get hold checks there. Repair after the tree sees both modes.
 # The shift scenes must exist before the shift constraints are read, or the
 # port delays find no clock arrival to count from.
+# With the per-corner rule every scene is made with the libraries, since a
+# scene made after the parasitics are read times its nets without them.
 proc read_modes {} {
   read_functional_sdc
-  set_mode shift
-  define_scene shift_slow -mode shift -liberty [concat $::slow_libs $::macro_libs]
-  define_scene shift_fast -mode shift -liberty [concat $::fast_libs $::macro_libs]
+  if {$::port_reference_rule ne "per_corner"} {
+    set_mode shift
+    define_scene shift_slow -mode shift -liberty [concat $::slow_libs $::macro_libs]
+    define_scene shift_fast -mode shift -liberty [concat $::fast_libs $::macro_libs]
+  }
   read_sdc -mode shift $::env(SHIFT_SDC_FILE)
   foreach mode [expr {$::port_reference_rule eq "per_corner" ? {shift func_fast func} : {shift func}}] {
     set_mode $mode
