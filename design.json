@@ -76,7 +76,7 @@
       "+test=regs,error_seen +seed=7",
       "+test=reset_core +seed=8",
       "+test=reset_ahb +seed=9",
-      "+test=reset_both +seed=10",
+      "+test=reset_both,crossings +seed=10",
       "+test=random,key_split,key_split_stall +seed=11"
     ]
   },

@@ -10,6 +10,7 @@ BENCH_BIN    := $(BENCH_DIR)/obj/$(BENCH_TOP)
 bench_json    = python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))'
 BENCH_RTL    := $(shell $(call bench_json," ".join(d["files"])))
 BENCH_PERIOD := $(shell $(call bench_json,d["clocks"][0]["period_ns"]))
+BENCH_DEFINES := $(shell $(call bench_json," ".join("+define+%s=%s" % item for item in (d.get("defines") or {}).items())))
 
 .PHONY: bench-build bench bench-run
 
@@ -19,7 +20,7 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(DESIGN_JSON)
 	  --x-assign unique --x-initial unique -j $(BENCH_JOBS) \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
-	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  $(BENCH_DEFINES) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; false)
 
 bench-build: $(BENCH_BIN)
