@@ -1,6 +1,7 @@
 # RELEASE 1.3 REBUILD
-# Since the fold of release 1.4, rtl/ and tb/ hold release 1.4, and the top
-# file takes its lane count from a define. Release 1.3's sources are a copy of
+# Since the fold of release 1.4, rtl/ and tb/ hold release 1.4, the top
+# file takes its lane count from a define, and the bench has a period for
+# each clock. Release 1.3's sources are a copy of
 # rtl/ and tb/ with those changes taken out again, and its layout is built
 # from them by this commit's flow with spare cells, as the release was.
 R13_DIR ?= build/r13
@@ -13,7 +14,8 @@ R13_DESIGN_JSON := eco/design_1_3.json
 R13_SIGNOFF_DIR := build/signoff/aplite_hse_r13
 R13_LANE_PATCH := eco/lane_define.patch
 # The patches in the order in which they come out
-R13_PATCHES := $(R13_LANE_PATCH) eco/error_seen/front_rate.patch eco/error_seen/tb.patch eco/error_seen/rtl.patch
+R13_BENCH_PATCH := eco/bench_clocks.patch
+R13_PATCHES := $(R13_BENCH_PATCH) $(R13_LANE_PATCH) eco/error_seen/front_rate.patch eco/error_seen/tb.patch eco/error_seen/rtl.patch
 
 .PHONY: r13-src r13-synth r13-layout r13-signoff r13-signoff-run r13-own-checks
 

@@ -17,10 +17,11 @@ $(R14_DIR)/stamps/%.md5: FORCE
 
 # PATCHED SOURCES
 # Release 1.4 was folded into rtl/ and tb/ unchanged, so the patched copy must
-# equal them once the lane define is put back on a second copy.
+# equal them once the lane define and the bench's clock periods are put back
+# on a second copy.
 r14-src: $(R14_DIR)/src.applied
 
-$(R14_DIR)/src.applied: $(R13_DIR)/src.applied $(call r14_stamp,$(R14_PATCHES) $(R13_LANE_PATCH))
+$(R14_DIR)/src.applied: $(R13_DIR)/src.applied $(call r14_stamp,$(R14_PATCHES) $(R13_LANE_PATCH) $(R13_BENCH_PATCH))
 	rm -rf $(R14_SRC) $(R14_DIR)/folded
 	mkdir -p $(R14_SRC) $(R14_DIR)/folded
 	cp -r $(R13_SRC)/rtl $(R13_SRC)/tb $(R14_SRC)/
@@ -29,6 +30,7 @@ $(R14_DIR)/src.applied: $(R13_DIR)/src.applied $(call r14_stamp,$(R14_PATCHES) $
 	done
 	cp -r $(R14_SRC)/rtl $(R14_SRC)/tb $(R14_DIR)/folded/
 	patch -d $(R14_DIR)/folded -p1 --fuzz=0 --no-backup-if-mismatch < $(R13_LANE_PATCH)
+	patch -d $(R14_DIR)/folded -p1 --fuzz=0 --no-backup-if-mismatch < $(R13_BENCH_PATCH)
 	diff -r rtl $(R14_DIR)/folded/rtl
 	diff -r tb $(R14_DIR)/folded/tb
 	rm -rf $(R14_DIR)/folded
