@@ -44,9 +44,13 @@ l2_make = $(MAKE) --no-print-directory
 	  cat $(L2_LAYOUT_DIR)/reports/power_sources.toml; } > $(L2_POWER)
 
 # SIGN-OFF
+# The rebuilt layout must equal release 2.0's, by the checksums of run 23's
+# DEF and GDS.
+RELEASE_2_0_SUMS := runs/23_release_2_0.md5
 2l-signoff: 2l-route 2l-power-sources
 	$(MAKE) 2l-signoff-run
 	$(MAKE) 2l-own-checks
+	$(PYTHON) scripts/check_release_sums.py --check $(RELEASE_2_0_SUMS)
 
 2l-signoff-run:
 	$(SIGNOFF) run $(L2_CONFIG) -j $(THREADS)
