@@ -65,9 +65,11 @@ run takes less than 3 s of wall time, against the 8 s allowed.
        timing test, counters during traffic, and every command against
        traffic on its own connection
    * - reset_core, reset_ahb, reset_both
-     - each reset alone and together, at 16 ns, in mid-traffic and in each
-       cycle of a handshake, with an access in the first cycle after it,
-       and a core reset inside a segment whose tail must be discarded
+     - each reset alone and together, at the shortest length that the
+       interface allows (16 clk_core and 8 hclk cycles), in mid-traffic and
+       in each cycle of a handshake, with an access in the first cycle
+       after it, and a core reset inside a segment whose tail must be
+       discarded. The reset_both run then runs the crossings test below.
    * - random
      - all of the above mixed
 
@@ -147,6 +149,39 @@ delays, so it is not exercised.
 The other runs check a snapshot taken during traffic only against the
 counts when it was asked for and after every beat taken before it was
 seen, and a snapshot at a quiet point exactly.
+
+Clock periods
+~~~~~~~~~~~~~
+
+Every run takes clk_core's period from ``+period_ns``, which sign-off
+adds, and hclk's and scan_clk's from ``+hclk_ns`` and ``+scan_ns``. Their
+defaults are twice and ten times clk_core's period, the ratios of every
+release up to 2.0. The 1.1 GHz grade's design file gives 2.0 ns and 10 ns
+with clk_core at 0.909 ns. The bench places every clock edge in whole
+picoseconds and knows each edge ahead, so reset edges stay at least a
+twentieth of a clk_core period from both clocks' edges and the snapshot
+trials put the hclk edge where they plan it, whatever the ratio.
+clk_core's period is exact, with the odd picosecond of 909 in its high
+phase. Resets last at least 16 clk_core and 8 hclk cycles.
+
+The ``crossings`` test runs at the end of the reset_both run of every
+level. It moves hclk to ``+crossing_hclk_ns`` (2.2 times clk_core's
+period by default, the grade's ratio) and then runs the snapshot phase
+trials, commands, register traffic and busy snapshots in parallel with
+refused starts, a first beat while a command is pending, and twelve
+resets of each domain and of both across a command, with a snapshot cut
+by each and an access right after each. Everything is checked against
+the reference model. The test prints in how many tenths of the clk_core
+cycle its CMD_OP writes ended, and fails below four, which a whole ratio
+gives (seen with ``+crossing_hclk_ns=2.0`` at 1.0 ns).
+
+Every earlier run of the one- and two-lane levels gives the same checks
+and figures as before this change (logs compared run by run). One
+SUMMARY line differs: reset_ahb at seed 9 keeps at most 9 candidate
+orders instead of 36, since two bench faults were mended with it. A
+command cut by a register reset during its CMD_OP write kept an unread
+result, and a second start cut by a register reset kept polling for a
+snapshot that never came.
 
 Measured results
 ----------------
@@ -478,8 +513,9 @@ Known weaknesses
   passes at all 60 seeds. A second fault, results of commands cut by a
   register reset that were never dropped from the candidates, made
   reset_ahb fail at some seeds (1, 4 and 10 of 1 to 30) and is mended
-  too. reset_ahb still reaches 288 candidates at some seeds before they
-  merge, close to the cap.
+  too. reset_ahb reached 288 candidates at some seeds before they
+  merged; with the cut command results dropped as well, the peak at the
+  1.1 GHz grade is 15, against the cap of 256, which stays.
 - The one-edge-late case of the snapshot bound, which a synchronizer
   resolving late would give, never occurs in a simulation without delays,
   so the bench allows it without exercising it.
@@ -491,3 +527,15 @@ Known weaknesses
   being busy two edges after it starts, which the interface does not
   state. Few random reads see the flag clear (3 to 13 a run), because
   refusals are frequent.
+- At 1.0 ns the crossings test sees hclk at 2.2 ns, which gives only five
+  phases of hclk against clk_core a setting, 100 ps apart; the grade's
+  ratio covers them far more finely. Its threshold of four tenths is a
+  judgement, not a derivation.
+- hclk faster than clk_core is not supported: the snapshot trials need
+  hclk's period above about 1.3 times clk_core's.
+- In the reset_both run hclk changes period when the crossings test
+  starts, so sign-off reports that run's hclk as a mixture (2.116 ns);
+  the other runs apply 2.0 ns.
+- The held-header case of key_split clears its hold in a process woken
+  by the driver's own falling edge, in the same time step; the result is
+  the same at every ratio.
