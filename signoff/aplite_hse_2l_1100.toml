@@ -8,7 +8,7 @@ patience = 3
 # The 32-byte run keeps both record lanes busy, which the 64-byte workload
 # does not, so power and static drop are judged there.
 [power]
-workload = "+test=records32 +seed=12"
+workload = "+test=records32 +seed=12 +hclk_ns=2.0 +scan_ns=10.0"
 
 [files]
 synth = "build/2l_1100/synth/aplite_hse.v"
