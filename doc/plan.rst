@@ -1733,6 +1733,368 @@ The bench is release 1.4's, which reads the lane count from CONFIG. At
 two lanes its 32-byte run checks the line rate and the 11-cycle bound,
 and prints ``FIGURE short_ingress_gbps``.
 
+Speed grade: clk_core at 1.1 GHz (release 3.0)
+----------------------------------------------
+
+The grade is release 2.0's two-lane block with clk_core at 0.909 ns, as
+level ``aplite_hse_2l_1100``, for the same slot. Function, outline, pins,
+grid and every other limit stay as release 2.0 has them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - grade
+   * - clocks
+     - ``clk_core`` 0.909 ns (func), ``hclk`` 2.0 ns (func), ``scan_clk``
+       10 ns (shift); uncertainty 30 ps setup and 8 ps hold
+   * - port budgets
+     - ``ing_`` 364 ps, ``pay_`` 410 ps, ``stash_`` 500 ps on clk_core,
+       ``ahb_`` 900 ps on hclk; one clk_core period (909 ps) on the core
+       reset and on the crossings
+   * - files
+     - ``design_2l_1100.json``, ``signoff/aplite_hse_2l_1100.toml``, the
+       functional SDC ``constraints/aplite_hse_2l_1100_func.sdc`` (release
+       2.0's with only the lines above changed, held so by
+       ``make check-sdc-1100``), the shift SDC of release 2.0, and the
+       settings file ``flow/aplite_hse_2l_1100.tcl``
+   * - throughput and latency
+     - both workloads at one beat a cycle, 563.3 Gb/s; 11 cycles at most,
+       9 today
+   * - grid
+     - release 2.0's, with its feed points
+
+Bench clocks
+~~~~~~~~~~~~
+
+The bench used to derive hclk and scan_clk from clk_core's period. It now
+takes ``+hclk_ns`` and ``+scan_ns``, whose defaults keep the old ratios,
+and the grade's design file gives every run 2.0 ns and 10 ns. Edges are
+placed in whole picoseconds and known ahead, so that reset edges, the
+snapshot phase trials and the bus timing keep their intent whatever the
+ratio. clk_core's period is exact: at 909 ps its high phase takes the odd
+picosecond. Each level has a run at a ratio that is not whole, since the
+``crossings`` test is appended to the reset_both run. It moves hclk to
+2.2 times clk_core's period and runs commands, register traffic,
+snapshots and resets of each domain through the crossings. It fails
+unless the command writes end in at least four tenths of the clk_core
+cycle. The one-lane releases take this change out again with the other
+bench patches (``eco/bench_clocks.patch``).
+
+Port budget reference
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times each corner in a session of its own and counts the port
+budgets from the register nearest that corner's mean clock arrival, on
+its own extraction. Release 2.0's stages take one register for both
+corners, in a session of both, when the constraints are read. The grade's
+stages give each corner a functional mode of its own (``func`` at SS,
+``func_fast`` at FF), read the constraints once the stage's parasitics
+are in, and narrow the choice to that mode's corner. This is the
+``per_corner`` rule of ``port_reference_rule``. Release 2.0 and the
+one-lane releases keep ``shared``.
+
+``make 2l-port-reference`` times the port paths of a routed layout in the
+flow's timer on sign-off's parasitics with each rule, against sign-off's
+own slacks. The table gives the flow minus sign-off on the ingress input
+setup paths, where the reference decides the slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - shared
+     - per_corner
+   * - release 2.0 (run 23)
+     - +11.7 to +12.1 ps
+     - +5.8 to +6.2 ps
+   * - the grade (run 24)
+     - +0.2 to +0.6 ps
+     - +7.4 to +7.8 ps
+
+The rule is now sign-off's, but both timers find a few registers within
+0.1 ps of the mean and pick different ones. The input arrival counts
+from the chosen register's late arrival, which differs between such
+registers by up to 8 ps. That is the size of the single-endpoint
+difference between the two timers, so the fix stage's setup margin drops
+from 45 to 40 ps, the project's 30 ps with 8 ps for the timers and 2 ps
+of guard. Output paths read 15 to 23 ps worse in the flow than at
+sign-off with either rule. That gap is on the flow's side of caution and
+costs only repair effort.
+
+Hold delay
+~~~~~~~~~~
+
+Release 2.0's worst setup path runs through a hold cell (``hold20440``)
+on the stem of ``stash_tready``, ahead of every head register. On the
+grade, a hold cell of the hold repair that stands ahead of two or more
+endpoints, on a path under 60 ps of setup slack at SS, is taken out. The
+nets of the stem's cone that still reach two or more endpoints are held
+with dont_touch while hold is repaired again, so the delay goes only on
+branches that lead to one endpoint each (``flow/hold_branches.tcl``,
+setting ``hold_delay_on_branches``). In run 24 the tree stage and the
+repair on global routes found no such cell, and the ECO stage moved one
+(``hold22721``, 24.1 ps of setup). No hold cell stands on the grade's
+stash_tready paths, which keep +48.5 ps at SS.
+
+Trial of the unchanged RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 24 took release 2.0's RTL to 0.909 ns through synthesis, release
+2.0's floorplan on the locked outline, placement, the tree and its
+repair, and global routing with its repair, with scan flops, clock gates,
+OCV and uncertainty in. It then went on through detailed routing, the ECO
+and fix stages and sign-off's timing items, since the repair on global
+routes had met setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS
+     - TNS
+     - cells
+     - SLVT
+   * - synthesis (ideal clocks, no wires)
+     - +3.3 ps
+     - 0
+     - 71,084
+     - 10.5%
+   * - placement (ideal clocks)
+     - -122.3 ps
+     - -19.4 ns
+     - 
+     - 
+   * - after the tree, before repair
+     - -187.6 ps
+     - -46.4 ns
+     - 81,279
+     - 3.6%
+   * - after the tree's repair
+     - -81.8 ps
+     - -13.9 ns
+     - 85,400
+     - 3.1%
+   * - global route, before repair
+     - -112.9 ps
+     - -28.4 ns
+     - 
+     - 
+   * - after the repair on global routes
+     - +9.8 ps
+     - 0
+     - 85,928
+     - 11.4%
+   * - detailed route, ECO and fix (flow)
+     - +39.9 ps
+     - 0
+     - 86,002
+     - 11.4%
+   * - sign-off timing items
+     - +39.8 ps
+     - 0
+     - 
+     - 
+
+Before the repair on global routes 721 endpoints failed, all in the
+front half: the connection table and the tracker (the pass loop and the
+state and write clock gates' enables, to -112.9 ps), the S1 window (188
+endpoints to -60.5 ps), the tracker into the ingress (15 to -88.2 ps) and
+into the back half (25 to -24.8 ps), and one stash_tready path (-5.6 ps).
+The repair closed them by sizing and SLVT, which rose from 3.1% to 11.4%
+of the cells (release 2.0: 5.2%), and by skew from the tree, which
+ended at 62.5 ps at SS. The table lists the classes at SS in the flow's
+timer, with the logic depth of the worst path (cells after the launch)
+and release 2.0 at 1.0 GHz on its sign-off parasitics for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - depth
+     - 2.0 at 1.0 GHz
+     - global route
+     - after its repair
+     - whole flow
+   * - update to update
+     - 31
+     - +120.0
+     - -64.0
+     - +51.8
+     - +68.5
+   * - ``repeat_pass`` into update
+     - 30
+     - +46.3
+     - -97.2
+     - +28.2
+     - +56.0
+   * - any path into update (from ``s2_bypass``)
+     - 31
+     - +46.3
+     - -106.4
+     - +21.4
+     - +47.3
+   * - S1-to-S2 gate enable
+     - 24
+     - +62.0
+     - -112.2
+     - +9.8
+     - +39.9
+   * - lane sequence
+     - 26
+     - +71.3
+     - -70.8
+     - +40.8
+     - +65.1
+   * - bypass select
+     - 24
+     - +70.9
+     - -112.9
+     - +9.8
+     - +39.9
+   * - macro read (rdata to table registers and gate enables)
+     - 22
+     - +87.5
+     - -4.0
+     - +39.9
+     - +67.1
+   * - macro address and enables
+     - 9
+     - +200.0
+     - -7.1
+     - +147.8
+     - +165.3
+   * - ``stash_tready``
+     - 11
+     - +41.8
+     - -5.6
+     - +33.5
+     - +48.5
+   * - stash outputs
+     - 5
+     - +133.8
+     - +43.7
+     - +95.4
+     - +98.5
+   * - ``pay_tready``
+     - 10
+     - +68.4
+     - +23.5
+     - +66.3
+     - +92.6
+   * - payload outputs
+     - 4
+     - +199.6
+     - +109.3
+     - +109.3
+     - +132.0
+   * - ingress inputs
+     - 9
+     - +194.2
+     - +169.8
+     - +177.6
+     - +180.0
+   * - ``ing_tready``
+     - 12
+     - +329.6
+     - +263.0
+     - +145.8
+     - +166.2
+   * - AHB inputs and outputs
+     - 12, 5
+     - +306.3, +678.2
+     - +308.6, +678.8
+     - +308.6, +678.3
+     - +317.7, +673.2
+
+Figures are ps. The 1.0 GHz and whole-flow columns are on sign-off's own
+SS parasitics (``scripts/path_classes.tcl`` at one corner), the others
+on the router's estimates. The loop classes are chains of 24 to 31 cells
+of the 64-way selects and the next-state mux, 35 to 50 ps a cell at SS;
+the gate enable and the bypass select share one path, which ends at the
+S1-to-S2 gate, clocked about 180 ps before the loop's flops (design
+review V6). The port classes are buffer trees of 4 to 11 cells behind a
+budget.
+
+RTL plan
+~~~~~~~~
+
+The unchanged RTL met every slack item at sign-off at 0.909 ns in run
+24, with +39.8 ps at SS against the project's +30 ps, +4.9 ps of hold at
+FF in func and +3.8 ps in shift. The price is SLVT at 11.4% of the
+cells (limit 25%). The plan therefore changes no pipeline stage for
+release 3.0, keeps the state loop in one cycle and the latency at 9
+cycles, and holds the changes below in reserve for the classes that the
+closure of the locked bench leaves under +30 ps at sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 12 30
+
+   * - class
+     - change
+     - cycles
+     - cost
+   * - loop head: into update, ``repeat_pass``, bypass select
+     - The state source select (``!s2_first || repeat_pass ||
+       s2_bypass``) and ``decide`` come from flops loaded one cycle ahead,
+       four copies each, so the select reaches the state mux from a flop
+       and not through an OR3 and its buffer tree. We estimate two cells,
+       60 to 90 ps, from the stage delays of the worst paths.
+     - 0
+     - about 10 flops and 20 gates, under 10 um2; the flops join the
+       loop's leaf gate
+   * - S1-to-S2 gate enable
+     - Useful skew: the gate's clock hangs one tree level lower, 30 to
+       40 ps later, inside the insertion cap (266.9 ps at SS in run 24,
+       320 ps aim, 350 ps limit). The S2 registers then launch as much
+       later into S3, whose paths are checked for that time first.
+     - 0
+     - one or two clock buffers; hold at FF on the S1-to-S2 data paths
+       is checked again
+   * - lane sequence
+     - Precompute the lane offsets in S1 from the window's record ends,
+       so that S2 adds one offset.
+     - 0
+     - not sized; the offsets of both lanes are held from S1 to S2
+   * - macro read
+     - A register after each bank's read data, ahead of the bank mux.
+     - +1 (10 of 11)
+     - 512 flops (two banks of 256 bits), about 190 um2; the forwarding
+       compare and the holding register move one stage
+   * - ``stash_tready``
+     - A registered ready with a third entry in the output slice, so that
+       a line is never lost when ready falls.
+     - 0
+     - 1,169 flops with their load muxes, about 540 um2, and the slice's
+       ready and valid rules change
+   * - payload and ingress ports
+     - none needed (over +90 ps)
+     - 0
+     - 
+   * - S1 window record ends
+     - none needed after repair; at global route 188 endpoints missed by
+       up to 60.5 ps
+     - 0
+     - 
+
+The order of use is the loop head, then the gate skew, which together
+leave the loop's cycle unchanged and cost no cycle. The lane sequence
+and the port registers follow only if a class stays under the aim. The
+macro read register is the only change that costs a cycle and is kept
+last. The loop head and the gate skew add under 0.1% of the cell area;
+the registered ready alone would add 3.8%, which the outline's 52%
+starting utilization still holds.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Release 2.0 draws 104.1 mW on the 32-byte run (1.2 mW of it leakage)
+with 1.71% of static drop. At 1.1 GHz the switched part scales with the
+clock, which gives about 114.4 mW and 1.88% on the same grid before the
+grade's layout is measured.
+
 What has been run
 -----------------
 

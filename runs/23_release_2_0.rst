@@ -12,8 +12,8 @@ a clean checkout of ``54785a7``, at 8 threads. ``make release-1.4`` and
 .. image:: 23_placement.png
    :width: 400
 
-.. image:: 23_layout.png
-   :width: 400
+.. image:: 23_layers.png
+   :width: 600
 
 The first picture is the placement with each unit's registers in a colour
 of its own, as in run 22: ingress (light green) on the west edge, window
@@ -21,8 +21,11 @@ of its own, as in run 22: ingress (light green) on the west edge, window
 macros (teal) between the macro rows, lane 0 and the split head (orange)
 and lane 1 (pink) from the north middle to the south-east, stash build and
 slice (green) in the north-east, payload (brown) in the south-east, and
-registers, counters and crossings (blue) in the west. The second is the
-routed layout.
+registers, counters and crossings (blue) in the west. The second shows
+each signal layer of the routed layout alone, M2 to M7, with the supply
+nets and the cells left out (``make 2l-pictures``, drawn again on this
+layout in run 24). The routed picture first committed here drew every
+layer at once, and M7's wiring covered the rest.
 
 The gap
 -------

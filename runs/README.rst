@@ -273,3 +273,16 @@ Area is standard-cell area in um2, macros excluded.
      - 0
      - 14,039
      - 85,914
+   * - 24
+     - a386e84
+     - the 1.1 GHz grade (0.909 ns) with the unchanged RTL: trial to the
+       repair on global routes (-112.9 ps and 721 failing endpoints before
+       it, +9.8 ps after), then the whole flow to GDS and sign-off's timing
+       items, power and drop; no whole sign-off
+     - +39.8
+     - 0
+     - +3.8 (shift, FF)
+     - 108 tracks after global routing, none after detailed routing
+     - 0 (router)
+     - 14,176 (count of the DEF)
+     - 87,166
