@@ -2092,8 +2092,25 @@ Power and drop
 
 Release 2.0 draws 104.1 mW on the 32-byte run (1.2 mW of it leakage)
 with 1.71% of static drop. At 1.1 GHz the switched part scales with the
-clock, which gives about 114.4 mW and 1.88% on the same grid before the
-grade's layout is measured.
+clock, which gives about 114.4 mW and 1.88% on the same grid. Sign-off's
+power and drop on run 24's layout measured 112.6 mW (64.4 mW of it in
+the macros, whose views are typical only, so both figures are estimates)
+and 2.08% on VDD and 2.20% on VSS, over the 2% limit.
+
+The excess is local. Only 30 of about 446,000 cell supply pins of each
+net drop more than 2%, and the 99th percentile is 10.8 mV on VDD and
+10.0 mV on VSS (1.5% and 1.4%), against 10.0 and 9.2 mV for release 2.0.
+The worst pins sit at two high-current cells in the south: an output port
+buffer on the east edge (139.5, 24.6 um, VDD 14.5 mV) and a clock leaf
+buffer just above the south macro row (62.0, 34.6 um, VSS 15.4 mV). They
+draw their current through the 18 nm M1 and M2 rails between M5 straps
+10.8 um apart, as the macro clock buffers of the first two-lane layout
+did. The mesh above M5 therefore keeps its pitches. Before the grade's
+first release layout we add M5 straps at half the pitch in the south
+third of the core, where the port buffers and the clock leaves of the
+payload and window stand, and keep clock leaf and port output buffers two
+rows apart from each other, as the macro clock buffers are. The grade's
+drop is then judged by sign-off's ir check on that layout.
 
 What has been run
 -----------------

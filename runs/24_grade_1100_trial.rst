@@ -5,7 +5,8 @@ This run took release 2.0's RTL to clk_core at 0.909 ns as level
 ``aplite_hse_2l_1100``: synthesis, release 2.0's floorplan on the locked
 outline, placement, the tree and its repair, global routing and its
 repair (``make 2l-1100-trial``), and then, since setup was met there, the
-whole flow to GDS (``make 2l-1100-route``) and sign-off's timing items. The
+whole flow to GDS (``make 2l-1100-route``), sign-off's timing items, and
+its power and drop. The
 flow is that of ``a386e84``, with the per-corner port reference and the
 hold delay moved off setup-critical stems, both settings of the level.
 Later commits change no file that these stages read. All runs were at 8
@@ -319,9 +320,55 @@ parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions``:
 Design and bench of the level pass (``--only design,bench``: 14 and 17
 items) with 563.3 Gb/s on both workloads and 9 cycles of latency.
 
+Power and drop
+--------------
+
+``signoff run signoff/aplite_hse_2l_1100.toml --only power,ir`` on this
+layout, with the 32-byte run at 0.909, 2.0 and 10 ns (the first attempt
+failed because the configuration's workload did not name the bench's hclk
+and scan_clk periods):
+
+::
+
+  PASS  power        5 of 5 items passed
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 2.076 % (at most 2), 14.5 mV at port_buffer_out1168 (139.509, 24.57)
+        fail drop/VSS: 2.204 % (at most 2), 15.4 mV at clkbuf_leaf_57__020468_ (62.046, 34.56)
+  figures: power_mw=112.59
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (run 23)
+     - grade (run 24)
+   * - power at TT, 32-byte run
+     - 104.1 mW
+     - 112.6 mW
+   * - of it in the macros
+     - 60.1 mW
+     - 64.4 mW
+   * - worst drop VDD / VSS
+     - 1.67% / 1.71%
+     - 2.08% / 2.20%
+   * - 99th percentile of the pins, VDD / VSS
+     - 10.0 / 9.2 mV
+     - 10.8 / 10.0 mV
+   * - pins over 2%, VDD / VSS
+     - 0 / 0
+     - 30 / 30
+
+The drop over the mesh moved little; the misses are local, at an output
+port buffer on the east edge and a clock leaf buffer above the south
+macro row, both fed through M1 and M2 rails between M5 straps 10.8 um
+apart. The plan's speed-grade section gives the change (denser M5 in the
+south third, and those buffers kept apart). The macro's views are typical
+only, so power and drop are estimates.
+
 What was not run
 ----------------
 
+- The static drop misses the 2% limit on this layout (above).
 - No whole sign-off of the grade: lock, coverage, mutants, gate-level
   runs, equivalence, the RTL comparison, structure, crossings, placement,
   macros, grid, routing, DRC, LVS and the goals were not run on this
