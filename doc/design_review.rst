@@ -19,7 +19,13 @@ the interface, the requirements, the locked limits and the plan's two-lane
 section, while the first trial layout was being signed off and before any
 two-lane layout was released. The reviewer also read that trial's flow
 reports and ran one timing session of their own on its netlist (V1 to
-V7). Each finding held on its failing case, and the plan carries the fix.
+V7). The plan's section for the 1.1 GHz grade was reviewed by an engineer
+with no part in it, from the requirements, the interface, the grade's
+locked limits and that section, with the trial's flow reports, sign-off's
+timing, power and drop reports of the grade's trial layout, and timing
+sessions of the reviewer's own on that layout (G1 to G11; G1 to G5 and
+G10 concern changes held in reserve, none of which is in the RTL). Each
+finding held on its failing case, and the plan carries the fix.
 No requirement was eased. Bench runs are named as in the testbench, and
 the two protocol models are the segment protocol model and the pipeline
 model.
@@ -520,3 +526,112 @@ model.
      - Updated to 15 clk_core chains and one hclk chain at both lane
        counts.
      - chain report and shift simulation of the recorded run
+   * - G1
+     - The reserve change of the loop head loaded its select copies behind
+       the update register's gate, whose enable is low when a beat enters
+       an empty S2. After an ingress gap or a command, the first beat of
+       connection 9 would take connection 5's state from the update
+       register and write it to row 9.
+     - high
+     - The copies load at every edge where ``pipe_en`` is high, behind the
+       S2 output register's gate, from ``repass || !s1_first ||
+       forward_s1`` and ``!repass && s1_first``.
+     - a bench assertion that each copy equals its sources while
+       ``s2_valid`` is high; the gaps, regs and sameconn runs
+   * - G2
+     - The reserve registered ``stash_tready`` with a third slice entry
+       still drove the port from registers, so a pair would be sent twice
+       when ready stayed high, or change while valid was high when it fell.
+     - high
+     - A three-entry slice whose port mux is selected by a registered
+       "taken" flag, and a line buffer free count that takes in the entry
+       that may have left; the 1,041-bit mux is sized and timed against
+       the 284 ps inside the block before the change is chosen.
+     - the backpressure run with the bench's stability and no-repeat
+       checks; a placed timing run of the stash outputs
+   * - G3
+     - The reserve macro read register kept three forwarding sources. With
+       one-beat segments of connections 5, 9, 12, 13 and 5 back to back
+       the second read of row 5 misses the first write, as in R1 with one
+       more connection between.
+     - medium
+     - A fourth forwarding source, the beat's S1 registers delayed a cycle
+       (658 flops), the look-ahead rule and the interface's 24-cycle
+       window derived again.
+     - the pipeline model with the extra stage; sameconn with 0 to 5
+       segments between; the latency testbench
+   * - G4
+     - The reserve gate skew assumed that the S2 registers launch into S3.
+       They feed the loop in the same cycle: a 30 ps move takes the worst
+       path from +39.8 to +13.4 ps, 40 ps to +3.4 ps, and at FF 145 to 240
+       hold endpoints fall under the 6 ps margin.
+     - medium
+     - The move is limited to what ``s2_first`` and ``s2_split_start``
+       leave (about 30 ps with the loop head done), and timed with the
+       gate's sinks offset, in both modes, before it is adopted.
+     - a path class for paths launched behind the gate; sign-off slack at
+       both corners and modes
+   * - G5
+     - Four scan chain ends sit behind the S1-to-S2 gate, so lowering it
+       would give port registers 21 to 33 ps of useful skew, which the
+       requirements forbid, and the flow's port balance would raise the
+       gate again.
+     - medium
+     - Chains are stitched so that no chain end sits behind the gate
+       before it is lowered; the skew schedule lists its registers.
+     - chain report, sign-off port skew, the tree stage's gate raising
+       report
+   * - G6
+     - The fix stage moves port registers and raises leaves after its last
+       hold repair. Run 24's worst hold at FF (+4.9 ps, under the 6 ps
+       margin) is a register it gave back to another leaf.
+     - low
+     - For the grade's release layout the fix stage extracts again after
+       its moves and repairs hold to the margin.
+     - the final report's hold at FF in both modes; sign-off hold
+   * - G7
+     - The plan scaled release 2.0's worst drop by power to 1.88%. Run
+       24's layout drops 2.08% (VDD) and 2.20% (VSS) at 112.6 mW, at row
+       segments fed from one side: east of bank 1's last macro, and the
+       last 10.7 um of every row at the east edge.
+     - high
+     - A VDD M5 strap near the east edge over the whole height, the VSS
+       M5 strap extended through both macro-row bands, high-current
+       buffers kept off one-sided row ends; the scaled figure dropped.
+     - sign-off ir on the grade's next layout; an own check of one-sided
+       rail segments
+   * - G8
+     - The grade's port budgets take the neighbours' share of the cycle,
+       but the stash budget is wire flight, which does not shrink. At the
+       requirements' 550 ps ``stash_tready`` is at -4.8 ps on the trial
+       layout.
+     - medium
+     - The plan and the integration notes state the assumption; the parent
+       level confirms the stash budget before release 3.0, with the
+       registered ready (G2) as the reserve.
+     - a timing session at the requirements' budgets on each grade layout
+       until the parent level confirms
+   * - G9
+     - The plan put the flow's 6 to 8 ps optimism on the input paths down
+       to the choice of reference register. The registers near the mean
+       differ by at most 1.7 ps in late arrival and the two picks by 1.05
+       ps, yet the flow reads ``ing_tvalid`` 7.4 ps better.
+     - medium
+     - The flow gives the reference's late clock arrival 6.7 ps below
+       sign-off's (261.4 against 268.1 ps); the cause inside its timer is
+       not known, and the grade's fix margin stays at 45 ps.
+     - ``make 2l-port-reference`` on each routed layout of the grade
+   * - G10
+     - The lane offsets depend on the connection state, so S1 cannot
+       precompute them as the reserve change said.
+     - low
+     - S1 prepares ``s2_seq[31:6] + 1``; S2 keeps a 6-bit add and a mux.
+     - the lane sequence class; the 32-byte run's line check
+   * - G11
+     - Three sentences of the section: the failing endpoints were not all
+       in the front half, +48.5 ps was the flow's figure for
+       ``stash_tready`` (sign-off +45.2 ps), and the loop budget was not
+       given at 909 ps.
+     - low
+     - Corrected; the loop budget at 909 ps is 736 ps (LVT flops).
+     - reading against the trial's class reports

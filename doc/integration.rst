@@ -63,6 +63,15 @@ Port budgets. Note that ``stash_tready`` reaches some 2,300 selects in the
 block and is the tightest input. The stash neighbour must meet its 550 ps
 at the pin.
 
+The 1.1 GHz grade (clk_core at 0.909 ns, in preparation) keeps each
+neighbour's share of the cycle: 364 ps on ``ing_*``, 410 ps on ``pay_*``
+and 500 ps on ``stash_*``, with ``ahb_*`` at 900 ps on the unchanged hclk.
+These figures assume that the neighbours' delays shrink with the clock.
+The stash side's budget comes from wire flight across the die half,
+which does not, so the parent level must confirm 500 ps for the stash
+port before the grade is released. The grade's trial layout misses 550
+ps on ``stash_tready`` by 4.8 ps.
+
 Ingress
 -------
 

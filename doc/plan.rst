@@ -1763,7 +1763,8 @@ grid and every other limit stay as release 2.0 has them.
      - both workloads at one beat a cycle, 563.3 Gb/s; 11 cycles at most,
        9 today
    * - grid
-     - release 2.0's, with its feed points
+     - release 2.0's and its feed points, with M5 straps added at the
+       one-sided row ends (Power and drop below)
 
 Bench clocks
 ~~~~~~~~~~~~
@@ -1813,15 +1814,13 @@ setup paths, where the reference decides the slack.
      - +0.2 to +0.6 ps
      - +7.4 to +7.8 ps
 
-The rule is now sign-off's, but both timers find a few registers within
-0.1 ps of the mean and pick different ones. The input arrival counts
-from the chosen register's late arrival, which differs between such
-registers by up to 8 ps. That is the size of the single-endpoint
-difference between the two timers, so the fix stage's setup margin drops
-from 45 to 40 ps, the project's 30 ps with 8 ps for the timers and 2 ps
-of guard. Output paths read 15 to 23 ps worse in the flow than at
-sign-off with either rule. That gap is on the flow's side of caution and
-costs only repair effort.
+The rule is now sign-off's, and the two timers pick registers within
+1.05 ps of each other in sign-off's late arrival, but the gap on the input
+paths stays (Fix stage and hold below). On release 2.0's layout the
+per-corner rule halves it; on the grade's it is larger than with the
+shared rule, whose single register happened to sit later. Output paths
+read 11 to 23 ps worse in the flow than at sign-off with either rule.
+That gap is on the flow's side of caution and costs only repair effort.
 
 Hold delay
 ~~~~~~~~~~
@@ -1836,7 +1835,8 @@ branches that lead to one endpoint each (``flow/hold_branches.tcl``,
 setting ``hold_delay_on_branches``). In run 24 the tree stage and the
 repair on global routes found no such cell, and the ECO stage moved one
 (``hold22721``, 24.1 ps of setup). No hold cell stands on the grade's
-stash_tready paths, which keep +48.5 ps at SS.
+stash_tready paths, which keep +45.2 ps at SS at sign-off (+48.5 ps in
+the flow's timer).
 
 Trial of the unchanged RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1897,11 +1897,13 @@ routes had met setup.
      - 
      - 
 
-Before the repair on global routes 721 endpoints failed, all in the
-front half: the connection table and the tracker (the pass loop and the
-state and write clock gates' enables, to -112.9 ps), the S1 window (188
-endpoints to -60.5 ps), the tracker into the ingress (15 to -88.2 ps) and
-into the back half (25 to -24.8 ps), and one stash_tready path (-5.6 ps).
+Before the repair on global routes 721 endpoints failed, nearly all
+launched in the front half: the connection table and the tracker (the
+pass loop and the state and write clock gates' enables, to -112.9 ps),
+the S1 window (188 endpoints to -60.5 ps), the tracker into the ingress
+(15 to -88.2 ps), into the back half (25 to -24.8 ps) and into the
+counters (one, -17.4 ps), one path inside the stash build (-7.6 ps) and
+one stash_tready path (-5.6 ps).
 The repair closed them by sizing and SLVT, which rose from 3.1% to 11.4%
 of the cells (release 2.0: 5.2%), and by skew from the tree, which
 ended at 62.5 ps at SS. The table lists the classes at SS in the flow's
@@ -2022,53 +2024,71 @@ RTL plan
 
 The unchanged RTL met every slack item at sign-off at 0.909 ns in run
 24, with +39.8 ps at SS against the project's +30 ps, +4.9 ps of hold at
-FF in func and +3.8 ps in shift. The price is SLVT at 11.4% of the
-cells (limit 25%). The plan therefore changes no pipeline stage for
-release 3.0, keeps the state loop in one cycle and the latency at 9
-cycles, and holds the changes below in reserve for the classes that the
-closure of the locked bench leaves under +30 ps at sign-off.
+FF in func and +3.8 ps in shift. The price is SLVT at 11.4% of the cells
+(limit 25%). The state loop's budget at this clock is (909 - 30 - 25) /
+1.05 - 77 = 736 ps with LVT flops and 755 ps with SLVT, against the 745
+ps of the one-lane LVT estimate; run 24's loop figures (+47.3 to +68.5 ps
+on sign-off's parasitics) replace that derivation here. The plan
+therefore changes no pipeline stage for release 3.0, keeps the state
+loop in one cycle and the latency at 9 cycles, and holds the changes
+below in reserve for the classes that the closure of the locked bench
+leaves under +30 ps at sign-off. The design review's G1 to G5 and G10
+corrected the first version of this table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 40 12 30
+   :widths: 18 42 10 30
 
    * - class
      - change
      - cycles
      - cost
    * - loop head: into update, ``repeat_pass``, bypass select
-     - The state source select (``!s2_first || repeat_pass ||
-       s2_bypass``) and ``decide`` come from flops loaded one cycle ahead,
-       four copies each, so the select reaches the state mux from a flop
-       and not through an OR3 and its buffer tree. We estimate two cells,
-       60 to 90 ps, from the stage delays of the worst paths.
+     - The state source select and ``decide`` come from flops, four copies
+       each, loaded at every edge where ``pipe_en`` is high (behind the S2
+       output register's gate, never the update register's, whose enable
+       is low when a beat enters an empty S2): ``repass || !s1_first ||
+       forward_s1`` and ``!repass && s1_first``. The select then reaches
+       the state mux from a flop and not through an OR3 and its buffer
+       tree; we estimate two cells, 60 to 90 ps, from the stage delays of
+       the worst paths.
      - 0
-     - about 10 flops and 20 gates, under 10 um2; the flops join the
-       loop's leaf gate
+     - about 10 flops and 20 gates, under 10 um2; a bench assertion that
+       each copy equals its sources while ``s2_valid`` is high
    * - S1-to-S2 gate enable
-     - Useful skew: the gate's clock hangs one tree level lower, 30 to
-       40 ps later, inside the insertion cap (266.9 ps at SS in run 24,
-       320 ps aim, 350 ps limit). The S2 registers then launch as much
-       later into S3, whose paths are checked for that time first.
+     - Useful skew on ``u_gate_s2`` at most as far as its registers allow:
+       its 3,347 registers feed the loop in the same cycle (``s2_first``
+       from +43.4 ps, ``s2_split_start`` from +59.9 ps), so 30 ps is the
+       most with the loop head done first. Four scan chain ends behind
+       the gate move to leaves that stay at the mean beforehand, since
+       port registers take no useful skew.
      - 0
-     - one or two clock buffers; hold at FF on the S1-to-S2 data paths
-       is checked again
+     - one or two clock buffers; hold at FF (145 endpoints fall under the
+       6 ps margin at a 15 ps move at FF), the port-budget mean (5 to 7 ps
+       later) and the flow's gate raising are timed first
    * - lane sequence
-     - Precompute the lane offsets in S1 from the window's record ends,
-       so that S2 adds one offset.
+     - S1 prepares the offset-independent part of the sum, ``s2_seq[31:6]
+       + 1``; S2 keeps a 6-bit add and a mux. The lane offsets depend on
+       the connection state and stay in S2.
      - 0
-     - not sized; the offsets of both lanes are held from S1 to S2
+     - 26 flops and a 26-bit incrementer
    * - macro read
-     - A register after each bank's read data, ahead of the bank mux.
+     - A register after each bank's read data, ahead of the bank mux, with
+       a fourth forwarding source for the write that the extra stage
+       leaves pending, and the beat's S1 registers delayed one cycle.
      - +1 (10 of 11)
-     - 512 flops (two banks of 256 bits), about 190 um2; the forwarding
-       compare and the holding register move one stage
+     - 512 read flops and 658 beat flops, about 430 um2; the look-ahead
+       rule and the interface's 24-cycle window are derived again
    * - ``stash_tready``
-     - A registered ready with a third entry in the output slice, so that
-       a line is never lost when ready falls.
+     - A three-entry output slice whose port mux is selected by a
+       registered "taken" flag, replicated for a short select tree, and
+       the line buffer's free count taking in the entry that may have left
+       at the last edge. A registered ready alone repeats or changes a
+       line pair on the port.
      - 0
-     - 1,169 flops with their load muxes, about 540 um2, and the slice's
-       ready and valid rules change
+     - about 1,041 flops and a 1,041-bit port mux, not sized or timed;
+       the stash outputs have 284 ps inside the block, of which they use
+       197 ps today; every entry is a port register
    * - payload and ingress ports
      - none needed (over +90 ps)
      - 0
@@ -2079,38 +2099,75 @@ closure of the locked bench leaves under +30 ps at sign-off.
      - 0
      - 
 
-The order of use is the loop head, then the gate skew, which together
-leave the loop's cycle unchanged and cost no cycle. The lane sequence
-and the port registers follow only if a class stays under the aim. The
-macro read register is the only change that costs a cycle and is kept
-last. The loop head and the gate skew add under 0.1% of the cell area;
-the registered ready alone would add 3.8%, which the outline's 52%
-starting utilization still holds.
+The order of use is the loop head, then the lane sequence split, which
+cost no cycle and under 0.1% of the cell area. The gate skew comes next,
+only as far as the sessions above allow. The registered stash ready is
+kept for the stash budget (G8 of the design review). The macro read
+register is the only change that costs a cycle and is kept last.
+
+Port budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's budgets keep the neighbours' share of the cycle (364, 410
+and 500 ps), which assumes that the neighbours' delays shrink with the
+clock. The stash budget of the requirements is set by wire flight across
+the die half, which does not shrink. At the requirements' 550 ps the
+grade's layout gives ``stash_tready`` -4.8 ps (payload ready +45.7 ps,
+ingress inputs +136.6 ps, stash outputs +71.2 ps). The integration notes
+give the grade's budgets with that assumption, and the top level must
+confirm the stash side before release 3.0; until then the registered
+stash ready above is the reserve that would meet 550 ps.
+
+Fix stage and hold
+~~~~~~~~~~~~~~~~~~
+
+The fix stage moves port registers to other leaves and raises leaf
+drivers after its last hold repair, and run 24's final hold (+4.9 ps at
+FF) is a register that it gave back to another leaf (``s2_rest[1124]``),
+under the flow's 6 ps margin. For the grade's release layout the fix
+stage will extract again after its moves and repair hold to the margin.
+
+The grade's fix stage repairs setup to 45 ps, as release 2.0's does. The
+per-corner reference did not remove the gap on the input paths (6 to 8
+ps on the ingress inputs in run 24, 12.7 ps at most on an AHB input). The
+two timers' picks lie within 1.05 ps of each other in sign-off's own
+late arrival, so the gap is not the choice of register: the flow's timer
+gives the chosen register's late clock arrival 6.7 ps below sign-off's
+(261.4 against 268.1 ps for ``s3_key[74]``) while the rest of the path
+agrees within 1 ps. The cause inside the flow's timer is not known, and
+until it is, the margin is 30 + 13 + 2 ps.
 
 Power and drop
 ~~~~~~~~~~~~~~
 
 Release 2.0 draws 104.1 mW on the 32-byte run (1.2 mW of it leakage)
-with 1.71% of static drop. At 1.1 GHz the switched part scales with the
-clock, which gives about 114.4 mW and 1.88% on the same grid. Sign-off's
-power and drop on run 24's layout measured 112.6 mW (64.4 mW of it in
-the macros, whose views are typical only, so both figures are estimates)
-and 2.08% on VDD and 2.20% on VSS, over the 2% limit.
+with 1.71% of static drop. Sign-off's power and drop on run 24's layout
+measured 112.6 mW (64.4 mW of it in the macros, whose views are typical
+only, so both figures are estimates) and 2.08% on VDD and 2.20% on VSS,
+over the 2% limit. The mean drop grew with the power (VSS 5.75 to 6.22
+mV, 8%) but the worst pin by 29%, so release 2.0's worst drop scaled by
+power, 1.88%, was no estimate of it.
 
 The excess is local. Only 30 of about 446,000 cell supply pins of each
 net drop more than 2%, and the 99th percentile is 10.8 mV on VDD and
 10.0 mV on VSS (1.5% and 1.4%), against 10.0 and 9.2 mV for release 2.0.
-The worst pins sit at two high-current cells in the south: an output port
-buffer on the east edge (139.5, 24.6 um, VDD 14.5 mV) and a clock leaf
-buffer just above the south macro row (62.0, 34.6 um, VSS 15.4 mV). They
-draw their current through the 18 nm M1 and M2 rails between M5 straps
-10.8 um apart, as the macro clock buffers of the first two-lane layout
-did. The mesh above M5 therefore keeps its pitches. Before the grade's
-first release layout we add M5 straps at half the pitch in the south
-third of the core, where the port buffers and the clock leaves of the
-payload and window stand, and keep clock leaf and port output buffers two
-rows apart from each other, as the macro clock buffers are. The grade's
-drop is then judged by sign-off's ir check on that layout.
+Both worst points are row segments fed from one side only:
+
+- VSS, 15.4 mV at a clock leaf buffer of the S1-to-S2 gate's tree (62.0,
+  34.6 um), east of bank 1's last macro. The VSS M5 strap at x = 58.86 um
+  starts only at y = 38.3 um, so the rows from x = 61.5 to 69.7 um in the
+  macro band draw VSS from the strap at 69.66 um alone. The same holds at
+  the east end of bank 0's row, where that strap ends at y = 173.4 um.
+- VDD, 14.5 mV at an output port buffer on the east edge (139.5, 24.6
+  um). The last VDD M5 strap is at x = 129.06 um, so the last 10.7 um of
+  every row draws VDD from the west only.
+
+The mesh above M5 keeps its pitches. Before the grade's first release
+layout we add a VDD M5 strap near the core's east edge over the whole
+height, extend the VSS M5 strap east of the last macros through both
+macro-row bands, and keep high-current buffers off one-sided row ends.
+An own check will list the rail segments fed from one side with their
+length, and sign-off's ir check judges the drop on that layout.
 
 What has been run
 -----------------

@@ -246,11 +246,14 @@ sign-off on each port path end, in ps:
 
 With the per-corner rule the flow takes sign-off's rule and reads the
 stash ready paths at +48.5 ps against sign-off's +45.2 ps worst port
-path. Both timers find registers within 0.1 ps of the mean and pick
-different ones, whose late arrivals differ by up to 8 ps, so the clk_core
-inputs sit 6 to 8 ps on the optimistic side with the per-corner rule and
-anywhere from 0 to 12 ps with the shared one. The fix stage's margin of
-40 ps (30 + 8 + 2) covers that; output paths are 11 to 23 ps on the
+path. The two timers' registers lie within 1.05 ps of each other in
+sign-off's late arrival (design review G9), so the choice of register is
+not what is left. On ``ing_tvalid`` to ``u_ingress.count[1]`` the flow
+gives its reference register ``s3_key[74]`` a late clock arrival of
+261.4 ps against 268.1 ps in sign-off's timer, and the rest of the path
+agrees within 1 ps; why the flow's timer reads that clock path lower is
+not known. The fix stage's margin therefore stays at 45 ps for the grade
+(run 24 was built with 40 ps). Output paths are 11 to 23 ps on the
 pessimistic side with either rule.
 
 First layout and its fault
@@ -378,6 +381,9 @@ What was not run
 - The insertion figure of the grade is the flow's, not the own clock
   check's, and the SLVT and hold-cell shares are counted from the DEF the
   same way for both layouts, not by the own cell check.
+- The final hold at FF (+4.9 ps) is under the flow's 6 ps margin: the
+  fix stage gave a register back to another leaf after its last hold
+  repair (design review G6).
 - The hold-branch rule moved one cell in this run, at the ECO stage; its
   effect on the stash ready paths is shown on release 2.0's layout only
   by reasoning (``hold20440`` drives three loads that all need it, so the
