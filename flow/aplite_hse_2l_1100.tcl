@@ -22,7 +22,8 @@ set port_reference_rule per_corner
 set hold_delay_on_branches 1
 
 # FIX
-# The flow now times the port paths as sign-off does, so the margin over the
-# project's 30 ps aim covers only the timers' differences on single
-# endpoints (up to 8 ps) and a guard.
-set fix_setup_margin 40
+# The per-corner reference still leaves the flow 6 to 8 ps optimistic on
+# the ingress inputs (run 24): its timer gives the reference register's
+# late clock arrival 6.7 ps below sign-off's. Until that is explained the
+# margin stays release 2.0's, 30 ps, 13 ps and 2 ps of guard.
+set fix_setup_margin 45
