@@ -368,6 +368,41 @@ apart. The plan's speed-grade section gives the change (denser M5 in the
 south third, and those buffers kept apart). The macro's views are typical
 only, so power and drop are estimates.
 
+Rebuilds of the released levels
+-------------------------------
+
+The flow, the Makefile and the make includes changed in this work, and the
+one-lane rebuilds now take the bench's clock patch out of their copy of
+``tb/``, so every release target ran again from a clean clone, at 8
+threads (lock copy refreshed first; the first attempts failed the lock
+item on a stale copy that still held the old testbench):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target, commit
+     - result
+   * - ``make signoff`` at ``1e937e3``
+     - SIGNOFF PASS aplite_hse_2l, 29 passed; 81 own CHECK lines passed
+       and the 19 small cases gave their expected results; DEF
+       ``2656d543...`` and GDS ``e5031882...`` (dates left out) equal run
+       23's
+   * - ``make release-1.4`` at ``1e937e3``
+     - release 1.3 SIGNOFF PASS (29 passed), release 1.4 SIGNOFF PASS (30
+       passed); own checks passed and the small cases (the M2 mask case
+       among them) failed or passed as expected; both DEFs and GDS equal
+       run 19's
+   * - ``make release-1.2`` at ``0753a95``
+     - release 1.1 SIGNOFF PASS (29 passed), release 1.2's ECO SIGNOFF
+       PASS (30 passed); 131 own CHECK lines passed and the tap case
+       failed as expected
+   * - CI rehearsal (``.ci/run``, empty HOME) at ``0753a95``
+     - 18 passed, 0 failed, 980 s (16.3 minutes) beside the release-1.2
+       rebuild; the three levels' design and bench, the SDC check and its
+       failing case among them
+
+Later commits change no file that these targets read.
+
 What was not run
 ----------------
 
