@@ -27,3 +27,44 @@ set hold_delay_on_branches 1
 # late clock arrival 6.7 ps below sign-off's. Until that is explained the
 # margin stays release 2.0's, 30 ps, 13 ps and 2 ps of guard.
 set fix_setup_margin 45
+
+# The S1-to-S2 gate's enable is launched by repeat_pass alone, and the gate
+# takes its clock at the root, 186 ps before the registers. In run 25's last
+# layout repeat_pass sat on a leaf 40 ps after the mean and the enable met
+# setup by 27.7 ps, while repeat_pass's own input kept 89.7 ps. The fix
+# stage hangs it on a leaf no later than the mean.
+set fix_early_registers {u_front.u_tracker.repeat_pass* 0.0 60.0}
+
+# SCAN PORT BUFFERS
+# The scan_in buffers stand at their pins after stitching, but the tree
+# stage's legalization is free to move them. In the first layout with the
+# keep-off zones below it pushed scan_in_buffer_12 25 um from its pin, past
+# the 20 um at which a port's lone buffer counts as logic, so they are
+# locked like the port buffers.
+set lock_scan_in_buffers 1
+
+# POWER GRID
+# Run 24 dropped 2.08% on VDD and 2.20% on VSS, over the 2% limit, at row
+# ends fed from one side: the last 10.7 um of every row at the east edge
+# drew VDD from the west only, and the rows east of each macro bank drew VSS
+# from the strap at 69.66 um alone. The first VDD strap from the west edge
+# lies 8.1 um in. Each of those row ends gets a strap of both nets within
+# about 1 um: at the die's edges over the core's height, east of the banks
+# over the banks' rows and one M6 pitch beyond. Run 25 also put a VDD strap
+# beside the VSS straps at 69.66, 80.46 and 91.26 um over the core's height
+# for the centre-south band's mesh drop, and with the bank straps over the
+# whole height global routing overflowed 250 tracks against run 24's 108,
+# in the logic west of 70 um, so those straps are gone and the bank straps
+# are cut to the banks.
+set extra_m5_straps {
+  VDD 2.50   VSS 3.10
+  VSS 138.80 VDD 139.40
+}
+set extra_m5_segments {
+  VSS 61.80 2.16 43.50   VDD 62.40 2.16 43.50
+  VSS 61.80 168.10 209.52   VDD 62.40 168.10 209.52
+}
+# Every cell, the port buffers and clock leaf buffers among them, stays off
+# the row ends that are still fed from one side, up to the farther of the
+# two new straps (about 1 um).
+set one_sided_keep_off 1.5

@@ -11,6 +11,13 @@ source $platform_dir/setRC.tcl
 # FILL
 # Fill cells carry only the rails, so they go in after routing without
 # touching a signal wire. Every row is filled, as the rule deck asks.
+# A level's keep-off blockages over one-sided row ends go first, since
+# their rows are filled too.
+if {$one_sided_keep_off > 0} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -140,6 +140,88 @@ dict for {pin time} $arrivals {
 puts $summary "$moved port registers moved to another leaf"
 flush $summary
 
+# EARLY REGISTERS
+# A level may name registers whose clock should come early: a launch that
+# limits a path and has slack on its own input. Each one later than its
+# offset from the mean at SS goes to the nearest leaf of the same clock
+# gate family within its reach in um whose mean arrival is no later than
+# that offset,
+# and a full leaf gives back its nearest register in exchange.
+set early_moved 0
+set arrival_by_name {}
+if {[llength $fix_early_registers] > 0} {
+  dict for {pin time} $arrivals {
+    dict set arrival_by_name [get_full_name $pin] $time
+  }
+}
+foreach {pattern offset reach} $fix_early_registers {
+  foreach pin [get_pins -quiet $pattern/CLK] {
+    set name [get_full_name $pin]
+    if {![dict exists $arrival_by_name $name]} {
+      puts $summary "early register $name: no clk_core arrival"
+      continue
+    }
+    set time [dict get $arrival_by_name $name]
+    if {$time - $mean <= $offset} {
+      puts $summary [format "early register %s: %.1f ps from the mean, left" $name [expr {$time - $mean}]]
+      continue
+    }
+    set iterm [$block findITerm $name]
+    set old_net [$iterm getNet]
+    set family [gate_family $old_net]
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance Inf
+    dict for {leaf values} $leaf_times {
+      set leaf_offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
+      if {$leaf eq [$old_net getName] || $leaf_offset > $offset} continue
+      set net [$block findNet $leaf]
+      lassign [[driver_inst $net] getLocation] leaf_x leaf_y
+      set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+      if {$distance < $best_distance && $distance <= $reach && [gate_family $net] eq $family} {
+        set best $net
+        set best_distance $distance
+        set best_offset $leaf_offset
+      }
+    }
+    if {$best eq ""} {
+      puts $summary [format "early register %s: %.1f ps from the mean, no leaf in reach" $name [expr {$time - $mean}]]
+      continue
+    }
+    set given ""
+    set sinks [lmap load [$best getITerms] {
+      if {[$load isOutputSignal]} continue
+      set load
+    }]
+    if {[llength $sinks] >= $clock_sink_cluster} {
+      lassign [[driver_inst $old_net] getLocation] old_x old_y
+      set nearest Inf
+      foreach load $sinks {
+        set load_name [string map {\\ ""} [$load getName]]
+        if {[dict exists $ports $load_name] || [[$load getMTerm] getName] ne "CLK" || [is_spare [$load getInst]]} continue
+        lassign [[$load getInst] getLocation] load_x load_y
+        set distance [expr {abs($load_x - $old_x) + abs($load_y - $old_y)}]
+        if {$distance < $nearest} {
+          set given $load
+          set nearest $distance
+        }
+      }
+      if {$given ne ""} {
+        $given disconnect
+        $given connect $old_net
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr early_moved
+    puts $summary [format "early register %s: %.1f ps from the mean, moved from %s to %s (%.1f ps, %.1f um)%s" $name \
+      [expr {$time - $mean}] [$old_net getName] [$best getName] $best_offset $best_distance \
+      [expr {$given eq "" ? "" : ", which gave [$given getName] back"}]]
+  }
+}
+puts $summary "$early_moved early registers moved to another leaf"
+flush $summary
+
 # LATE LEAVES
 # A level may also raise the driver of a leaf whose port registers still sit
 # late on average on the extracted wires: a leaf buffer or gate clone hangs

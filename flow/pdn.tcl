@@ -18,6 +18,14 @@ foreach {layer width pitch offset} $straps {
   add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset \
     -spacing [expr {$pitch / 2.0 - $width}] {*}[expr {$layer in {M8 M9} ? "-extend_to_boundary" : ""}]
 }
+# A level's added M5 straps, each at the width of the mesh's.
+set core_x0 [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set m5_width [lindex $straps [expr {[lsearch -exact $straps M5] + 1}]]
+set m5_pitch [lindex $straps [expr {[lsearch -exact $straps M5] + 2}]]
+foreach {net x} $extra_m5_straps {
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset [expr {$x - $core_x0}] -nets $net \
+    -number_of_straps 1
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -39,8 +47,107 @@ add_pdn_connect -grid macro -layers {M7 M8}
 
 pdngen
 
+# M5 SEGMENTS
+# A level's M5 straps over part of the core's height copy the nearest strap
+# of their net that spans the segment to within 1 um, with its vias, between
+# the segment's ends.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach {net x y0 y1} $extra_m5_segments {
+  set centre [expr {round($x * $dbu)}]
+  set low [expr {round($y0 * $dbu)}]
+  set high [expr {round($y1 * $dbu)}]
+  set reference ""
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+      if {[$wire yMin] > $low + $dbu || [$wire yMax] < $high - $dbu} continue
+      set strap_centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      if {$reference eq "" || abs($strap_centre - $centre) < abs([lindex $reference 1] - $centre)} {
+        set reference [list $swire $strap_centre]
+      }
+    }
+  }
+  if {$reference eq ""} {
+    error "no full $net strap on M5 to copy for the segment at $x um"
+  }
+  lassign $reference swire strap_centre
+  set shift [expr {$centre - $strap_centre}]
+  set copies 0
+  foreach wire [$swire getWires] {
+    if {[$wire isVia]} {
+      lassign [$wire getViaXY] via_x via_y
+      if {$via_x != $strap_centre || [$wire yMin] < $low || [$wire yMax] > $high} continue
+      set via [expr {[$wire getBlockVia] ne "NULL" ? [$wire getBlockVia] : [$wire getTechVia]}]
+      odb::dbSBox_create $swire $via [expr {$via_x + $shift}] $via_y [$wire getWireShapeType]
+      incr copies
+    } elseif {([$wire xMin] + [$wire xMax]) / 2 == $strap_centre} {
+      set bottom [expr {max([$wire yMin], $low)}]
+      set top [expr {min([$wire yMax], $high)}]
+      if {[[$wire getTechLayer] getName] ne "M5" && ($bottom != [$wire yMin] || $top != [$wire yMax])} continue
+      if {$bottom >= $top} continue
+      odb::dbSBox_create $swire [$wire getTechLayer] [expr {[$wire xMin] + $shift}] $bottom [expr {[$wire xMax] + $shift}] $top \
+        [$wire getWireShapeType]
+      incr copies
+    }
+  }
+  puts [format "%s M5 segment at %.2f um from %.2f to %.2f um: %d shapes and vias copied from the strap at %.2f um" \
+    $net $x $y0 $y1 $copies [expr {$strap_centre / double($dbu)}]]
+}
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
+}
+
+# ONE-SIDED ROW ENDS
+# Every row end with the distance to the first strap of each net, and a
+# level's keep-off zones as hard placement blockages, which the finish stage
+# takes out again before the fill.
+source [file join [file dirname [info script]] one_sided.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set table [open $reports_dir/one_sided_ends.tsv w]
+puts $table "# row\tend\tx_um\ty_um\tnet\tone_sided_um"
+set longest [dict create VDD 0.0 VSS 0.0]
+foreach record [one_sided_ends $block] {
+  lassign $record row end x y0 y1 net length
+  puts $table [format "%s\t%s\t%.3f\t%.3f\t%s\t%.3f" $row $end [expr {$x / double($dbu)}] [expr {$y0 / double($dbu)}] $net $length]
+  dict set longest $net [expr {max([dict get $longest $net], $length)}]
+}
+close $table
+dict for {net length} $longest {
+  puts [format "longest one-sided rail of %s: %.2f um" $net $length]
+}
+if {$one_sided_keep_off > 0} {
+  set zones [keep_off_zones $block $one_sided_keep_off]
+
+  # The row-end caps stay where the floorplan put them, outside the zones.
+  set caps {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed]} {
+      lappend caps [$inst getBBox]
+    }
+  }
+  set trimmed {}
+  foreach zone $zones {
+    lassign $zone x0 y0 x1 y1
+    foreach cap $caps {
+      if {[$cap yMax] <= $y0 || [$cap yMin] >= $y1} continue
+      if {[$cap xMin] == $x0 && [$cap xMax] < $x1} {
+        set x0 [expr {max($x0, [$cap xMax])}]
+      } elseif {[$cap xMax] == $x1 && [$cap xMin] > $x0} {
+        set x1 [expr {min($x1, [$cap xMin])}]
+      }
+    }
+    lappend trimmed [list $x0 $y0 $x1 $y1]
+  }
+  set zones $trimmed
+  set area 0.0
+  foreach zone $zones {
+    lassign $zone x0 y0 x1 y1
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+    set area [expr {$area + double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
+  }
+  puts [format "keep-off zones: %d blockages, %.1f um2" [llength $zones] $area]
 }
 
 # FEED POINTS

@@ -306,6 +306,13 @@ estimate_parasitics -placement
 repair_design {*}$enable_repair_extra_options
 detailed_placement
 check_placement
+if {$lock_scan_in_buffers} {
+  foreach inst [$block getInsts] {
+    if {[string match scan_in_buffer_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
 
 set enable_fanout [llength [loads_of $enable_net]]
 puts "scan_en drives $enable_fanout pins directly"

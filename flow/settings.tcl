@@ -179,6 +179,17 @@ set macro_straps {
 # V6 and V8 arrays at the default pitch break the via spacing rules.
 set cut_pitch {M6 {0.34 0.08} M8 0.114}
 set supply_voltage 0.7                   ;# typical corner, where the drop is judged
+# A level may add M5 straps to the core grid, each over the core's whole
+# height: net and the x of its centre line in um.
+set extra_m5_straps {}
+# It may also add M5 straps over part of the height: net, x of the centre
+# line, bottom and top in um.
+set extra_m5_segments {}
+# A level may keep every cell off the row ends that are fed from one side,
+# where both nets have a strap within this many um of the end: a hard
+# placement blockage from the end to the farther strap, taken out again
+# before the fill. 0 keeps none.
+set one_sided_keep_off 0.0
 
 # SCAN
 set scan_flop_pattern {^DFFHQNx(\d+)_(ASAP7_75t_\w+)$}
@@ -222,6 +233,7 @@ proc output_feeds_inside {net} {
 # one, and are rebuilt the same way.
 set port_buffer_reach 1e9                ;# um from the pin's centre to the buffer's origin
 set lock_port_buffers 0                  ;# hold port buffers in place after placement
+set lock_scan_in_buffers 0               ;# and the scan_in buffers after stitching
 proc pin_distance {bterm inst} {
   set box [$bterm getBBox]
   lassign [$inst getLocation] x y
@@ -479,6 +491,7 @@ set fix_slew_margin 5                    ;# percent under each pin's slew limit
 set fix_cap_margin 5                     ;# percent under each pin's load limit
 set fix_leaf_late ""                     ;# ps after the mean at SS beyond which a level raises a port leaf, empty for none
 set fix_setup_margin 40                  ;# ps: the release's 30 ps, the timers' 8 ps and a guard
+set fix_early_registers {}               ;# register pattern, ps from the mean and reach in um: clocked no later after the fix
 
 # FINISH
 set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
