@@ -15,6 +15,10 @@ XCHECK_NETLIST ?=
 XCHECK_SEED ?= 1
 XCHECK_TB ?= tb/xcheck_tb.sv
 CHECK_THREADS ?= 4
+# The timing sessions read constraints/aplite_hse_<mode>.sdc, unless a level
+# names a functional SDC of its own.
+CHECK_FUNC_SDC ?=
+check_mode_sdc = $(if $(CHECK_FUNC_SDC),$$([ $$mode = func ] && echo $(CHECK_FUNC_SDC) || echo $(SHIFT_SDC)),constraints/$(TOP)_$$mode.sdc)
 
 check_rtl := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 check_lib_dir := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -77,7 +81,7 @@ check-clocks: check-cells
 	  mode=$${run%:*}; corner=$${run#*:}; \
 	  spef=$$([ $$corner = SS ] && echo "$(CHECK_SPEF_SS)" || echo "$(CHECK_SPEF_FF)"); \
 	  env CHECK_DEF=$(CHECK_DEF) CLOCK_SPEF=$$spef CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
-	    CLOCK_SDC=constraints/aplite_hse_$$mode.sdc CLOCK_OUT=$(clocks_dir) FLOW_HOME=$(FLOW_HOME) \
+	    CLOCK_SDC=$(check_mode_sdc) CLOCK_OUT=$(clocks_dir) FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) -no_splash -threads 1 -exit scripts/check_clocks.tcl > $(clocks_dir)/$${mode}_$$corner.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \

@@ -8,6 +8,11 @@ HANDOFF_WORK_DIR ?= $(HANDOFF_DIR)/work
 HANDOFF_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
 HANDOFF_THREADS ?= 4
 SKEW_SCHEDULE ?= build/checks/clocks/skew_schedule.txt
+# The read-back takes release 2.0's clock periods and port budgets unless a
+# level gives its own, as scripts/readback.tcl reads them.
+READBACK_PERIODS ?=
+READBACK_BUDGETS ?=
+export READBACK_PERIODS READBACK_BUDGETS
 
 handoff_layout := $(LAYOUT_DIR)/final.v
 handoff_spef := $(HANDOFF_SPEF_DIR)/SS.spef $(HANDOFF_SPEF_DIR)/FF.spef

@@ -28,7 +28,7 @@ LAYOUT_THREADS ?= $(or $(THREADS),8)
 SPARES ?= 1
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports \
   SYNTH_NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) FINISH_DB=$(LAYOUT_DIR)/$(FINISH_FROM).odb \
-  ECO_SPEF=$(LAYOUT_DIR)/7_route.spef FIX_SPEF=$(LAYOUT_DIR)/8_eco.spef FINAL_SPEF=$(LAYOUT_DIR)/$(FINISH_FROM).spef LAYOUT_HOOKS=$(LAYOUT_HOOKS) SPARES=$(SPARES) LEVEL_SETTINGS=$(LEVEL_SETTINGS)
+  ECO_SPEF=$(LAYOUT_DIR)/7_route.spef FIX_SPEF=$(LAYOUT_DIR)/8_eco.spef FINAL_SPEF=$(LAYOUT_DIR)/$(FINISH_FROM).spef HOLD_ROUND_SPEF=$(LAYOUT_DIR)/9_fix.spef LAYOUT_HOOKS=$(LAYOUT_HOOKS) SPARES=$(SPARES) LEVEL_SETTINGS=$(LEVEL_SETTINGS)
 layout_stage = mkdir -p $(LAYOUT_DIR)/reports && env $(LAYOUT_ENV) $(STAGE_ENV) $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) \
   -log $(LAYOUT_DIR)/$(1).log -exit flow/$(2).tcl > /dev/null || { tail -20 $(LAYOUT_DIR)/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb; exit 1; }
 
@@ -64,6 +64,7 @@ stage_vars.7_route := $(router_vars) LAYOUT_SDC SHIFT_SDC
 stage_vars.extract := OPENROAD LAYOUT_THREADS FLOW_HOME PLATFORM_DIR LAYOUT_HOOKS SPARES $(if $(LEVEL_SETTINGS),LEVEL_SETTINGS)
 stage_vars.8_eco := $(router_vars) LAYOUT_SDC SHIFT_SDC
 stage_vars.9_fix := $(router_vars) LAYOUT_SDC SHIFT_SDC
+stage_vars.9_hold := $(router_vars) LAYOUT_SDC SHIFT_SDC
 stage_vars.final := $(router_vars) LAYOUT_SDC SHIFT_SDC FINISH_FROM
 stage_vars.gds := KLAYOUT FLOW_HOME PLATFORM_DIR
 
@@ -112,7 +113,7 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(call stage_inputs,1_floorplan,flow/floorplan.tc
 	$(call layout_stage,1_floorplan,floorplan)
 	grep -E '^(bank|core|cells) |^Warning' $(LAYOUT_DIR)/1_floorplan.log
 
-$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb $(call stage_inputs,2_pdn,flow/pdn.tcl)
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb $(call stage_inputs,2_pdn,flow/pdn.tcl flow/one_sided.tcl)
 	$(call layout_stage,2_pdn,pdn)
 
 $(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_pdn.odb $(call stage_inputs,3_scan,flow/scan_swap.tcl)
@@ -165,6 +166,15 @@ $(LAYOUT_DIR)/9_fix.odb: $(LAYOUT_DIR)/8_eco.spef $(call stage_inputs,9_fix,$(LA
 
 $(LAYOUT_DIR)/9_fix.spef: $(LAYOUT_DIR)/9_fix.odb $(call stage_inputs,extract,flow/extract.tcl)
 	$(call extract_stage,$(LAYOUT_DIR)/9_fix.def,$@)
+
+# A level may take one more hold repair on the fix stage's extracted result
+# (FINISH_FROM=9_hold).
+$(LAYOUT_DIR)/9_hold.odb: $(LAYOUT_DIR)/9_fix.spef $(call stage_inputs,9_hold,$(LAYOUT_SDC) $(SHIFT_SDC) flow/hold_round.tcl flow/hold_branches.tcl)
+	$(call layout_stage,9_hold,hold_round)
+	cat $(LAYOUT_DIR)/reports/9_hold.rpt | grep -v '^ ' | head -24
+
+$(LAYOUT_DIR)/9_hold.spef: $(LAYOUT_DIR)/9_hold.odb $(call stage_inputs,extract,flow/extract.tcl)
+	$(call extract_stage,$(LAYOUT_DIR)/9_hold.def,$@)
 
 FINISH_FROM ?= $(if $(filter 0,$(SPARES)),8_eco,9_fix)
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/$(FINISH_FROM).odb $(LAYOUT_DIR)/$(FINISH_FROM).spef \
