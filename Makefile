@@ -24,6 +24,8 @@ include tb/bench.mk
 
 # CHECKS RUN ON EVERY LANDING
 # Each step runs even if an earlier one failed, and the last line counts them.
+# The placed flow, its equivalence, early sign-off and floorplan check run at
+# the 1.1 GHz grade, the level that is released.
 CI_STEPS := \
   "$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function" \
   "$(SIGNOFF) run signoff/aplite_hse_2l.toml --only design,bench -j $(THREADS) --out build/signoff/ci_2l_function" \
@@ -35,13 +37,13 @@ CI_STEPS := \
   "$(MAKE) latency-2l" \
   "$(MAKE) latency-2l-case" \
   "$(MAKE) notice-proof" \
-  "$(MAKE) place $(L2_VARS)" \
-  "$(MAKE) check-touch $(L2_VARS)" \
-  "$(MAKE) check-touch-case $(L2_VARS)" \
-  "$(MAKE) check-stamp-case $(L2_VARS)" \
-  "$(MAKE) check-floorplan $(L2_VARS)" \
-  "$(MAKE) equivalence $(L2_VARS) NETLIST=$(L2_LAYOUT_DIR)/placed.v" \
-  "$(MAKE) early $(L2_VARS)" \
+  "$(MAKE) place $(L3_VARS)" \
+  "$(MAKE) check-touch $(L3_VARS)" \
+  "$(MAKE) check-touch-case $(L3_VARS)" \
+  "$(MAKE) check-stamp-case $(L3_VARS)" \
+  "$(MAKE) check-floorplan $(L3_VARS)" \
+  "$(MAKE) equivalence $(L3_VARS) NETLIST=$(L3_LAYOUT_DIR)/placed.v" \
+  "$(MAKE) early $(L3_VARS)" \
   "$(MAKE) check-xcheck"
 
 test: ci
@@ -240,7 +242,8 @@ skew-schedule:
 # After a sign-off run: the hold buffers of the layout by unit, path class and
 # cell, timed in both modes at SS and FF on the sign-off's parasitics. The
 # report of the released layout is kept in doc/ as a generated file. COMMIT
-# names the layout's commit where it is not this checkout's.
+# names the layout's commit where it is not this checkout's. A level with a
+# functional SDC of its own names it in CHECK_FUNC_SDC, as for the clock check.
 HOLD_CHECKS_DIR ?= build/checks
 hold_dir = $(HOLD_CHECKS_DIR)/hold_buffers
 HOLD_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
@@ -253,7 +256,7 @@ hold-buffer-tables:
 	for run in func:SS func:FF shift:SS shift:FF; do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
 	  env CHECK_DEF=$(LAYOUT_DIR)/final.def HOLD_SPEF=$(HOLD_SPEF_DIR)/$$corner.spef \
-	    HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_SDC=constraints/$(TOP)_$$mode.sdc HOLD_OUT=$(hold_dir) \
+	    HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_SDC=$(check_mode_sdc) HOLD_OUT=$(hold_dir) \
 	    FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_splash -threads 1 -exit scripts/hold_buffers.tcl \
 	    > $(hold_dir)/$${mode}_$$corner.log 2>&1 & \
 	  pids="$$pids $$!"; \

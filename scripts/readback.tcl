@@ -10,9 +10,16 @@ file mkdir $work_dir
 
 # SPECIFICATION
 # Port budgets in ps, in and out, counted from the mean clock arrival at the
-# block's registers. The minimum delay is 0 from the same point.
+# block's registers. The minimum delay is 0 from the same point. A level with
+# other periods or budgets gives its own in READBACK_PERIODS and
+# READBACK_BUDGETS, in the same form.
 set periods {clk_core 1000 hclk 2000 scan_clk 10000}
 set budgets {ing clk_core 400 stash clk_core 550 pay clk_core 450 ahb hclk 900}
+foreach {name variable} {periods READBACK_PERIODS budgets READBACK_BUDGETS} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    set $name $::env($variable)
+  }
+}
 set setup_uncertainty 30
 set hold_uncertainty 8
 
