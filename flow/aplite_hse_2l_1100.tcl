@@ -22,11 +22,12 @@ set port_reference_rule per_corner
 set hold_delay_on_branches 1
 
 # FIX
-# The per-corner reference still leaves the flow 6 to 8 ps optimistic on
-# the ingress inputs (run 24): its timer gives the reference register's
-# late clock arrival 6.7 ps below sign-off's. Until that is explained the
-# margin stays release 2.0's, 30 ps, 13 ps and 2 ps of guard.
-set fix_setup_margin 45
+# The per-corner reference left the flow 6 to 8 ps optimistic on the
+# ingress inputs (run 24): sign-off's timer put every clk_core arrival
+# 6.7 ps late through the slew of the clock mux gates' held select inputs.
+# The grade's SDC cuts those arcs (design review G9), so the margin is the
+# one-lane block's again, 30 ps, the timers' 8 ps and 2 ps of guard.
+set fix_setup_margin 40
 
 # The S1-to-S2 gate's enable is launched by repeat_pass alone, and the gate
 # takes its clock at the root, 186 ps before the registers. In run 25's last
@@ -54,8 +55,13 @@ set lock_scan_in_buffers 1
 # beside the VSS straps at 69.66, 80.46 and 91.26 um over the core's height
 # for the centre-south band's mesh drop, and with the bank straps over the
 # whole height global routing overflowed 250 tracks against run 24's 108,
-# in the logic west of 70 um, so those straps are gone and the bank straps
-# are cut to the banks.
+# in the logic west of 70 um; the bank straps are cut to the banks. Without
+# the centre straps the next layouts overflowed 240 and 189 tracks, so the
+# overflow was not theirs, and one of them dropped 2.03% on VDD at the clock
+# root buffer (78.8, 118.0 um), 4 mV of it along the rail between straps
+# 10.8 um apart. The centre VDD straps come back beside the VSS straps from
+# 58.86 to 102.06 um, between the macro bands, which halves the VDD spans
+# where the clock root and the upper tree sit.
 set extra_m5_straps {
   VDD 2.50   VSS 3.10
   VSS 138.80 VDD 139.40
@@ -63,6 +69,8 @@ set extra_m5_straps {
 set extra_m5_segments {
   VSS 61.80 2.16 43.50   VDD 62.40 2.16 43.50
   VSS 61.80 168.10 209.52   VDD 62.40 168.10 209.52
+  VDD 59.46 38.00 173.50   VDD 70.26 38.00 173.50   VDD 81.06 38.00 173.50
+  VDD 91.86 38.00 173.50   VDD 102.66 38.00 173.50
 }
 # Every cell, the port buffers and clock leaf buffers among them, stays off
 # the row ends that are still fed from one side, up to the farther of the

@@ -15,7 +15,9 @@ source $platform_dir/setRC.tcl
 # their rows are filled too.
 if {$one_sided_keep_off > 0} {
   foreach blockage [[ord::get_db_block] getBlockages] {
-    odb::dbBlockage_destroy $blockage
+    if {[odb::dbBoolProperty_find $blockage keep_off] ne "NULL"} {
+      odb::dbBlockage_destroy $blockage
+    }
   }
 }
 filler_placement $fill_cells

@@ -19,16 +19,44 @@ proc m5_straps {block net} {
   return $straps
 }
 
+# The centres {x y} of a net's vias from the M2 rails up, in database units.
+proc rail_vias {block net} {
+  set points {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} continue
+      set via [expr {[$wire getBlockVia] ne "NULL" ? [$wire getBlockVia] : [$wire getTechVia]}]
+      if {[[$via getBottomLayer] getName] ne "M2"} continue
+      lappend points [$wire getViaXY]
+    }
+  }
+  return $points
+}
+
 # One record a row end and net: row name, end (west or east), x of the end,
 # row bottom and top, net, distance from the end to the centre line of the
-# net's first strap in um, and the x of that strap's far edge. A row that no
-# strap of the net crosses gets the row's width and the far end.
+# net's first strap in um, and the x of that strap's far edge. A strap feeds
+# a row only where a via joins it to one of the row's rails. A row that no
+# strap of the net feeds gets the row's width and the far end.
 proc one_sided_ends {block} {
   set dbu [$block getDbUnitsPerMicron]
   set nets {VDD VSS}
   set straps [dict create]
+  set feeds [dict create]
   foreach net $nets {
-    dict set straps $net [m5_straps $block $net]
+    set net_straps [m5_straps $block $net]
+    dict set straps $net $net_straps
+    set rails [dict create]
+    foreach point [rail_vias $block $net] {
+      lassign $point x y
+      foreach strap $net_straps {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$x >= $sx0 && $x <= $sx1 && $y >= $sy0 && $y <= $sy1} {
+          dict set rails [list $strap $y] 1
+        }
+      }
+    }
+    dict set feeds $net $rails
   }
   set records {}
   foreach row [$block getRows] {
@@ -40,9 +68,11 @@ proc one_sided_ends {block} {
     foreach net $nets {
       set west {}
       set east {}
+      set rails [dict get $feeds $net]
       foreach strap [dict get $straps $net] {
         lassign $strap sx0 sy0 sx1 sy1
         if {$sy0 > $y1 || $sy1 < $y0 || $sx0 < $x0 || $sx1 > $x1} continue
+        if {![dict exists $rails [list $strap $y0]] && ![dict exists $rails [list $strap $y1]]} continue
         set centre [expr {($sx0 + $sx1) / 2}]
         if {$west eq "" || $centre < [lindex $west 0]} {
           set west [list $centre $sx1]

@@ -72,23 +72,41 @@ foreach {net x y0 y1} $extra_m5_segments {
   }
   lassign $reference swire strap_centre
   set shift [expr {$centre - $strap_centre}]
-  set copies 0
+
+  # Every via centred on the segment is copied, and the segment reaches over
+  # the copies' ends, so the rails at its ends are fed too.
+  set vias {}
+  set bottom $low
+  set top $high
   foreach wire [$swire getWires] {
-    if {[$wire isVia]} {
-      lassign [$wire getViaXY] via_x via_y
-      if {$via_x != $strap_centre || [$wire yMin] < $low || [$wire yMax] > $high} continue
-      set via [expr {[$wire getBlockVia] ne "NULL" ? [$wire getBlockVia] : [$wire getTechVia]}]
-      odb::dbSBox_create $swire $via [expr {$via_x + $shift}] $via_y [$wire getWireShapeType]
-      incr copies
-    } elseif {([$wire xMin] + [$wire xMax]) / 2 == $strap_centre} {
-      set bottom [expr {max([$wire yMin], $low)}]
-      set top [expr {min([$wire yMax], $high)}]
-      if {[[$wire getTechLayer] getName] ne "M5" && ($bottom != [$wire yMin] || $top != [$wire yMax])} continue
-      if {$bottom >= $top} continue
-      odb::dbSBox_create $swire [$wire getTechLayer] [expr {[$wire xMin] + $shift}] $bottom [expr {[$wire xMax] + $shift}] $top \
-        [$wire getWireShapeType]
-      incr copies
+    if {![$wire isVia]} continue
+    lassign [$wire getViaXY] via_x via_y
+    if {$via_x != $strap_centre || $via_y < $low || $via_y > $high} continue
+    lappend vias $wire
+    set bottom [expr {min($bottom, [$wire yMin])}]
+    set top [expr {max($top, [$wire yMax])}]
+  }
+  set copies 0
+  foreach wire $vias {
+    lassign [$wire getViaXY] via_x via_y
+    set via [expr {[$wire getBlockVia] ne "NULL" ? [$wire getBlockVia] : [$wire getTechVia]}]
+    odb::dbSBox_create $swire $via [expr {$via_x + $shift}] $via_y [$wire getWireShapeType]
+    incr copies
+  }
+  foreach wire [$swire getWires] {
+    if {[$wire isVia] || ([$wire xMin] + [$wire xMax]) / 2 != $strap_centre} continue
+    if {[[$wire getTechLayer] getName] eq "M5"} {
+      set shape_bottom [expr {max([$wire yMin], $bottom)}]
+      set shape_top [expr {min([$wire yMax], $top)}]
+    } else {
+      set shape_bottom [$wire yMin]
+      set shape_top [$wire yMax]
+      if {($shape_bottom + $shape_top) / 2 < $low || ($shape_bottom + $shape_top) / 2 > $high} continue
     }
+    if {$shape_bottom >= $shape_top} continue
+    odb::dbSBox_create $swire [$wire getTechLayer] [expr {[$wire xMin] + $shift}] $shape_bottom \
+      [expr {[$wire xMax] + $shift}] $shape_top [$wire getWireShapeType]
+    incr copies
   }
   puts [format "%s M5 segment at %.2f um from %.2f to %.2f um: %d shapes and vias copied from the strap at %.2f um" \
     $net $x $y0 $y1 $copies [expr {$strap_centre / double($dbu)}]]
@@ -144,7 +162,7 @@ if {$one_sided_keep_off > 0} {
   set area 0.0
   foreach zone $zones {
     lassign $zone x0 y0 x1 y1
-    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+    odb::dbBoolProperty_create [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] keep_off 1
     set area [expr {$area + double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
   }
   puts [format "keep-off zones: %d blockages, %.1f um2" [llength $zones] $area]

@@ -1,11 +1,12 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow one_sided.tcl]
 
-# A rail fed from one side over L drops as much as the middle of a span 2L
-# between two straps of its net, so no one-sided segment may be longer than
-# half a net's M5 strap pitch.
+# A rail fed from one side over L drops as much under spread current as
+# the middle of a span 2L between two straps of its net, and under one
+# strong cell at its end as much as a span 4L. No one-sided segment may be
+# longer than a quarter of a net's M5 strap pitch.
 set strap_pitch [lindex $straps [expr {[lsearch -exact $straps M5] + 2}]]
-set one_sided_limit [expr {$strap_pitch / 2.0}]
+set one_sided_limit [expr {$strap_pitch / 4.0}]
 set physical_pattern {^(TAPCELL|FILLER|DECAP)}
 set check_def $::env(CHECK_DEF)
 if {![file exists $check_def]} {
