@@ -2,10 +2,11 @@
 # functional SDC of release 2.0 with the grade's clk_core period (909 ps), the
 # clk_core port budgets of the grade (ingress 364 ps, payload 410 ps, stash
 # 500 ps) and the bounds that are one clk_core period (the core reset and both
-# crossing directions, 909 ps). hclk, the AHB budgets, the scan port budgets
-# (200 ps on clk_core, at least the 20% of the period that the specification
-# asks) and everything else are unchanged; make check-sdc-1100 holds the two
-# files to exactly these differences.
+# crossing directions, 909 ps), and the held select arcs of the clock mux
+# gates cut. hclk, the AHB budgets, the scan port budgets (200 ps on
+# clk_core, at least the 20% of the period that the specification asks) and
+# everything else are unchanged; make check-sdc-1100 holds the two files to
+# exactly these differences.
 
 # CLOCKS
 create_clock -name clk_core -period 909 [get_ports clk_core]
@@ -17,6 +18,14 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_core hclk}]
 # Functional mode: both clock muxes pass their own clock and the scan chains hold.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
+
+# The clock mux gates' select inputs are held above, yet sign-off's timer
+# still takes their slow slews into the gates' output slews (26.7 against
+# 18.2 ps at u_func_nand/Y on run 24), and every clk_core arrival ends
+# 6.7 ps late. Reg-to-reg paths lose that to pessimism removal, the port
+# budgets do not. The held arcs are cut so that both timers see the clock's
+# own slew.
+set_disable_timing -from B -to Y [get_cells {u_infra.u_core_clock_mux.u_func_nand u_infra.u_core_clock_mux.u_out_nand}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -19,7 +19,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True)
     parser.add_argument("--variant", required=True)
-    parser.add_argument("--changes", required=True, help="TSV of base line and variant line")
+    parser.add_argument("--changes", required=True, help="TSV of base line and variant line; \\n in a variant line starts another line")
     args = parser.parse_args()
 
     base = open(args.base).read().splitlines()
@@ -42,7 +42,7 @@ def main():
         if len(places) != 1:
             failures.append(f"listed base line found {len(places)} times: {old}")
             continue
-        expected[places[0]] = new
+        expected[places[0]:places[0] + 1] = new.split("\\n")
 
     if len(expected) != len(variant):
         failures.append(f"{len(variant)} lines after the header, {len(expected)} expected")
