@@ -211,3 +211,25 @@ l3_clock_dir = $(L3_CHECKS_DIR)/clock_path
 	  || { tail -20 $(l3_clock_dir)/flow_ss.log; exit 1; }
 	$(PYTHON) scripts/clock_path_compare.py --flow $(l3_clock_dir)/flow_ss.txt --signoff $(l3_clock_dir)/signoff_ss.txt \
 	  | tee $(l3_clock_dir)/compare.txt; exit $${PIPESTATUS[0]}
+
+# SIGN-OFF
+# The grade is rebuilt to GDS, signed off in one run, and every own check,
+# the hand-off views with their read-back, the loop paths, the drop map and
+# the clock-path comparison follow on that layout.
+.PHONY: 2l-1100-signoff 2l-1100-signoff-run 2l-1100-after-signoff
+2l-1100-signoff: 2l-1100-route 2l-1100-power-sources-check
+	$(MAKE) 2l-1100-signoff-run
+	$(MAKE) 2l-1100-after-signoff
+
+2l-1100-signoff-run:
+	$(SIGNOFF) run $(L3_CONFIG) -j $(THREADS)
+
+# Every step runs even if an earlier one failed, and the last line counts them.
+L3_AFTER_STEPS := 2l-1100-own-checks 2l-1100-check-one-sided 2l-1100-check-one-sided-case 2l-1100-loop-paths \
+  2l-1100-handoff 2l-1100-readback-case 2l-1100-drop-map 2l-1100-clock-path
+2l-1100-after-signoff:
+	@passed=0; failed=0; for step in $(L3_AFTER_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "grade checks after sign-off: $$passed passed, $$failed failed"; test $$failed -eq 0
