@@ -221,8 +221,10 @@ l3_clock_dir = $(L3_CHECKS_DIR)/clock_path
 	$(MAKE) 2l-1100-signoff-run
 	$(MAKE) 2l-1100-after-signoff
 
+# SIGNOFF_RECORD=--record renews the grade's rows in runs/signoff.csv.
+SIGNOFF_RECORD ?=
 2l-1100-signoff-run:
-	$(SIGNOFF) run $(L3_CONFIG) -j $(THREADS)
+	$(SIGNOFF) run $(L3_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD)
 
 # Every step runs even if an earlier one failed, and the last line counts them.
 L3_AFTER_STEPS := 2l-1100-own-checks 2l-1100-check-one-sided 2l-1100-check-one-sided-case 2l-1100-loop-paths \
