@@ -29,12 +29,18 @@ set hold_delay_on_branches 1
 # one-lane block's again, 30 ps, the timers' 8 ps and 2 ps of guard.
 set fix_setup_margin 40
 
-# The S1-to-S2 gate's enable is launched by repeat_pass alone, and the gate
-# takes its clock at the root, 186 ps before the registers. In run 25's last
-# layout repeat_pass sat on a leaf 40 ps after the mean and the enable met
-# setup by 27.7 ps, while repeat_pass's own input kept 89.7 ps. The fix
-# stage hangs it on a leaf no later than the mean.
-set fix_early_registers {u_front.u_tracker.repeat_pass* 0.0 60.0}
+# The S1-to-S2 gate takes its clock at the root, about 186 ps before the
+# registers, and its enable is launched by repeat_pass and by s2_first, one
+# of the gate's own registers. In layout 25c repeat_pass sat on a leaf 40 ps
+# after the mean and the enable met setup by 27.7 ps; in the first release
+# build s2_first sat 16.5 ps after it (+21.0 ps). Their own inputs keep
+# 89.7 and 721 ps. The fix stage hangs repeat_pass on a leaf no later than
+# the mean and s2_first on one of its gate's leaves no more than 5 ps after
+# it.
+set fix_early_registers {
+  u_front.u_tracker.repeat_pass* 0.0 60.0
+  u_front.u_window.s2_first* 5.0 80.0
+}
 
 # SCAN PORT BUFFERS
 # The scan_in buffers stand at their pins after stitching, but the tree

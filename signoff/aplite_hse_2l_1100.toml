@@ -39,8 +39,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n"]
-to = ["u_front.u_ingress.*"]
-reason = "the raw core reset gates ing_tready and the ingress push, and the enables of the ingress clock gates, so no beat is taken at the edge where a reset begins; the domain then stays in reset for at least 16 cycles, which clears a metastable capture"
+to = ["u_front.u_ingress.*", "clone_*_u_front_u_ingress_u_gate_*_u_icg.ENA"]
+reason = "the raw core reset gates ing_tready and the ingress push, and the enables of the ingress clock gates and of the copies of those gates that the clock tree stage makes, so no beat is taken at the edge where a reset begins; the domain then stays in reset for at least 16 cycles, which clears a metastable capture"
 
 [[crossing]]
 scheme = "reset"
