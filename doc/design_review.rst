@@ -24,8 +24,13 @@ with no part in it, from the requirements, the interface, the grade's
 locked limits and that section, with the trial's flow reports, sign-off's
 timing, power and drop reports of the grade's trial layout, and timing
 sessions of the reviewer's own on that layout (G1 to G11; G1 to G5 and
-G10 concern changes held in reserve, none of which is in the RTL). Each
-finding held on its failing case, and the plan carries the fix.
+G10 concern changes held in reserve, none of which is in the RTL). The
+grade's grid change (M5 straps at one-sided row ends, keep-off zones and
+the one-sided rail check) was reviewed by an engineer with no part in it,
+from the change and the layouts of runs 24 and 25 with sign-off's drop
+files, with placements and checks of the reviewer's own, before the
+release layout was built (N1 to N8). Each finding held on its failing
+case, and the plan carries the fix.
 No requirement was eased. Bench runs are named as in the testbench, and
 the two protocol models are the segment protocol model and the pipeline
 model.
@@ -586,20 +591,23 @@ model.
        hold repair. Run 24's worst hold at FF (+4.9 ps, under the 6 ps
        margin) is a register it gave back to another leaf.
      - low
-     - For the grade's release layout the fix stage extracts again after
-       its moves and repairs hold to the margin.
-     - the final report's hold at FF in both modes; sign-off hold
+     - The grade takes a hold round on the fix stage's extracted result
+       (stage 9_hold), so hold repair is the last netlist change before
+       the fill.
+     - the hold round's report (run 25: fix result at +6.1 ps at FF, one
+       hold cell added); sign-off hold of run 26
    * - G7
      - The plan scaled release 2.0's worst drop by power to 1.88%. Run
        24's layout drops 2.08% (VDD) and 2.20% (VSS) at 112.6 mW, at row
        segments fed from one side: east of bank 1's last macro, and the
        last 10.7 um of every row at the east edge.
      - high
-     - A VDD M5 strap near the east edge over the whole height, the VSS
-       M5 strap extended through both macro-row bands, high-current
-       buffers kept off one-sided row ends; the scaled figure dropped.
-     - sign-off ir on the grade's next layout; an own check of one-sided
-       rail segments
+     - M5 straps of both nets within about 1 um of the east and west row
+       ends and east of the banks, VDD straps beside the centre VSS
+       straps, hard keep-off zones over the remaining one-sided ends; the
+       scaled figure dropped.
+     - sign-off ir of runs 25 and 26; ``make 2l-1100-check-one-sided``
+       and its two failing cases
    * - G8
      - The grade's port budgets take the neighbours' share of the cycle,
        but the stash budget is wire flight, which does not shrink. At the
@@ -617,10 +625,13 @@ model.
        differ by at most 1.7 ps in late arrival and the two picks by 1.05
        ps, yet the flow reads ``ing_tvalid`` 7.4 ps better.
      - medium
-     - The flow gives the reference's late clock arrival 6.7 ps below
-       sign-off's (261.4 against 268.1 ps); the cause inside its timer is
-       not known, and the grade's fix margin stays at 45 ps.
-     - ``make 2l-port-reference`` on each routed layout of the grade
+     - The two timers part at ``u_core_clock_mux.u_func_nand/Y``: sign-off's
+       takes the slow slew of the select input, held by case analysis,
+       into the output slew (26.7 against 18.2 ps), and every clk_core
+       arrival ends 6.7 ps late. The grade's SDC cuts the held select arcs
+       of both mux gates, and the fix margin is 40 ps again.
+     - ``make 2l-1100-clock-path`` (fails on run 24's layout at that pin);
+       ``make 2l-1100-port-reference`` on run 26
    * - G10
      - The lane offsets depend on the connection state, so S1 cannot
        precompute them as the reserve change said.
@@ -635,3 +646,68 @@ model.
      - low
      - Corrected; the loop budget at 909 ps is 736 ps (LVT flops).
      - reading against the trial's class reports
+   * - N1
+     - With the one-sided spots gone, the layout without centre straps
+       dropped 2.03% on VDD at the clock root buffer (78.8, 118.0 um),
+       which shares its rail segment with the clock mux gates, 4 mV of it
+       along the rail between VDD straps 10.8 um apart.
+     - high
+     - VDD straps beside the VSS straps from 58.86 to 102.06 um between
+       the macro bands, which halve the VDD spans there.
+     - sign-off ir of run 26
+   * - N2
+     - Global-route overflow rose from 108 to 189 to 291 tracks. On a
+       fixed placement the straps change it by -12 to +17 tracks, and
+       placements without any grid change range from 108 to 166; the
+       keep-off zones move the whole placement (median 12 um) and bring
+       vertical overflow.
+     - medium
+     - The overflow is reported against run 24's with the router's
+       violations, which stay at 0; the zones stay, since the high-current
+       buffers must be kept off the one-sided ends.
+     - global route and detailed route reports of runs 25 and 26
+   * - N3
+     - The one-sided check looked at strap shapes only and passed with
+       every via of the VSS bank segments removed; the segment copy left
+       the VSS rails of the segments' end rows (y = 2.16 and 209.52 um) fed
+       from one side over 8.2 um.
+     - medium
+     - A strap counts for a row only where a via joins it to one of the
+       row's rails, and a segment copies every via centred on it and
+       reaches over the copies.
+     - the check on layout 25c fails at 8.2 um; run 26 passes
+   * - N4
+     - Half a strap pitch (5.4 um) bounds a one-sided segment only under
+       spread current; one strong cell at the end, as run 24's worst pin,
+       needs a quarter pitch.
+     - low
+     - The check's limit is a quarter of a net's strap pitch, 2.7 um.
+     - ``make 2l-1100-check-one-sided``
+   * - N5
+     - Each added strap takes 3 or 4 M5 tracks; below 70 um that is 0.7%
+       of M5, with 524 via stacks from M2 to M5.
+     - low
+     - None; counted in the overflow of N2.
+     - global route report of run 26
+   * - N6
+     - The edge straps make the grid generator extend all 76 M6 straps to
+       them, which costs M6 capacity and leaves 158 M6 edge pins 2.1 to
+       2.7 um to leave their track.
+     - low
+     - None; detailed routing is clean.
+     - router violations of run 26
+   * - N7
+     - No port, scan_in or clock leaf buffer stands on a one-sided
+       segment, and the zones hold only fill, but 234 outputs are driven
+       by a lone buffer more than 20 um from the pin (run 24: 192), since
+       the 20 um rule covers only inputs.
+     - low
+     - Listed as open; the read-back holds the outputs' timing to the
+       flat block's.
+     - hand-off read-back of run 26
+   * - N8
+     - The finish stage removed every placement blockage, not only the
+       keep-off zones.
+     - low
+     - The grid stage marks its blockages, and only those are removed.
+     - run 26's fill and placement check

@@ -63,14 +63,68 @@ Port budgets. Note that ``stash_tready`` reaches some 2,300 selects in the
 block and is the tightest input. The stash neighbour must meet its 550 ps
 at the pin.
 
-The 1.1 GHz grade (clk_core at 0.909 ns, in preparation) keeps each
-neighbour's share of the cycle: 364 ps on ``ing_*``, 410 ps on ``pay_*``
-and 500 ps on ``stash_*``, with ``ahb_*`` at 900 ps on the unchanged hclk.
-These figures assume that the neighbours' delays shrink with the clock.
-The stash side's budget comes from wire flight across the die half,
-which does not, so the parent level must confirm 500 ps for the stash
-port before the grade is released. The grade's trial layout misses 550
-ps on ``stash_tready`` by 4.8 ps.
+The 1.1 GHz grade keeps each neighbour's share of the cycle. Its budgets
+and what it asks of the parent are given in the next section.
+
+The 1.1 GHz grade (release 3.0)
+-------------------------------
+
+Release 3.0 is the two-lane block with ``clk_core`` at 0.909 ns (1.1 GHz).
+It has release 2.0's function, ports, pin positions and outline: a die of
+141.97 by 211.68 um (30,051 um2), with ingress on the west edge, stash
+and payload on the east edge and the register port, clocks, resets and
+scan ports on the south edge. ``hclk`` stays at 2.0 ns and ``scan_clk``
+at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - budget in and out
+     - share of its clock
+   * - ingress
+     - ``ing_*``
+     - 364 ps
+     - 40% of 909 ps
+   * - stash
+     - ``stash_*``
+     - 500 ps
+     - 55% of 909 ps
+   * - payload
+     - ``pay_*``
+     - 410 ps
+     - 45% of 909 ps
+   * - registers, on ``hclk``
+     - ``ahb_*``
+     - 900 ps
+     - 45% of 2000 ps
+   * - clocks, resets, test
+     - the rest
+     - 20% of the clock
+     - 20%
+
+Budgets count from the mean clock arrival at the block's registers, as
+for the other releases, and the minimum input delay is 0. The hand-off
+constraints give the mean arrivals of the released layout (run 26): 244.7
+ps for ``clk_core`` and 184.9 ps for ``hclk`` at SS, 165.0 and 121.6 ps
+at FF.
+
+The parent must meet two requirements that the block cannot check:
+
+- The stash budget of 500 ps assumes that the stash neighbour's delay
+  shrinks with the clock. The stash side's budget is mostly wire flight
+  across half the die, which does not. The parent level must confirm
+  500 ps for ``stash_*`` at 1.1 GHz. At release 2.0's 550 ps the grade's
+  trial layout missed ``stash_tready`` by 4.8 ps, so a parent that cannot
+  meet 500 ps needs the registered ready held in reserve in the design
+  plan (design review G2 and G8).
+- The top-level tree must deliver ``clk_core`` to this block at the
+  latency that matches its insertion: a mean arrival of 244.7 ps at SS
+  and 165.0 ps at FF from the ``clk_core`` pin, with the latest sink at
+  288.5 ps at SS under the 350 ps cap (run 26, own clock check with the
+  5% derate). The port budgets count from the mean, so a top tree
+  balanced to another latency moves every budget by the difference.
 
 Ingress
 -------

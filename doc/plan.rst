@@ -2122,20 +2122,42 @@ Fix stage and hold
 ~~~~~~~~~~~~~~~~~~
 
 The fix stage moves port registers to other leaves and raises leaf
-drivers after its last hold repair, and run 24's final hold (+4.9 ps at
-FF) is a register that it gave back to another leaf (``s2_rest[1124]``),
-under the flow's 6 ps margin. For the grade's release layout the fix
-stage will extract again after its moves and repair hold to the margin.
+drivers before its repairs, on the ECO's extraction, and its legalization
+and routing then move cells after its last hold repair. Run 24's final
+hold (+4.9 ps at FF) was a register that it gave back to another leaf
+(``s2_rest[1124]``), under the flow's 6 ps margin. The grade therefore
+takes a hold round (``flow/hold_round.tcl``, stage ``9_hold``): the fix
+stage's result is extracted as sign-off extracts it and hold is repaired
+once more to the margin, without giving setup below the fix stage's
+margin. Hold repair is then the last netlist change before the fill.
 
-The grade's fix stage repairs setup to 45 ps, as release 2.0's does. The
-per-corner reference did not remove the gap on the input paths (6 to 8
-ps on the ingress inputs in run 24, 12.7 ps at most on an AHB input). The
-two timers' picks lie within 1.05 ps of each other in sign-off's own
-late arrival, so the gap is not the choice of register: the flow's timer
-gives the chosen register's late clock arrival 6.7 ps below sign-off's
-(261.4 against 268.1 ps for ``s3_key[74]``) while the rest of the path
-agrees within 1 ps. The cause inside the flow's timer is not known, and
-until it is, the margin is 30 + 13 + 2 ps.
+The fix stage can also hang a register that a level names on an earlier
+leaf (``fix_early_registers``). The S1-to-S2 gate takes its clock at the
+root, about 186 ps before the registers, and its enable is launched by
+``repeat_pass`` alone. In layout 25c ``repeat_pass`` sat 40 ps after the
+mean and the enable met setup by 27.7 ps, while ``repeat_pass``'s own
+input kept 89.7 ps. The grade hangs it on a leaf no later than the mean,
+within 60 um, which gave +41.2 ps on that layout. The move is useful
+skew on an internal register, which the requirements allow; port
+registers keep their own rule.
+
+The two timers' gap on the input paths (6 to 8 ps on the ingress inputs
+in run 24) was not the choice of reference register. Both timers give
+every cell and wire of the reference's clock path the same delay, but
+sign-off's timer takes the slew of a gate input held by case analysis
+into the gate's output slew. The select inputs of the clock mux gates
+(``u_core_clock_mux.u_func_nand`` and ``u_out_nand``) are held in the
+functional mode, and their nets are slow (76 and 135 ps), so the late
+slew at ``u_func_nand/Y`` is 26.7 ps there against 18.2 ps in the flow,
+and every clk_core arrival ends 6.7 ps late. Register-to-register paths
+lose that to pessimism removal, and the port budgets, which count from
+the mean arrival, do not. The grade's functional SDC cuts the held arcs
+(``set_disable_timing -from B -to Y`` on both gates), which the flow's
+timer already ignored. A timing session with sign-off's files and the cut
+reads the reference's late arrival as 261.5 ps against the flow's
+261.4 ps, so the grade's fix margin is the one-lane block's again: 30 ps,
+the timers' 8 ps and 2 ps of guard, 40 ps. Release 2.0's SDC keeps the
+arcs and its 45 ps.
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -2162,12 +2184,36 @@ Both worst points are row segments fed from one side only:
   um). The last VDD M5 strap is at x = 129.06 um, so the last 10.7 um of
   every row draws VDD from the west only.
 
-The mesh above M5 keeps its pitches. Before the grade's first release
-layout we add a VDD M5 strap near the core's east edge over the whole
-height, extend the VSS M5 strap east of the last macros through both
-macro-row bands, and keep high-current buffers off one-sided row ends.
-An own check will list the rail segments fed from one side with their
-length, and sign-off's ir check judges the drop on that layout.
+The mesh above M5 keeps its pitches. The grade adds M5 straps to the
+core grid (``extra_m5_straps`` and ``extra_m5_segments`` in its settings):
+
+- a VDD and a VSS strap within about 1 um of the east and of the west row
+  ends, over the core's height;
+- a VSS and a VDD strap just east of each macro bank, over the bank's rows
+  and one M6 pitch beyond, copied with their vias from the nearest full
+  strap of their net;
+- a VDD strap beside each VSS strap from 58.86 to 102.06 um, between the
+  macro bands, which halves the VDD spans where the clock root and the
+  upper tree sit (layout 25c, without them, dropped 2.03% at the clock
+  root buffer, 4 mV of it along the rail).
+
+A rail fed from one side over L drops as much as the middle of a span 2L
+under spread current, and as a span 4L under one strong cell at its end,
+so no one-sided segment may be longer than a quarter of a net's strap
+pitch, 2.7 um. The grid stage lists every row end's one-sided length,
+counting a strap only where a via joins it to the row's rails, and the
+remaining one-sided ends (up to about 1 um) get hard placement blockages,
+so that no cell, the port buffers and clock leaf buffers among them,
+stands on them. The finish stage removes those blockages before the fill.
+``make 2l-1100-check-one-sided`` fails a longer segment or any cell other
+than caps, taps and fill in a zone, and its two cases (the east VDD strap
+taken out, a port buffer moved into a zone) fail it. Release 2.0's layout
+fails it too, at 10.7 um on VDD.
+
+Global routing overflowed 189 to 291 tracks on the trial layouts against
+run 24's 108, with no router violation at the end. The grid review (N2)
+found the straps' own share small and the keep-off zones' shift of the
+whole placement the larger part. Run 25 gives the trials.
 
 What has been run
 -----------------

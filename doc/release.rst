@@ -1,6 +1,212 @@
 Aplite-HSE releases
 ===================
 
+Release 3.0
+-----------
+
+Release 3.0 is the 1.1 GHz grade, level ``aplite_hse_2l_1100``: release
+2.0's two-lane block with ``clk_core`` at 0.909 ns, ``hclk`` at 2.0 ns and
+``scan_clk`` at 10 ns, on release 2.0's outline and pins, signed off with
+``signoff/aplite_hse_2l_1100.toml`` against the grade's locked limits.
+The RTL is release 2.0's, unchanged: the pass loop stays one cycle and
+the latency 9 cycles. Run 26 built and signed it off from a clean
+checkout of ``3914af3``; later commits add the sign-off record, the run
+records, the generated reports and these notes, and none changes a file
+that the build reads. Run 25 holds the trial layouts that led to it.
+
+What changed from 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+- Constraints: the grade's functional SDC is release 2.0's with the
+  period, the clk_core port budgets (364, 500 and 410 ps), the one-period
+  bounds (909 ps) and a cut of the clock mux gates' held select arcs.
+  Sign-off's timer took the slow slew of those held inputs into every
+  clk_core arrival (6.7 ps late at SS), which the port budgets saw and the
+  flow did not (design review G9). ``make check-sdc-1100`` holds the file
+  to exactly these changes.
+- Power grid: M5 straps of both nets within about 1 um of the east and
+  west row ends, VSS and VDD straps just east of each macro bank over the
+  banks' rows, and VDD straps beside the centre VSS straps between the
+  macro bands. Hard keep-off zones keep every cell off the remaining
+  one-sided row ends and are removed before the fill. The feed points are
+  release 2.0's (checked by ``make signoff``).
+- Flow: a hold round after the fix stage (``9_hold``, design review G6);
+  the fix stage hangs ``repeat_pass`` and ``s2_first`` on earlier leaves
+  (useful skew on internal registers, listed in the skew schedule); the
+  scan_in buffers are locked after stitching; the fix stage's setup margin
+  is 40 ps, since the SDC cut removes the timers' gap on the port paths;
+  the per-corner port reference and the hold delay on branches of run 24.
+- Bench: the bench of run 24 with a period for each clock, locked again
+  as it stands at ``188e8fd``. No bench fault was found since.
+- Checks: the one-sided rail check with two failing cases, the drop map,
+  the clock-path comparison of the two timers (it fails on run 24's
+  layout), and release 2.0's own checks, views and reports with the
+  grade's SDC, periods and budgets. CI places the grade.
+
+Sign-off of the release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 26 started from a fresh clone of ``3914af3`` with an empty
+``build/``, beside a copy of the locked files, at 8 threads:
+
+- ``make signoff`` (with ``SIGNOFF_RECORD=--record``, which wrote the
+  grade's rows of ``runs/signoff.csv``): SIGNOFF PASS for
+  ``aplite_hse_2l_1100``, 28 passed (lock among them); frozen, antenna,
+  rebuilt, levels, faults and record N/A.
+- The checks after sign-off: 8 of 8 steps passed. The own checks passed
+  every CHECK line: the four-state run on the final netlist, cells, clocks
+  in both modes at SS and FF, the scan trace and the shift simulation
+  through all 16 chains, the spare-cell check and report, the floorplan
+  targets; the small spare, scan and clock cases gave their expected
+  results. The one-sided rail check passed and both of its cases failed as
+  expected. Loop paths, drop map and clock-path comparison ran.
+- Hand-off views (GDS, LEF, Liberty at SS and FF from a session a corner,
+  netlist, SPEF, SDC of both modes at both corners): READBACK PASS at SS
+  and FF, worst difference 0.7 ps (stash output setup at SS) and 0.4 ps
+  at FF; the missing-arc case failed as expected.
+- The release run and the lock: run 26's record gives their verdicts.
+
+Targets and measured results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit or aim
+     - release 3.0 (run 26)
+     - release 2.0 (run 23)
+   * - clk_core setup, SS
+     - no violation; aim +30 ps
+     - +33.7 ps (909 ps)
+     - +36.1 ps (1000 ps)
+   * - hold, SS and FF, both modes
+     - no violation; aim +5 ps at FF
+     - +6.0 ps func FF, +4.5 ps shift FF
+     - +6.1 ps (FF)
+   * - clk_core insertion, SS
+     - 350 ps; aim 320 ps
+     - 288.5 ps worst, 264.2 ps mean
+     - 301.0 ps worst
+   * - clk_core port-register spread, SS and FF
+     - 80 ps; aim 25 ps
+     - 25.5 and 24.3 ps
+     - 26.5 and 16.6 ps
+   * - hold buffers
+     - under 8%; aim 2.5%
+     - 1.05%, 1,803
+     - 1.20%, 2,062
+   * - SLVT cells
+     - at most 25%
+     - 10.6%
+     - 5.2%
+   * - static drop, power (32-byte run)
+     - 2%; aim 1.8%
+     - VDD 1.80%, VSS 1.87% at 112.4 mW
+     - 1.71% at 104.1 mW
+   * - ingress rate, 64-byte and 32-byte records
+     - at least 563 Gb/s (grade), 512 Gb/s (2.0)
+     - 563.3 and 563.3 Gb/s
+     - 512 and 512 Gb/s
+   * - latency, first beat to line
+     - 9 to 11 cycles
+     - 9 cycles
+     - 9 cycles
+   * - synthesized cells, placed cells
+     - ceiling 140,000
+     - 71,084 and 86,891
+     - 70,672 and 85,914
+   * - die
+     - at most 30,052 um2
+     - 30,051.4 um2
+     - 30,051.4 um2
+   * - spare cells
+     - 1 to 3%, neighbours within 30 um
+     - 1,798 in 58 clusters, reach 27.11 um
+     - 1,798 in 58 clusters, reach 27.11 um
+   * - global routing overflow, router violations
+     - no router violation
+     - 271 tracks, none
+     - 130 tracks, none
+   * - hand-off read-back
+     - within 5 ps
+     - 0.7 ps (SS), 0.4 ps (FF)
+     - 0.8 ps
+
+The hold-buffer report, skew schedule and spare-cell report of this layout
+are ``doc/hold_buffers_3.0.txt``, ``doc/skew_schedule_3.0.txt`` and
+``doc/spare_cells_3.0.txt``. Of the 1,803 hold buffers, 1,109 (64%)
+protect the ingress inputs, whose minimum input delay is 0, on the paths
+from the pins into the skid entries; 185 sit at the macro pins of the
+connection table, 129 in the command crossing and the rest on scan links
+and short paths of the window and the back half. The report gives them by
+unit, path class and cell.
+
+Loop paths at SS on run 26's sign-off parasitics (``make
+2l-1100-loop-paths``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack
+   * - tracker update register to update register
+     - +77.3 ps
+   * - into the update registers (from ``s2_first``)
+     - +38.9 ps
+   * - S1-to-S2 gate enable (from ``s2_first``)
+     - +33.7 ps
+   * - lane sequence registers
+     - +128.0 ps
+   * - from the registered bypass select (``s2_bypass``)
+     - +43.5 ps
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- The macro's views are typical only, so paths through the connection
+  table, the drop and the macro pins' offsets are estimates; DRC ran on
+  66 of the die's 330 windows.
+- The four-state run simulates the final netlist without delays, with the
+  locked bench's 1.0 ns clock.
+- The own clock check reports the worst slew at every clock-tree pin at
+  each corner and mode (161.3 ps at the scan clock mux in shift at SS) but
+  holds it to no limit, since the SDC sets none on clock paths; sign-off's
+  electrical and clocks items hold the Liberty limits and the sink slew.
+- No parent level has used the views, and the parent has not confirmed
+  the 500 ps stash budget (design review G8).
+
+What is open
+~~~~~~~~~~~~
+
+- Three aims are missed inside their limits: hold at FF in shift mode
+  (+4.5 ps against 5), the clk_core port spread at SS (25.5 ps against
+  25) and the VSS drop (1.87% against 1.8%, at the clock root buffer,
+  where no second VSS strap was added).
+- Global routing overflows 271 tracks against run 24's 108, most of it
+  from the keep-off zones' shift of the placement; routing ends clean.
+- 234 outputs on the grade's layouts are driven by a lone buffer more than
+  20 um from the pin, which the flow's rule does not cover (design review
+  N7).
+- The RTL changes held in reserve (design review G1 to G5) are not built;
+  none was needed.
+
+Rebuilding the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+Check out the release commit beside the locked files, with ``build/``
+empty, and run::
+
+  make signoff THREADS=8
+  make 2l-1100-reports RUN=26
+  signoff run signoff/aplite_hse_2l_1100.toml --release -j 8 --out build/signoff/release30
+
+``make signoff`` synthesizes the two-lane netlist, lays it out into
+``build/2l_1100/``, checks the feed points, signs it off and runs every
+own check, the hand-off views and their read-back. ``make release-2.0``,
+``make release-1.4`` and ``make release-1.2`` rebuild the earlier
+releases from the same commit.
+
 Release 2.0
 -----------
 
@@ -247,6 +453,9 @@ empty, and run::
 ``build/2l/``, writes the feed points, signs it off and runs the own
 checks. Releases 1.4 and 1.2 are rebuilt from the same commit with ``make
 release-1.4`` and ``make release-1.2``, as the sections below describe.
+Since release 3.0, ``make signoff`` builds the 1.1 GHz grade, and ``make
+release-2.0`` does what the first command above did, with the comparison
+against run 23's checksums.
 
 Release 1.4
 -----------
