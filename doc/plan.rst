@@ -2213,7 +2213,11 @@ fails it too, at 10.7 um on VDD.
 Global routing overflowed 189 to 291 tracks on the trial layouts against
 run 24's 108, with no router violation at the end. The grid review (N2)
 found the straps' own share small and the keep-off zones' shift of the
-whole placement the larger part. Run 25 gives the trials.
+whole placement the larger part. Run 25 gives the trials. Release 3.0's
+layout (run 26) drops 1.80% on VDD and 1.87% on VSS at 112.4 mW, 99th
+percentile 1.40% and 1.38%, with no pin over 2%. The VSS worst is the
+clock root buffer, which has a second VDD strap beside it and no second
+VSS strap, so the 1.8% aim is missed there.
 
 What has been run
 -----------------

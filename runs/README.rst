@@ -286,3 +286,29 @@ Area is standard-cell area in um2, macros excluded.
      - 0 (router)
      - 14,176 (count of the DEF)
      - 87,166
+   * - 25
+     - 7acc9f0, b0daa5f (trials from the tree before them)
+     - the grade's grid trials: M5 straps at one-sided row ends with
+       keep-off zones, centre VDD straps, hold round, scan_in buffers
+       locked, early leaf for repeat_pass, the SDC's clock mux cut; four
+       layouts, two with sign-off power and drop (1.82% / 1.72% and
+       2.03% / 1.74%)
+     - +43.5 (flow, layout 25d)
+     - 0
+     - +6.1 (flow, FF)
+     - 189 to 291 tracks after global routing, none after detailed routing
+     - 0 (router)
+     - 14,076 (flow, 25d)
+     - 85,471 (25d)
+   * - 26
+     - 3914af3 (record a2b86b4)
+     - release 3.0, the 1.1 GHz grade, from a clean checkout: make signoff
+       with the record, every own check, read-back, reports, release run
+       and lock; release 2.0, 1.4 and 1.2 rebuilt beside it; CI rehearsal
+     - +33.7
+     - 0
+     - +4.5 (shift, FF)
+     - 271 tracks after global routing, none after detailed routing
+     - 0
+     - 14,144
+     - 86,891
