@@ -135,7 +135,12 @@ Targets and measured results
 
 The hold-buffer report, skew schedule and spare-cell report of this layout
 are ``doc/hold_buffers_3.0.txt``, ``doc/skew_schedule_3.0.txt`` and
-``doc/spare_cells_3.0.txt``. Of the 1,803 hold buffers, 1,109 (64%)
+``doc/spare_cells_3.0.txt``. The skew schedule lists the macro clock pins
+and the sinks behind cells that the tree builder did not make; the two
+registers that the fix stage hangs on earlier leaves are tree sinks, and
+``doc/early_leaves_3.0.txt`` gives their offsets and slacks
+(``repeat_pass`` -8.6 ps and ``s2_first`` +4.5 ps from the mean at SS).
+Together the two reports list every sink given an offset. Of the 1,803 hold buffers, 1,109 (64%)
 protect the ingress inputs, whose minimum input delay is 0, on the paths
 from the pins into the skid entries; 185 sit at the macro pins of the
 connection table, 129 in the command crossing and the rest on scan links
