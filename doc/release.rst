@@ -64,7 +64,16 @@ Run 26 started from a fresh clone of ``3914af3`` with an empty
   netlist, SPEF, SDC of both modes at both corners): READBACK PASS at SS
   and FF, worst difference 0.7 ps (stash output setup at SS) and 0.4 ps
   at FF; the missing-arc case failed as expected.
-- The release run and the lock: run 26's record gives their verdicts.
+- ``signoff run --release`` at ``a2b86b4`` (the same tree with the grade's
+  sign-off record): SIGNOFF PASS, 29 passed (record among them), release
+  true, nothing unrun. ``signoff lock``: LOCK PASS, 19 locked files equal.
+- CI rehearsal (fresh clone, empty HOME, ``.ci/run``): 18 passed, 0
+  failed, 1,024 s beside two sign-off runs; it places the grade.
+- ``make release-1.4`` (clone of ``3914af3``): release 1.3 SIGNOFF PASS
+  (29 passed), release 1.4 SIGNOFF PASS (30 passed), 169 own CHECK lines
+  passed with the M2 mask case failing as expected, and both DEFs and
+  both GDS equal run 19's by checksum. Later commits change only the
+  grade's make targets and reports, which it does not run.
 
 Targets and measured results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
