@@ -131,8 +131,8 @@ Targets and measured results
      - 30,051.4 um2
    * - spare cells
      - 1 to 3%, neighbours within 30 um
-     - 1,798 in 58 clusters, reach 27.11 um
-     - 1,798 in 58 clusters, reach 27.11 um
+     - 1.49%, 58 clusters, reach 27.11 um
+     - 1.58%, 58 clusters, reach 27.11 um
    * - global routing overflow, router violations
      - no router violation
      - 271 tracks, none
