@@ -69,6 +69,9 @@ Run 26 started from a fresh clone of ``3914af3`` with an empty
   true, nothing unrun. ``signoff lock``: LOCK PASS, 19 locked files equal.
 - CI rehearsal (fresh clone, empty HOME, ``.ci/run``): 18 passed, 0
   failed, 1,024 s beside two sign-off runs; it places the grade.
+- ``make release-2.0``: SIGNOFF PASS for ``aplite_hse_2l`` (29 passed),
+  83 CHECK lines passed with the 19 small cases as expected, and DEF and
+  GDS equal run 23's by checksum.
 - ``make release-1.4`` (clone of ``3914af3``): release 1.3 SIGNOFF PASS
   (29 passed), release 1.4 SIGNOFF PASS (30 passed), 169 own CHECK lines
   passed with the M2 mask case failing as expected, and both DEFs and
