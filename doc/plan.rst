@@ -1813,6 +1813,9 @@ setup paths, where the reference decides the slack.
    * - the grade (run 24)
      - +0.2 to +0.6 ps
      - +7.4 to +7.8 ps
+   * - the grade (run 26, held select arcs cut)
+     - +4.1 to +4.5 ps
+     - -0.8 to -0.3 ps
 
 The rule is now sign-off's, and the two timers pick registers within
 1.05 ps of each other in sign-off's late arrival, but the gap on the input
@@ -1821,6 +1824,10 @@ per-corner rule halves it; on the grade's it is larger than with the
 shared rule, whose single register happened to sit later. Output paths
 read 11 to 23 ps worse in the flow than at sign-off with either rule.
 That gap is on the flow's side of caution and costs only repair effort.
+With the clock mux's held select arcs cut (Fix stage and hold below), the
+per-corner rule reads the ingress inputs within 0.8 ps of sign-off on
+release 3.0's layout, on the side of caution (``make
+2l-1100-port-reference``, run 26).
 
 Hold delay
 ~~~~~~~~~~
