@@ -9,10 +9,12 @@ Release 3.0 is the 1.1 GHz grade, level ``aplite_hse_2l_1100``: release
 ``scan_clk`` at 10 ns, on release 2.0's outline and pins, signed off with
 ``signoff/aplite_hse_2l_1100.toml`` against the grade's locked limits.
 The RTL is release 2.0's, unchanged: the pass loop stays one cycle and
-the latency 9 cycles. Run 26 built and signed it off from a clean
-checkout of ``3914af3``; later commits add the sign-off record, the run
-records, the generated reports and these notes, and none changes a file
-that the build reads. Run 25 holds the trial layouts that led to it.
+the latency 9 cycles. It is commit ``a2b86b4``: run 26 built and signed
+it off from a clean checkout of ``3914af3``, to which ``a2b86b4`` adds the
+grade's sign-off record, and passed the release run there. Later commits
+add the run records, the generated reports, an early-leaf report target
+and these notes, and none changes a file that synthesis, layout or
+sign-off reads. Run 25 holds the trial layouts that led to it.
 
 What changed from 2.0
 ~~~~~~~~~~~~~~~~~~~~~
