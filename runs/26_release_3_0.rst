@@ -104,6 +104,9 @@ Drop
    * - global route overflow
      - 108 tracks
      - 271 tracks
+   * - global routing cells over capacity, before and after its repair
+     - 101 and 44
+     - 223 and 270
    * - router violations
      - 0
      - 0
@@ -111,6 +114,14 @@ Drop
 The VSS worst pin is the clock root buffer, which got a second VDD strap
 beside it but no second VSS strap; the 1.8% aim is missed there by 0.07
 points.
+
+.. image:: 26_congestion.png
+   :width: 500
+
+The congested cells lie where run 24's did, in the tracker and window
+logic west of 70 um between y = 40 and 80 um, and more of them; the
+grid review (N2) put most of the rise on the keep-off zones' shift of
+the placement. Detailed routing ended with no violation.
 
 Clock paths and port reference
 ------------------------------
