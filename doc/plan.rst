@@ -2144,9 +2144,14 @@ root, about 186 ps before the registers, and its enable is launched by
 ``repeat_pass`` alone. In layout 25c ``repeat_pass`` sat 40 ps after the
 mean and the enable met setup by 27.7 ps, while ``repeat_pass``'s own
 input kept 89.7 ps. The grade hangs it on a leaf no later than the mean,
-within 60 um, which gave +41.2 ps on that layout. The move is useful
-skew on an internal register, which the requirements allow; port
-registers keep their own rule.
+within 60 um, which gave +41.2 ps on that layout. In the first clean
+build the enable was launched by ``s2_first``, one of the gate's own
+registers, 16.5 ps after the mean (+21.0 ps in the flow, +24.1 ps at
+sign-off), so ``s2_first`` goes to a leaf of its gate no more than 5 ps
+after the mean, within 80 um: +33.7 ps at sign-off in run 26. These moves
+are useful skew on internal registers, which the requirements allow;
+port registers keep their own rule, and the early-leaf report gives the
+two registers' offsets and slacks.
 
 The two timers' gap on the input paths (6 to 8 ps on the ingress inputs
 in run 24) was not the choice of reference register. Both timers give
