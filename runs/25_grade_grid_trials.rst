@@ -5,9 +5,10 @@ Run 24's layout of the 1.1 GHz grade dropped 2.08% (VDD) and 2.20% (VSS)
 at row ends fed from one side. This run built four layouts of the grade
 with M5 straps added at those ends, each from the same synthesis as run
 24, in the working checkout at 8 threads, and judged each by sign-off's
-power and drop where it was worth it. The settings of the four layouts
-are committed in 7acc9f0 and b0daa5f; layouts 25a to 25c were built from
-the working tree before those commits, with the differences listed below.
+power and drop where it was worth it. All four were built from the
+working tree before the commits that hold their settings (7acc9f0 and
+b0daa5f), with the differences listed below; 25d lacks only b0daa5f's
+via copy at the segments' end rows, which the design review found (N3).
 Run 26 is the release build from a clean checkout.
 
 Layouts
