@@ -79,6 +79,10 @@ Run 26 started from a fresh clone of ``3914af3`` with an empty
   passed with the M2 mask case failing as expected, and both DEFs and
   both GDS equal run 19's by checksum. Later commits change only the
   grade's make targets and reports, which it does not run.
+- ``make release-1.2`` (clone of ``f1fc8f7``): release 1.1 SIGNOFF PASS
+  (29 passed) and release 1.2's ECO SIGNOFF PASS (30 passed), 131
+  own-check lines passed and the tap-move case failed as expected; the
+  ECO's last step ran a second time after the disk filled (run 26).
 
 Targets and measured results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -172,7 +172,9 @@ Rebuilds, each in a clone of its own at 8 threads:
   (29 passed), release 1.4 SIGNOFF PASS (30 passed), 169 CHECK lines
   passed, the M2 mask case failed as expected, all four checksums equal
   run 19's.
-- ``make release-1.2`` (clone of ``f1fc8f7``): see the last lines of this record.
+- ``make release-1.2`` (clone of ``f1fc8f7``): release 1.1 SIGNOFF PASS
+  (29 passed), release 1.2's ECO SIGNOFF PASS (30 passed), 131 own CHECK
+  lines passed and the tap-move case failed as expected (see below).
 - CI rehearsal (fresh clone of ``3e25138``, empty HOME, ``.ci/run``): 18
   passed, 0 failed in 1,024 s, beside two sign-off runs.
 
@@ -183,6 +185,12 @@ run.
 Release 1.2's rebuild
 ---------------------
 
-Started after release 1.4's, it had signed off release 1.1's layout's
-first items when this record was first committed; its verdict follows
-here once it ends.
+``make release-1.2`` built and signed off release 1.1 (SIGNOFF PASS, 29
+passed, 65 own CHECK lines passed), then stopped in the ECO's first stage
+when the machine's disk filled with the clones of this session (``Cannot
+write DEF file build/eco/layout/1_patch.def: No space left on device``).
+After the old clones were removed, the stage's database was deleted and
+the recipe's last step, ``make eco-signoff SPARES=0``, ran again in the
+same clone: SIGNOFF PASS for release 1.2's ECO (30 passed), 66 own CHECK
+lines passed, and the tap-move case failed as expected. The 131 lines
+equal the earlier rebuilds' count.
