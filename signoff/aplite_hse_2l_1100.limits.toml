@@ -36,10 +36,12 @@ name = ["*"]
 uncertainty_ns = [0.008, 0.030]
 
 # PORT BUDGETS
-# The clk_core streams keep the share of the cycle that the 1.0 GHz
-# budgets give the neighbours (40%, 45% and 55% of the period), rounded up
-# to the picosecond against this block. AHB-Lite stays on the 500 MHz
-# fabric clock and keeps its 0.9 ns.
+# Ingress and payload keep the share of the cycle that the 1.0 GHz
+# budgets give the neighbours (40% and 45% of the period), rounded up to
+# the picosecond against this block. The stash budget is wire flight
+# across the die half, which does not shrink with the clock, so it keeps
+# the requirements' 0.55 ns. AHB-Lite stays on the 500 MHz fabric clock
+# and keeps its 0.9 ns.
 [[timing.port]]
 name = ["ing_*"]
 modes = ["func"]
@@ -55,8 +57,8 @@ output_ns = [0.0, 0.410]
 [[timing.port]]
 name = ["stash_*"]
 modes = ["func"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = ["ahb_*"]
