@@ -36,10 +36,11 @@ set_input_delay 2000 -clock scan_clk -max [get_ports {scan_mode scan_en}]
 set_input_delay 0 -clock scan_clk -min [get_ports {scan_mode scan_en}]
 
 # RESETS
-# scan_mode holds both synchronizers, so rst_core_n still reaches only the ready gate of the ingress port.
-# It carries no input delay and is held to one scan_clk period from the port, without a hold check.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_core_n]
-set_false_path -hold -from [get_ports rst_core_n]
+# scan_mode holds both synchronizers, so the resets still reach only the reset terms of the handshake outputs:
+# rst_core_n gates ing_tready, stash_tvalid and pay_tvalid, and hresetn forces ahb_hreadyout and ahb_hresp.
+# They carry no input delay and are held to one scan_clk period from the port, without a hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n hresetn}]
+set_false_path -hold -from [get_ports {rst_core_n hresetn}]
 
 # DERATES
 set_timing_derate -early 0.95

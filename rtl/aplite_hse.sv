@@ -147,6 +147,9 @@ module aplite_hse #(
     .cmd_entry_valid (cmd_entry_valid)
   );
 
+  logic                                       back_stash_tvalid;
+  logic                                       back_pay_tvalid;
+
   hse_back #(
     .RECORD_LANES (RECORD_LANES)
   ) u_back (
@@ -161,12 +164,12 @@ module aplite_hse #(
     .parse_loaded    (parse_loaded),
     .pipe_en         (pipe_en),
     .key_split_count (key_split_count),
-    .stash_tvalid    (stash_tvalid),
+    .stash_tvalid    (back_stash_tvalid),
     .stash_tready    (stash_tready),
     .stash_tdata     (stash_tdata),
     .stash_tkeep     (stash_tkeep),
     .stash_tuser     (stash_tuser),
-    .pay_tvalid      (pay_tvalid),
+    .pay_tvalid      (back_pay_tvalid),
     .pay_tready      (pay_tready),
     .pay_tdata       (pay_tdata),
     .pay_tkeep       (pay_tkeep),
@@ -175,6 +178,12 @@ module aplite_hse #(
     .pay_offset      (pay_offset),
     .pay_unparsed    (pay_unparsed)
   );
+
+  // Both valids are held low by the raw core reset, as ing_tready is, so no
+  // line or beat is offered at the edge where a core reset begins or, from
+  // the flops' start state, at the first edge of a power-up reset.
+  assign stash_tvalid = back_stash_tvalid && rst_core_n;
+  assign pay_tvalid   = back_pay_tvalid && rst_core_n;
 
   // COUNTERS
   assign count_inc[hse_pkg::CNT_KEY_SPLIT] = key_split_count;
@@ -210,6 +219,9 @@ module aplite_hse #(
   logic                                       snapshot_valid;
   logic [hse_pkg::COUNTERS-1:0][47:0]         snapshot_copy;
 
+  logic                                       regs_hreadyout;
+  logic                                       regs_hresp;
+
   hse_regs #(
     .RECORD_LANES (RECORD_LANES)
   ) u_regs (
@@ -222,8 +234,8 @@ module aplite_hse #(
     .ahb_hwrite       (ahb_hwrite),
     .ahb_hwdata       (ahb_hwdata),
     .ahb_hready       (ahb_hready),
-    .ahb_hreadyout    (ahb_hreadyout),
-    .ahb_hresp        (ahb_hresp),
+    .ahb_hreadyout    (regs_hreadyout),
+    .ahb_hresp        (regs_hresp),
     .ahb_hrdata       (ahb_hrdata),
     .reg_cmd_start    (reg_cmd_start),
     .reg_cmd_op       (reg_cmd_op),
@@ -241,6 +253,11 @@ module aplite_hse #(
     .snapshot_valid   (snapshot_valid),
     .snapshot_copy    (snapshot_copy)
   );
+
+  // While hresetn is low the slave is ready with an OKAY response from the
+  // first hclk edge, whatever the response flops hold.
+  assign ahb_hreadyout = regs_hreadyout || !hresetn;
+  assign ahb_hresp     = regs_hresp && hresetn;
 
   hse_cmd_cdc u_cmd_cdc (
     .hclk             (reg_clk),

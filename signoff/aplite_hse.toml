@@ -35,7 +35,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 scheme = "other"
 from = ["rst_core_n"]
 to = ["u_front.u_ingress.*"]
-reason = "the raw core reset gates ing_tready and the ingress push, and the enables of the ingress clock gates, so no beat is taken at the edge where a reset begins; the domain then stays in reset for at least 16 cycles, which clears a metastable capture"
+reason = "the raw core reset gates the ingress push and, at the ports, ing_tready, stash_tvalid and pay_tvalid, and the enables of the ingress clock gates, so no beat is taken or offered at the edge where a reset begins; the domain then stays in reset for at least 16 cycles, which clears a metastable capture"
 
 [[crossing]]
 scheme = "reset"
@@ -47,7 +47,7 @@ reason = "the core reset asserts asynchronously and releases through its own syn
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_infra.u_reg_reset_sync.stage1", "u_infra.u_reg_reset_sync.stage2"]
-reason = "the register reset asserts asynchronously and releases through its own synchronizer"
+reason = "the register reset asserts asynchronously and releases through its own synchronizer; the raw hresetn also holds ahb_hreadyout high and ahb_hresp low at the ports"
 
 [[crossing]]
 scheme = "synchroniser"
