@@ -1,9 +1,9 @@
 # Functional mode of the 1.1 GHz grade (level aplite_hse_2l_1100). This is the
-# functional SDC of release 2.0 with the grade's clk_core period (909 ps), the
-# clk_core port budgets of the grade (ingress 364 ps, payload 410 ps, stash
-# 500 ps) and the bounds that are one clk_core period (the core reset and both
-# crossing directions, 909 ps), and the held select arcs of the clock mux
-# gates cut. hclk, the AHB budgets, the scan port budgets (200 ps on
+# functional SDC of release 2.0 with the grade's clk_core period (909 ps),
+# the ingress and payload budgets of the grade (364 and 410 ps; the stash
+# port keeps the requirements' 550 ps), the bounds that are one clk_core
+# period (the core reset and both crossing directions, 909 ps), and the held
+# select arcs of the clock mux gates cut. hclk, the AHB budgets, the scan port budgets (200 ps on
 # clk_core, at least the 20% of the period that the specification asks) and
 # everything else are unchanged; make check-sdc-1100 holds the two files to
 # exactly these differences.
@@ -45,9 +45,9 @@ set_output_delay {*}$outside_core -min 0 [get_ports ing_tready]
 
 # STASH
 set stash_outputs [get_ports -filter {direction == output} stash_*]
-set_input_delay {*}$outside_core -max 500 [get_ports stash_tready]
+set_input_delay {*}$outside_core -max 550 [get_ports stash_tready]
 set_input_delay {*}$outside_core -min 0 [get_ports stash_tready]
-set_output_delay {*}$outside_core -max 500 $stash_outputs
+set_output_delay {*}$outside_core -max 550 $stash_outputs
 set_output_delay {*}$outside_core -min 0 $stash_outputs
 
 # PAYLOAD
@@ -86,7 +86,10 @@ set_output_delay {*}$outside_hclk -min 0 -add_delay $scan_outputs
 
 # RESETS
 # rst_core_n and hresetn assert asynchronously into the synchronizers of their own domains and carry no
-# input delay. Each is held to one period of its domain from the port, and removal is left to the synchronizers.
+# input delay. Each also holds its port's handshake outputs at their reset levels: rst_core_n gates ing_tready,
+# stash_tvalid and pay_tvalid, and hresetn forces ahb_hreadyout high and ahb_hresp low. Each is held to one
+# period of its domain from the port, to a register or, less the output's budget, to an output, and removal is
+# left to the synchronizers.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports {rst_core_n hresetn}]
