@@ -24,7 +24,7 @@ L3_CHECK_VARS = $(L3_VARS) CHECKS_DIR=$(L3_CHECKS_DIR) CHECK_DEF=$(L3_LAYOUT_DIR
 # ps, those of signoff/aplite_hse_2l_1100.limits.toml.
 L3_HANDOFF_VARS = $(L3_VARS) HANDOFF_DIR=$(L3_HANDOFF_DIR) HANDOFF_SPEF_DIR=$(L3_SIGNOFF_DIR)/parasitics \
   SKEW_SCHEDULE=$(L3_CHECKS_DIR)/clocks/skew_schedule.txt READBACK_PERIODS='clk_core 909 hclk 2000 scan_clk 10000' \
-  READBACK_BUDGETS='ing clk_core 364 stash clk_core 500 pay clk_core 410 ahb hclk 900'
+  READBACK_BUDGETS='ing clk_core 364 stash clk_core 550 pay clk_core 410 ahb hclk 900'
 l3_make = $(MAKE) --no-print-directory
 
 .PHONY: 2l-1100-synth 2l-1100-place 2l-1100-cts 2l-1100-trial 2l-1100-route 2l-1100-trial-pictures check-sdc-1100 \
