@@ -1,14 +1,16 @@
 Aplite-HSE integration notes
 ============================
 
-Aplite-HSE is delivered to the DPU top level as one hard block, 132.73 um
-wide and 198.72 um tall (26,376 um2), with a core of 128.41 um by 194.40
-um. It is built with one record lane.
-Ingress enters on the west edge, stash and payload leave on the east edge,
-and the register port, clocks, resets and scan ports are on the south
-edge. The ports, registers, framing and commands are specified in the
-Aplite-HSE interface. These notes give what the top level and the
-neighbouring blocks must provide, and what they receive.
+Aplite-HSE is delivered to the DPU top level as one hard block. Releases
+3.0 and 2.0 are built with two record lanes, on a die 141.97 um wide and
+211.68 um tall (30,051 um2) with a core of 137.65 um by 207.36 um. The
+one-lane releases 1.0 to 1.4 are 132.73 um wide and 198.72 um tall
+(26,376 um2), with a core of 128.41 um by 194.40 um. Ingress enters on
+the west edge, stash and payload leave on the east edge, and the register
+port, clocks, resets and scan ports are on the south edge. The ports,
+registers, framing and commands are specified in the Aplite-HSE
+interface. These notes give what the top level and the neighbouring
+blocks must provide, and what they receive.
 
 Ports and budgets
 -----------------
@@ -137,8 +139,8 @@ section Ingress, describes:
 * segments not interleaved
 * each beat full except the last, whose keep bits are contiguous from
   bit 0, and ``ceil(ing_len / 64)`` beats in the segment
-* ``ing_tfirst`` set on the first beat of each segment and ``ing_tlast``
-  on the last
+* ``ing_tfirst`` set on the first beat of a segment only, and
+  ``ing_tlast`` on the last
 * ``ing_tvalid`` and the beat held until it is taken
 
 Retransmitted, reordered and overlapping segments are expected and
@@ -152,17 +154,25 @@ the recovery sequence below needs.
 Back-pressure
 -------------
 
-``ing_tready`` can fall at any edge. It falls when back-pressure from
-either output has filled the two-entry ingress skid, while the core domain
-is in reset, for each extra pass of a beat with more record starts than
-the lane takes, and from the cycle after a segment end while a command is
-pending. The block is built with one record lane, so records shorter than
-64 bytes cost extra passes: a beat of 32-byte records takes two passes and
-one of 16-byte records four. A sender whose records are mostly that short
-sees the rate fall to a half or a quarter of line rate over those beats,
-and the 11-cycle latency bound does not apply to them. Back-pressure on either output
-holds both, so a slow stash port also holds the payload stream. Lines and
-payload beats are never lost or repeated outside a core reset.
+``ing_tready`` can fall at any edge. It is low while the core domain is
+in reset and from the cycle after a segment end while a command is
+pending, and it falls when a held pipeline has filled the two-beat ingress
+register. A beat with more record starts than the lanes take passes the
+tracker again for each further start. Each extra pass holds the pipeline
+for one cycle, and ``ing_tready`` falls once the two-beat ingress register
+is full.
+
+At one record lane (releases 1.0 to 1.4) records shorter than 64 bytes
+cost extra passes: a beat of 32-byte records takes two passes and one of
+16-byte records four. At two lanes (releases 2.0 and 3.0) records shorter
+than 32 bytes do, and a beat of 16-byte records takes two passes. A sender
+whose records are mostly that short sees the rate fall to a half or, at
+one lane, a quarter of line rate over those beats, and the 11-cycle
+latency bound does not apply to them.
+
+A stalled output holds the other once the line buffer or the payload
+slice behind it is full. Lines and payload beats are never lost or
+repeated outside a core reset.
 
 Stash lines
 -----------
@@ -205,9 +215,14 @@ therefore use this sequence:
 
 After a core reset each connection must be set up again with INIT, which
 takes CMD_SEQ as a record boundary. For a connection in the middle of its
-stream, close the window, INIT at the next sequence the TCP engine
-expects, and if that is not a boundary, RESYNC at the next one before the
-window is reopened.
+stream, close the window and INIT at the first record boundary at or after
+the next sequence the TCP engine expects. A segment that straddles that
+boundary puts the connection in resync, and the sequence above recovers
+it. Where the next expected sequence is header byte 1, 2 or 3 of a
+record, that record's length has not all arrived and the boundary is not
+known. The serving core then leaves the connection without INIT, reopens
+the window until the length has been placed (the segments of a connection
+that is not valid are placed unparsed), and repeats this step.
 
 Resets
 ------
@@ -243,17 +258,20 @@ receivers must accept that.
 Clocks
 ------
 
-``clk_core`` runs at 1.0 GHz and ``hclk`` at 500 MHz, asynchronous to it.
-``scan_clk`` at 100 MHz is used in shift mode only. All three pins are on
-the south edge, just east of the bank 1 macro row.
+``clk_core`` runs at 1.0 GHz, or at 1.1 GHz in release 3.0, and ``hclk``
+at 500 MHz, asynchronous to it. ``scan_clk`` at 100 MHz is used in shift
+mode only. All three pins are on the south edge, just east of the bank 1
+macro row.
 
 The insertion delay from the ``clk_core`` or ``hclk`` pin to any sink is at
 most 350 ps at SS, and the block's port registers lie within 80 ps of each
 other. The top-level tree delivers ``clk_core`` to this block and to both
 neighbours at one latency, so the top must balance its tree to the block's
-mean arrival. Useful skew inside the block is applied only to the macro
-clock pins and stays within the cap. The figures of the released layout
-(run 08, sign-off parasitics, late arrivals with the 5% derate) are:
+mean arrival. Useful skew inside the block stays within the cap. It is
+applied to the macro clock pins, and in release 3.0 also to two internal
+registers (below). Release 3.0's arrivals are given in the section on
+the 1.1 GHz grade above. The figures of the one-lane layout of run 08
+(sign-off parasitics, late arrivals with the 5% derate) are:
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +299,9 @@ The skew schedule report, kept with these notes as a generated file and
 in the hand-off folder, lists the 16 macro clock pins with their offsets
 and the slack on both sides at SS and FF, the tree's own spread about the
 mean, and the hold-buffer share. wclk sits at the mean and rclk one tree
-level early. No flop carries an offset.
+level early. Up to release 2.0 no flop carries an offset. Release 3.0
+hangs ``repeat_pass`` and ``s2_first`` on earlier leaves, and its
+early-leaf report gives their offsets and slacks.
 
 Scan
 ----

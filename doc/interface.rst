@@ -9,15 +9,17 @@ offset, on the payload stream. This page gives what is seen at the ports
 and registers, fully enough to build a testbench from. The plan gives the
 pipeline and the physical design.
 
-This page describes release 1.4. Earlier releases differ only in the
-register port, as the register map and the counter table say. Releases
-1.2 and 1.3 read ID revision 2 and STATUS bit 4 (ERROR_SEEN) as zero.
-Releases 1.0 and 1.1 also read ID revision 1 and lack counter 9
-(KEY_SPLIT).
+This page describes releases 1.4, 2.0 and 3.0. Releases 1.0 to 1.4 are
+built with one record lane, and releases 2.0 and 3.0 with two. Releases
+before 1.4 differ only in the register port, as the register map and the
+counter table say. Releases 1.2 and 1.3 read ID revision 2 and STATUS bit 4
+(ERROR_SEEN) as zero. Releases 1.0 and 1.1 also read ID revision 1 and
+lack counter 9 (KEY_SPLIT).
 
-All data ports are on ``clk_core`` (1.0 GHz). The register port is on
-``hclk`` (500 MHz), asynchronous to ``clk_core``. Byte *i* of a bus is bits
-``[8i+7:8i]``, and byte 0 comes first in the stream.
+All data ports are on ``clk_core``, at 1.0 GHz up to release 2.0 and at
+1.1 GHz in release 3.0. The register port is on ``hclk`` (500 MHz),
+asynchronous to ``clk_core``. Byte *i* of a bus is bits ``[8i+7:8i]``,
+and byte 0 comes first in the stream.
 
 Ports
 -----
@@ -179,9 +181,10 @@ Ingress
 
 A segment is one or more beats with constant ``ing_conn``, ``ing_seq`` and
 ``ing_len``. Its first beat has ``ing_tfirst`` set and its last beat
-``ing_tlast``; a one-beat segment has both. ``ing_len`` is 1 to 65,535, the
-segment has ``ceil(ing_len / 64)`` beats, every beat but the last is full,
-and the last one's keep bits are contiguous from bit 0. Segments are not
+``ing_tlast``; a one-beat segment has both. ``ing_tfirst`` is set on the
+first beat of a segment only. ``ing_len`` is 1 to 65,535, the segment has
+``ceil(ing_len / 64)`` beats, every beat but the last is full, and the
+last one's keep bits are contiguous from bit 0. Segments are not
 interleaved. The engine relies on these rules and does not check them,
 except for the first-beat flag below.
 
@@ -241,6 +244,9 @@ expected sequence X, the segment is:
    * - overlapping
      - S behind X and E ahead of X
      - placed, unparsed; enters resync
+
+The rows are tried in order, and a segment takes the outcome and the
+counter of the first row that matches.
 
 Out-of-order range. A connection holds one range [R0, R1) of bytes placed
 ahead of X. An ahead segment with no range makes [S, E) the range. One that
@@ -309,7 +315,7 @@ Stash lines
 A line can carry several flags. A malformed record whose header was held
 split has both HEADER_SPLIT and MALFORMED, and a header held split can be
 followed by a key that runs past the end of the completing segment
-(HEADER_SPLIT and KEY_SPLIT).
+(HEADER_SPLIT and KEY_SPLIT). A malformed line never carries KEY_SPLIT.
 
 A notice line has flag NOTICE, the connection, the sequence field as
 given above, and zero in every other byte. Its target in ``stash_tuser``
@@ -340,13 +346,14 @@ Throughput and latency
 
 With both outputs ready, one ingress beat is taken every cycle as long as
 no beat holds more record starts than ``RECORD_LANES`` can take in one
-pass. The block is built with one lane, so this holds for records of 64
-bytes and longer, in any mix of segment sizes, including the line for a
-header held split, as long as no in-order segment ends inside the
+pass. That holds for records of 64 bytes and longer at one lane
+(releases 1.0 to 1.4) and for records of 32 bytes and longer at two
+(releases 2.0 and 3.0), in any mix of segment sizes, including the line
+for a header held split, as long as no in-order segment ends inside the
 out-of-order range (such a join takes one more pass). A beat with more
-record starts passes the tracker again for each further start, and
-``ing_tready`` falls for each extra pass. A build with two lanes holds one
-beat a cycle for records of 32 bytes and longer.
+record starts passes the tracker again for each further start. Each extra pass holds the
+pipeline for one cycle, and ``ing_tready`` falls once the two-beat ingress
+register is full.
 
 A record's line leaves the stash port at most 11 cycles after the edge at
 which the beat holding its header byte 0 was taken (for a header held
@@ -373,15 +380,17 @@ longer than at one lane, and the bound holds at two lanes with the same
 window. Lines already inside the block when a ready falls are not
 covered, and leave late by up to the length of the stall.
 
-Records shorter than 64 bytes make extra passes at one lane, so
-``ing_tready`` falls and the bound does not apply to them. On the RTL,
-32-byte records in 1448-byte segments offered at line rate are taken at
-260 Gb/s and leave their lines at most 12 cycles after their beats, and a
-mix of records of 16 to 300 bytes at most 15 cycles after. The Aplite-HSE
-verification document gives the runs that measured these figures.
+Records shorter than 64 bytes at one lane, and shorter than 32 bytes at
+two, make extra passes, and the bound does not apply to them. On the RTL
+at one lane and 1.0 GHz, 32-byte records in 1448-byte segments offered
+at line rate are taken at 260 Gb/s and leave their lines at most 12
+cycles after their beats, and a mix of records of 16 to 300 bytes at
+most 15 cycles after. The Aplite-HSE verification document gives the
+runs that measured these figures.
 
-Back-pressure on either output holds both. Lines and payload beats are
-never lost or repeated.
+A stalled output holds the other once the line buffer or the payload
+slice behind it is full. Lines and payload beats are never lost or
+repeated.
 
 Connection entry
 ----------------
@@ -427,6 +436,8 @@ address reads zero; writes to it and to read-only registers
 are ignored with an OKAY response. ``ahb_hburst`` and ``ahb_hprot`` are not
 read. Address and control are read only with ``ahb_hsel`` and
 ``ahb_hready`` high, and ``ahb_hwdata`` only in the data phase of a write.
+A read right behind a write to the same register returns the written
+value.
 
 .. list-table::
    :header-rows: 1
@@ -438,11 +449,11 @@ read. Address and control are read only with ``ahb_hsel`` and
    * - 0x000
      - ID
      - RO
-     - 0x4853_4503 (revision 3, release 1.4); releases 1.2 and 1.3 read 0x4853_4502, releases 1.0 and 1.1 read 0x4853_4501
+     - 0x4853_4503 (revision 3, releases 1.4, 2.0 and 3.0); releases 1.2 and 1.3 read 0x4853_4502, releases 1.0 and 1.1 read 0x4853_4501
    * - 0x004
      - CONFIG
      - RO
-     - [1:0] RECORD_LANES
+     - [1:0] RECORD_LANES (1 in releases 1.0 to 1.4, 2 in releases 2.0 and 3.0)
    * - 0x008
      - CONTROL
      - WO
@@ -450,7 +461,7 @@ read. Address and control are read only with ``ahb_hsel`` and
    * - 0x00C
      - STATUS
      - RO, bit 4 W1C
-     - bit 0 core domain in reset, bit 1 command busy, bit 2 snapshot busy, bit 3 snapshot valid, bit 4 ERROR_SEEN (release 1.4)
+     - bit 0 core domain in reset, bit 1 command busy, bit 2 snapshot busy, bit 3 snapshot valid, bit 4 ERROR_SEEN (release 1.4 and later)
    * - 0x010
      - CMD_CONN
      - RW
@@ -519,6 +530,13 @@ A write to CMD_OP starts a command with the current CMD_CONN, CMD_SEQ and
 CMD_TARGET. It gets an ERROR response, and starts nothing, while the core
 domain is in reset or while a command is busy. CMD_CONN, CMD_SEQ and
 CMD_TARGET writes while busy are ignored.
+
+Command busy is set at the edge that ends the accepted CMD_OP write's data
+phase, and snapshot busy at the edge that ends the data phase of a CONTROL
+write that starts a snapshot. A read right behind either write shows busy.
+A CMD_OP write right behind an accepted CMD_OP write, and a CONTROL write
+right behind one that starts a snapshot, get ERROR, and CMD_CONN, CMD_SEQ
+and CMD_TARGET writes right behind an accepted CMD_OP write are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -611,7 +629,9 @@ valid. All ten are copied at one clk_core edge, fixed by the write as
 follows. Edge 0 is the last rising edge of clk_core before the hclk rising
 edge that ends the write's data phase. SEGMENTS and DISCARDED then hold
 every first beat and every discarded beat taken at edge 0 or earlier, and
-none taken later. The other eight counters, RECORDS and KEY_SPLIT among
+none taken later. While the pipeline is held (by an output, an extra pass
+or a pending command), up to two of those beats can still wait in the
+ingress register, and they are counted when they leave it. The other eight counters, RECORDS and KEY_SPLIT among
 them, count two stages further on, so while beats arrive back to back and
 both outputs are ready, they hold
 the events of the beats taken at edge -2 or earlier, and none of later
@@ -624,16 +644,19 @@ line in one of the two and not the other.
 
 A write to CONTROL gets an ERROR response while the core domain is in
 reset or a snapshot is busy, whatever its data. A core reset during a
-snapshot ends it with snapshot valid clear. COUNT\ *n* reads zero while
-snapshot valid is clear.
+snapshot ends it with snapshot valid clear. A core reset with no snapshot
+busy leaves snapshot valid and the copy as they are. Starting a snapshot
+clears snapshot valid. COUNT\ *n* reads zero while snapshot valid is
+clear.
 
 Resets
 ------
 
 ``rst_core_n`` and ``hresetn`` each assert asynchronously and release
 through a synchronizer in their own domain. Each must be held low for at
-least 16 ns (16 clk_core cycles and 8 hclk cycles), which covers the
-synchronizers and both ends of every handshake between the clocks.
+least 16 ns (16 clk_core cycles at 1.0 GHz and 8 hclk cycles), which
+covers the synchronizers and both ends of every handshake between the
+clocks.
 
 A core reset alone clears the data path, the output streams (``stash_tvalid``
 and ``pay_tvalid`` low), every connection's valid bit and the counters. The

@@ -16,9 +16,9 @@ The block is one flat level in ASAP7 and closes at 1.0 GHz at SS (0.63 V,
 parameter ``RECORD_LANES`` sets how many record boundaries one pass of the
 tracker resolves. Two lanes hold line rate for records of 32 bytes and
 longer, one lane for records of 64 bytes and longer. Trial synthesis gave
-69,696 cells with two lanes and 58,934 with one, so the block is built
-with one lane, the nearer of the two to the planned size. Two lanes stay
-a legal build of the same RTL.
+69,696 cells with two lanes and 58,934 with one, so releases 1.0 to 1.4
+are built with one lane, the nearer of the two to the planned size.
+Releases 2.0 and 3.0 are the two-lane build of the same RTL.
 
 Pipeline
 --------
@@ -93,7 +93,8 @@ split record or one notice. A beat with more passes through S2 again. The
 decision to repeat is the loop's own output, and it stops the S1-to-S2
 register through one clock gate, so the gate's enable path is timed
 inside the loop's cycle. The payload beat leaves on the first pass only.
-While a beat repeats, ``ing_tready`` falls for one cycle per extra pass.
+Each extra pass holds the pipeline for one cycle, and ``ing_tready`` falls
+once the two-beat ingress register is full.
 
 With one lane a 64-byte beat of records of 64 bytes and longer has at
 most one start, and the line of a header completed from the entry rides
@@ -109,7 +110,8 @@ pass.
 Back-pressure and stage clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Back-pressure on either output holds S1 to S6 together. ``hse_stash_build``
+A stalled output holds S1 to S6 once the line buffer or the payload slice
+behind it is full. ``hse_stash_build``
 drives one registered enable, ``pipe_en``, which is low early enough that
 nothing in flight from S1 to S5 can overflow the line buffer or the
 payload slice. The enable drives stage clock gates (``hse_clock_gate``)

@@ -21,8 +21,8 @@ latency bound below, the payload beat leaving no later than its line,
 nothing lost or repeated, AXI stability while not ready, AHB-Lite response
 shapes, and ``ing_tready`` in and after reset.
 
-The block is built with one record lane, so records of 64 bytes and longer
-are taken at line rate. The twelve runs below are the sign-off set. Each
+Records of 64 bytes and longer are taken at line rate at one record lane,
+and of 32 bytes and longer at two. The twelve runs below are the sign-off set. Each
 run takes less than 3 s of wall time, against the 8 s allowed.
 
 .. list-table::
@@ -459,12 +459,13 @@ with the ID revision changed.
 
 The front half's rate test offers in-order segments of records of 32 to 64
 bytes, with both outputs ready and no ingress gaps. One pass of the
-tracker resolves ``RECORD_LANES`` record starts of a beat, and
-``ing_tready`` falls for each further pass (Aplite-HSE interface, sections
-Ports and Throughput and latency). The bench counts the record starts in
-every beat that it offers and checks two figures exactly: one wait for
-each extra pass, and beats plus waits as the cycles from the first beat
-taken to the last.
+tracker resolves ``RECORD_LANES`` record starts of a beat, and each
+further pass holds the pipeline for one cycle. Without gaps that fills the
+two-beat ingress register, so ``ing_tready`` falls once for each further
+pass (Aplite-HSE interface, sections Ports and Throughput and latency).
+The bench counts the record starts in every beat that it offers and checks
+two figures exactly: one wait for each extra pass, and beats plus waits as
+the cycles from the first beat taken to the last.
 
 - At two lanes no beat holds more than two starts, so no beat may wait.
 - At one lane each beat with two starts waits once. At seed 1 that is 619
