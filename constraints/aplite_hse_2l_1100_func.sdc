@@ -88,10 +88,12 @@ set_output_delay {*}$outside_hclk -min 0 -add_delay $scan_outputs
 # rst_core_n and hresetn assert asynchronously into the synchronizers of their own domains and carry no
 # input delay. Each also holds its port's handshake outputs at their reset levels: rst_core_n gates ing_tready,
 # stash_tvalid and pay_tvalid, and hresetn forces ahb_hreadyout high and ahb_hresp low. Each is held to one
-# period of its domain from the port, to a register or, less the output's budget, to an output, and removal is
-# left to the synchronizers.
+# period of its domain from the port to a register, and removal is left to the synchronizers. A path to an
+# output takes the reset's own budget (20% of its clock) and the output's, and gets the rest of the period.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
+set_max_delay 727 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports {ing_tready stash_tvalid pay_tvalid}]
+set_max_delay 1600 -ignore_clock_latency -from [get_ports hresetn] -to [get_ports {ahb_hreadyout ahb_hresp}]
 set_false_path -hold -from [get_ports {rst_core_n hresetn}]
 
 # CLOCK CROSSINGS
