@@ -42,6 +42,14 @@ set fix_early_registers {
   u_front.u_window.s2_first* 5.0 80.0
 }
 
+# RESET PATHS TO OUTPUTS
+# rst_core_n gates stash_tvalid 235 um away from its pin, in 177 ps (the
+# reset's 20% and the stash budget taken from the period). The port buffers
+# are fixed once placed, and with the usual BUFx4 at both pins the path
+# stopped 2.4 ps short after every repair, 81 ps of it in the two port
+# buffers. Both pins get the strong buffer of the ready inputs.
+lappend fast_buffer_ports rst_core_n stash_tvalid
+
 # SCAN PORT BUFFERS
 # The scan_in buffers stand at their pins after stitching, but the tree
 # stage's legalization is free to move them. In the first layout with the
