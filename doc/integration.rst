@@ -17,8 +17,10 @@ Ports and budgets
 
 Each output is driven by a register and each input is registered before
 any logic, except the two ready inputs, which drive the load selects of
-the output slices directly. The only path from an input to an output is
-``rst_core_n`` to ``ing_tready``. Budgets are the time taken outside the
+the output slices directly. The raw resets hold the handshake outputs at
+their reset levels: ``rst_core_n`` gates ``ing_tready``, ``stash_tvalid``
+and ``pay_tvalid``, and ``hresetn`` forces ``ahb_hreadyout`` high and
+``ahb_hresp`` low. These are the only paths from an input to an output. Budgets are the time taken outside the
 block, counted from the mean clock arrival at the block's registers. The
 minimum input delay is 0, so a neighbour's data may change at the mean
 arrival and no earlier.
@@ -237,13 +239,15 @@ Resets
      - after release
    * - ``rst_core_n``
      - 16 ns
-     - ``ing_tready`` low while ``rst_core_n`` is low, ``stash_tvalid`` and
-       ``pay_tvalid`` low, command and snapshot writes answered ERROR
+     - ``ing_tready``, ``stash_tvalid`` and ``pay_tvalid`` low from the
+       moment ``rst_core_n`` falls, command and snapshot writes answered
+       ERROR
      - all connections invalid and all counters zero, ``ing_tready``
        high within 4 cycles
    * - ``hresetn``
      - 16 ns
-     - the data path goes on
+     - ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY from the moment
+       ``hresetn`` falls, the data path goes on
      - registers at their reset values, and a command in flight may or may
        not have been applied (READ shows which)
 

@@ -227,8 +227,12 @@ own domain (``hse_reset_sync``). All other flops use a synchronous reset,
 because the ASAP7 scan flops have no reset pin. Each domain's reset state
 is also carried into the other domain through a two-flop synchronizer, so
 a reset of either domain clears both ends of each handshake between the
-clocks. ``ing_tready`` is its register ANDed with the raw ``rst_core_n``,
-so no beat is taken at the edge where a core reset begins. While a domain
+clocks. ``ing_tready``, ``stash_tvalid`` and ``pay_tvalid`` are their
+registers ANDed with the raw ``rst_core_n``, so no beat is taken or
+offered at the edge where a core reset begins, nor at the first edge of a
+power-up reset, where the registers still hold their start state. For the
+same reason ``ahb_hreadyout`` is forced high and ``ahb_hresp`` low while
+the raw ``hresetn`` is low. While a domain
 is in reset its ports accept nothing. The outcome of each reset alone is
 given in the Aplite-HSE interface, section Resets.
 
@@ -607,6 +611,18 @@ outputs are driven by registers.
      - 1000 ps
      - 200 + 400 ps
      - 352 ps
+   * - ``rst_core_n`` to ``pay_tvalid`` (combinational)
+     - 1000 ps
+     - 200 + 450 ps
+     - 305 ps
+   * - ``rst_core_n`` to ``stash_tvalid`` (combinational)
+     - 1000 ps
+     - 200 + 550 ps
+     - 210 ps
+   * - ``hresetn`` to ``ahb_hreadyout`` and ``ahb_hresp``
+     - 2000 ps
+     - 400 + 900 ps
+     - 638 ps
    * - payload slice to ``pay_*``
      - 1000 ps
      - 450 ps
