@@ -69,8 +69,8 @@
       "+test=workload +seed=1",
       "+test=records32 +seed=12",
       "+test=mixed +seed=2",
-      "+test=gaps +seed=3",
-      "+test=backpressure +seed=4",
+      "+test=power_up,gaps +seed=3 +power_up_seed=15 +verilator+rand+reset+2 +verilator+seed+15",
+      "+test=backpressure,reset_mid_transfer +seed=4 +reset_mid_transfer_seed=14",
       "+test=sameconn +seed=5",
       "+test=ooo +seed=6",
       "+test=regs,error_seen +seed=7",

@@ -164,9 +164,33 @@ module aplite_hse_tb;
     return core_edge_distance_ps(t) >= edge_margin_ps() && hclk_edge_distance_ps(t) >= edge_margin_ps();
   endfunction
 
+  function automatic longint greatest_divisor(longint a, longint b);
+    while (b != 0) begin
+      longint rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  // Shortest time after which all three clocks repeat
+  function automatic longint common_period_ps();
+    longint common = core_period_ps;
+    longint hclk_period = 2 * hclk_half_ps();
+    longint scan_period = picoseconds(scan_ns);
+    common = common / greatest_divisor(common, hclk_period) * hclk_period;
+    return common / greatest_divisor(common, scan_period) * scan_period;
+  endfunction
+
+  longint hclk_rises = 0;
+
+  always @(posedge hclk) begin
+    hclk_rises++;
+  end
+
   // DESIGN
-  logic          rst_core_n = 0;
-  logic          hresetn = 0;
+  logic          rst_core_n = 1;    // both fall at time zero
+  logic          hresetn = 1;
   logic          scan_mode = 0;
   logic          scan_en = 0;
   logic [15:0]   scan_in = '0;
@@ -216,6 +240,22 @@ module aplite_hse_tb;
     random_state ^= random_state >> 7;
     random_state ^= random_state << 17;
     return random_state[63:32];
+  endfunction
+
+  function automatic void seed_random(int value);
+    random_state = {32'(value) * 32'h9e37_79b9 + 32'h1234_5678, 32'h8765_4321 ^ 32'(value)};
+    repeat (8) void'(random32());
+  endfunction
+
+  // A test given +NAME_seed=N draws from a stream of its own. The run's stream is
+  // returned, for the test to put back when it ends.
+  function automatic bit [63:0] own_stream(string name);
+    bit [63:0] run_state = random_state;
+    int        value;
+    if ($value$plusargs({name, "_seed=%d"}, value)) begin
+      seed_random(value);
+    end
+    return run_state;
   endfunction
 
   function automatic int pick(int low, int high);
@@ -1013,6 +1053,7 @@ module aplite_hse_tb;
 
   // CORE MONITOR
   int            core_reset_edges = 0;
+  int            core_reset_checks = 0;    // clk_core edges checked in a core reset
   int            output_idle = 0;
   bit            stash_stalled = 0;
   bit            pay_stalled = 0;
@@ -1036,19 +1077,9 @@ module aplite_hse_tb;
       if (ing_tready) begin
         fail("ing_tready is high while rst_core_n is low");
       end
+      reset_output_checks();
       if (core_reset_edges == 1) begin
-        // Outputs at the first edge of the power-up reset come from an unknown start state.
-        if (core_release_cycle >= 0) begin
-          output_checks();
-        end
         flush_core();
-      end else begin
-        if (stash_tvalid) begin
-          fail("stash_tvalid is high in core reset");
-        end
-        if (pay_tvalid) begin
-          fail("pay_tvalid is high in core reset");
-        end
       end
       stash_stalled = 0;
       pay_stalled   = 0;
@@ -1072,6 +1103,22 @@ module aplite_hse_tb;
     stash_held    = {stash_tdata, stash_tkeep, stash_tuser};
     pay_held      = {pay_tdata, pay_tkeep, pay_tlast, pay_conn, pay_offset, pay_unparsed};
   end
+
+  // Every edge of a core reset, the first included, must find both valids low, so
+  // nothing is transferred there.
+  function automatic void reset_output_checks();
+    core_reset_checks++;
+    if (stash_tvalid && stash_tready) begin
+      fail($sformatf("stash beat transferred at clk_core edge %0d of a core reset", core_reset_edges));
+    end else if (stash_tvalid) begin
+      fail($sformatf("stash_tvalid is high at clk_core edge %0d of a core reset", core_reset_edges));
+    end
+    if (pay_tvalid && pay_tready) begin
+      fail($sformatf("payload beat transferred at clk_core edge %0d of a core reset", core_reset_edges));
+    end else if (pay_tvalid) begin
+      fail($sformatf("pay_tvalid is high at clk_core edge %0d of a core reset", core_reset_edges));
+    end
+  endfunction
 
   function automatic void stability_checks();
     if (stash_stalled) begin
@@ -1269,6 +1316,18 @@ module aplite_hse_tb;
     hresetn = 1;
   end
 
+  // Both resets low and both readies low, as at time zero
+  event restart_start;
+
+  always @(restart_start) begin
+    rst_core_n   = 0;
+    hresetn      = 0;
+    stash_tready = 0;
+    pay_tready   = 0;
+    core_fall_ns = $realtime;
+    ahb_fall_ns  = $realtime;
+  end
+
   function automatic void drive_address(bit write, bit [11:0] addr);
     bus_hsel   = 1;
     bus_htrans = 2'b10;
@@ -1319,15 +1378,18 @@ module aplite_hse_tb;
   bit ahb_data_phase = 0;
   bit ahb_error_first = 0;
   int ahb_reset_edges = 0;
+  int ahb_reset_checks = 0;    // hclk edges checked in a register reset
 
   always @(posedge hclk) begin
     if (!hresetn) begin
       ahb_reset_edges++;
+      ahb_reset_checks++;
       ahb_live_edges  = 0;
       ahb_data_phase  = 0;
       ahb_error_first = 0;
-      if (ahb_reset_edges >= 2 && (!ahb_hreadyout || ahb_hresp)) begin
-        fail("AHB slave not idle in register reset");
+      if (!ahb_hreadyout || ahb_hresp) begin
+        fail($sformatf("AHB slave not idle at hclk edge %0d of a register reset: hreadyout %0d hresp %0d",
+                       ahb_reset_edges, ahb_hreadyout, ahb_hresp));
       end
     end else begin
       bit ended;
@@ -3974,6 +4036,191 @@ module aplite_hse_tb;
       check_counters_quiet();
     endtask
 
+    // POWER-UP
+    // Both resets are low and both receivers ready from time zero, so a valid left high
+    // by the start state would be taken at the first edge. Address phases are offered
+    // while hresetn is low, and the port must stay ready with OKAY.
+    task automatic test_power_up(bit followed);
+      bit [63:0] run_state = own_stream("power_up");
+      bit        from_zero = now_ps() == 0;
+      longint    start = 0;
+      longint    core_release;
+      longint    ahb_release;
+      int        core_checked = core_reset_checks;
+      int        ahb_checked = ahb_reset_checks;
+      longint    core_edges;
+      longint    ahb_edges = 0;
+      int        core_seen;
+      int        ahb_seen;
+      int        phases = 0;
+      int        later = 0;
+      real       none [$];
+
+      stash_ready_percent = 100;
+      pay_ready_percent   = 100;
+
+      // Releases 20 to 28 ns after the start, clear of both clocks' edges. hclk's edges
+      // are known from its first falling clk_core edge on.
+      if (from_zero) begin
+        @(negedge clk_core);
+        ahb_edges = hclk_rises;    // rising hclk edges since time zero
+      end else begin
+        safe_moment(none);
+        start = now_ps();
+        ahb_epoch++;
+        ahb_resets++;
+        mark_optional();
+      end
+      core_release  = release_time(start);
+      ahb_release   = release_time(start);
+      core_reset_ns = real'(core_release - now_ps()) / 1000.0;
+      ahb_reset_ns  = real'(ahb_release - now_ps()) / 1000.0;
+      core_edges    = core_rises_before(core_release) - core_rises_before(start);
+      while (hclk_edge_after(now_ps(), 1, later) < ahb_release) begin
+        later++;
+      end
+      ahb_edges += later;
+      -> core_reset_start;
+      -> ahb_reset_start;
+
+      // Address phases into the register reset
+      ahb_take();
+      forever begin
+        @(negedge hclk);
+        if (now_ps() + 4 * hclk_half_ps() >= ahb_release) begin
+          break;
+        end
+        drive_address(chance(50), chance(50) ? REG_CMD_OP : (chance(50) ? REG_CONTROL : 12'(random32())));
+        bus_hwdata = random32();
+        phases++;
+      end
+      bus_hsel   = 0;
+      bus_htrans = 2'b00;
+      ahb_give();
+
+      // Every edge inside each reset is checked, the first included
+      while (!rst_core_n || !hresetn) begin
+        @(negedge clk_core);
+      end
+      core_seen = core_reset_checks - core_checked;
+      ahb_seen  = ahb_reset_checks - ahb_checked;
+      if (core_seen != core_edges || core_edges < 16) begin
+        fail($sformatf("power-up reset: %0d of %0d clk_core edges checked", core_seen, core_edges));
+      end
+      if (ahb_seen != ahb_edges || ahb_edges < 8) begin
+        fail($sformatf("power-up reset: %0d of %0d hclk edges checked", ahb_seen, ahb_edges));
+      end
+      if (!from_zero) begin
+        settle_optional();
+      end
+
+      repeat (6) @(posedge hclk);
+      read_config();
+
+      // Nothing is offered, so nothing may leave
+      repeat (64) begin
+        @(posedge clk_core);
+        if (stash_tvalid || pay_tvalid) begin
+          fail("an output is valid after the power-up reset with no beat offered");
+          break;
+        end
+      end
+      $display("NOTE power_up: lanes %0d, %0d clk_core and %0d hclk edges checked in reset, %0d address phases in it, releases at %0.3f and %0.3f ns",
+               lanes, core_seen, ahb_seen, phases, real'(core_release) / 1000.0, real'(ahb_release) / 1000.0);
+
+      // A test chained after this one starts as if from time zero. The clocks are brought
+      // to a common falling clk_core edge, and a twentieth of a cycle later, before any
+      // other edge, the run's random stream is put back and both resets and readies go low.
+      if (followed && from_zero) begin
+        longint common = common_period_ps();
+        longint handover = (now_ps() / common + 1) * common + edge_margin_ps();
+        #(real'(handover - now_ps()) / 1000.0);
+        bus_hsel         = 0;
+        bus_haddr        = '0;
+        bus_htrans       = '0;
+        bus_hwrite       = 0;
+        bus_hsize        = '0;
+        bus_hburst       = '0;
+        bus_hprot        = '0;
+        bus_hwdata       = '0;
+        bus_other_phase  = 0;
+        bus_other_hready = 1;
+        -> restart_start;
+      end
+      random_state = run_state;
+    endtask
+
+    function automatic longint release_time(longint start);
+      longint moment;
+      do begin
+        moment = start + picoseconds(20.0) + 10 * longint'(pick(0, 800));
+      end while (!clear_of_edges(moment));
+      return moment;
+    endfunction
+
+    // CORE RESET AMID TRAFFIC
+    // Three connections run with each ready either high or stalling at random. Each core
+    // reset falls between two clk_core edges while a stash or payload beat waits on its
+    // port, and every third one waits for both. Neither may be transferred at the next
+    // edge, and the reference model drops both.
+    task automatic test_reset_mid_transfer();
+      bit [63:0] run_state = own_stream("reset_mid_transfer");
+      int        resets = 0;
+      int        both = 0;
+      int        ready = 0;    // a waiting beat's receiver ready at the next edge
+
+      power_on(minimum_reset_ns());
+      read_config();
+      line_rate_senders(3, 32, 300);
+      init_all();
+      start_traffic();
+      for (int step = 0; step < 30; step++) begin
+        real length = minimum_reset_ns() + real'(pick(0, 4)) * period_ns;
+        bit  want_both = step % 3 == 0;
+        bit  found = 0;
+        real fraction;
+
+        stash_ready_percent = chance(50) ? 100 : pick(20, 80);
+        pay_ready_percent   = chance(50) ? 100 : pick(20, 80);
+        repeat (pick(20, 120)) @(negedge clk_core);
+
+        // A falling clk_core edge with the beats waiting and room for the pulse
+        for (int guard = 0; guard < 2000 && !found; guard++) begin
+          bit waiting;
+          @(negedge clk_core);
+          waiting = want_both && guard < 500 ? stash_tvalid && pay_tvalid : stash_tvalid || pay_tvalid;
+          found   = waiting && pulse_fits('{length});
+        end
+        if (!found) begin
+          continue;
+        end
+        do begin
+          fraction = real'(pick(2, 9)) * 0.05;
+        end while (!pulse_clear(fraction * period_ns, '{length}));
+        #(fraction * period_ns);
+
+        resets++;
+        both  += stash_tvalid && pay_tvalid;
+        ready += (stash_tvalid && stash_tready) || (pay_tvalid && pay_tready);
+        core_reset_ns = length;
+        -> core_reset_start;
+        #(length + 0.001);
+
+        stop_traffic();
+        restart_all();
+        start_traffic();
+      end
+      stop_traffic();
+      drain();
+      check_counters_quiet();
+      $display("NOTE reset_mid_transfer: %0d core resets with a beat waiting, %0d with both waiting, %0d with a receiver ready",
+               resets, both, ready);
+      if (resets < 24 || both < 8) begin
+        fail($sformatf("only %0d core resets with a beat waiting and %0d with both", resets, both));
+      end
+      random_state = run_state;
+    endtask
+
     // KEY_SPLIT
     // Every one-beat segment ends inside a 32-byte key, so each beat makes one KEY_SPLIT line.
     // With stalls, the stash port drops ready now and then, and the lines that wait leave two
@@ -4843,7 +5090,7 @@ module aplite_hse_tb;
         if (i > 0) begin
           bench_defaults();
         end
-        run_one(names[i]);
+        run_one(names[i], i + 1 < names.size());
       end
     endtask
 
@@ -4865,7 +5112,7 @@ module aplite_hse_tb;
       hclk_ns             = run_hclk_ns;
     endtask
 
-    task automatic run_one(string name);
+    task automatic run_one(string name, bit followed);
       case (name)
         "selftest":     model_selftest();
         "workload":     test_workload();
@@ -4884,6 +5131,8 @@ module aplite_hse_tb;
         "key_split_stall": test_key_split_stall();
         "error_seen":   test_error_seen();
         "crossings":    test_crossings();
+        "power_up":     test_power_up(followed);
+        "reset_mid_transfer": test_reset_mid_transfer();
         default:        fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -4896,8 +5145,7 @@ module aplite_hse_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
-    random_state = {32'(seed) * 32'h9e37_79b9 + 32'h1234_5678, 32'h8765_4321 ^ 32'(seed)};
-    repeat (8) void'(random32());
+    seed_random(seed);
     hclk_ns          = 2.0 * period_ns;
     scan_ns          = 10.0 * period_ns;
     crossing_hclk_ns = 2.2 * period_ns;
@@ -4915,6 +5163,19 @@ module aplite_hse_tb;
     end
     fresh_candidates();
     watchdog_us = test_name == "reset_core" ? 150.0 : 80.0;
+
+    // Both resets fall at time zero, after the design has settled, rather than start
+    // low. Without that edge the simulator never applies the synchronizers'
+    // asynchronous clear, and from a random start state the core's internal reset can
+    // be seen inactive at the first clock edge.
+    rst_core_n <= 0;
+    hresetn    <= 0;
+
+    // Receivers ready from time zero for a run that starts with the power-up test
+    if (test_name == "power_up" || (test_name.len() > 9 && test_name.substr(0, 8) == "power_up,")) begin
+      stash_tready = 1;
+      pay_tready   = 1;
+    end
     clocks_on = 1;
     run.run_test();
     finish_run();

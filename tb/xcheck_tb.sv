@@ -62,12 +62,12 @@ module xcheck_tb;
   logic [31:0]   ing_seq = 'x;
   logic [15:0]   ing_len = 'x;
   logic          stash_tvalid;
-  logic          stash_tready = 1'b0;
+  logic          stash_tready = 1'b1;
   logic [1023:0] stash_tdata;
   logic [127:0]  stash_tkeep;
   logic [15:0]   stash_tuser;
   logic          pay_tvalid;
-  logic          pay_tready = 1'b0;
+  logic          pay_tready = 1'b1;
   logic [511:0]  pay_tdata;
   logic [63:0]   pay_tkeep;
   logic          pay_tlast;
@@ -270,9 +270,11 @@ module xcheck_tb;
   end
 
   // OUTPUT READY
+  // Both receivers are ready through the power-up reset, so a valid that the start
+  // state leaves high would be taken there.
   always @(posedge clk_core) begin
-    stash_tready <= $urandom_range(4) != 0;
-    pay_tready   <= $urandom_range(4) != 0;
+    stash_tready <= $urandom_range(4) != 0 || !rst_core_n;
+    pay_tready   <= $urandom_range(4) != 0 || !rst_core_n;
   end
 
   // REGISTER PORT
@@ -396,10 +398,40 @@ module xcheck_tb;
     end
   end
 
+  // OUTPUTS IN RESET
+  int reset_core_edges = 0;
+  int reset_register_edges = 0;
+  int reset_bad_samples = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n !== 1'b1) begin
+      reset_core_edges++;
+      if (stash_tvalid !== 1'b0 || pay_tvalid !== 1'b0) begin
+        reset_bad_samples++;
+        if (reset_bad_samples <= 10) begin
+          $display("NOTE %0.1f ns: in core reset stash_tvalid %b pay_tvalid %b", $realtime, stash_tvalid, pay_tvalid);
+        end
+      end
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (hresetn !== 1'b1) begin
+      reset_register_edges++;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        reset_bad_samples++;
+        if (reset_bad_samples <= 10) begin
+          $display("NOTE %0.1f ns: in register reset ahb_hreadyout %b ahb_hresp %b", $realtime, ahb_hreadyout, ahb_hresp);
+        end
+      end
+    end
+  end
+
   // VERDICT
   initial begin
     int failed;
     int status_unknown_bits;
+    bit reset_passed;
 
     wait (rst_core_n && hresetn);
     released = 1'b1;
@@ -409,12 +441,20 @@ module xcheck_tb;
     $display("NOTE %0d beats offered, %0d register transfers, %0d core edges sampled", beats_in, bus_transfers, core_edges);
     $display("CHECK xcheck_unknown_control_samples %0d 0 %s", unknown_samples, unknown_samples == 0 ? "PASS" : "FAIL");
     failed += unknown_samples != 0;
+
     // Without traffic the samples above prove little, so a run with no
     // payload beat or no stash line fails as well.
     $display("CHECK xcheck_payload_beats %0d 1 %s", payload_beats, payload_beats >= 1 ? "PASS" : "FAIL");
     failed += payload_beats < 1;
     $display("CHECK xcheck_stash_lines %0d 1 %s", stash_lines, stash_lines >= 1 ? "PASS" : "FAIL");
     failed += stash_lines < 1;
+
+    // Both resets from their first edge. A run that samples fewer edges than the
+    // 16 ns reset holds fails as well.
+    $display("NOTE %0d clk_core and %0d hclk edges sampled in reset", reset_core_edges, reset_register_edges);
+    reset_passed = reset_bad_samples == 0 && reset_core_edges >= 16 && reset_register_edges >= 8;
+    $display("CHECK xcheck_reset_output_samples %0d 0 %s", reset_bad_samples, reset_passed ? "PASS" : "FAIL");
+    failed += !reset_passed;
 
     // First STATUS read after the register reset
     status_unknown_bits = 0;
