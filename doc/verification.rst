@@ -45,13 +45,23 @@ run takes less than 3 s of wall time, against the 8 s allowed.
        multi-pass beats, headers in three segments, length fields and keys
        split across segment edges, stray first-beat flags, each malformed
        kind whole and split, and a snapshot during traffic
-   * - gaps
-     - records of 64 to 128 bytes with random ``ing_tvalid`` gaps of 1 to 3
-       cycles, with the line-rate check on
-   * - backpressure
+   * - power_up, gaps
+     - power_up first: both resets low from time zero for 20 to 28 ns and
+       both readies high throughout, from the simulator's random start
+       state (seed 15), with address phases offered during the register
+       reset; every edge inside each reset is counted and checked, then no
+       valid may rise with nothing offered. Then records of 64 to 128
+       bytes with random ``ing_tvalid`` gaps of 1 to 3 cycles, with the
+       line-rate check on
+   * - backpressure, reset_mid_transfer
      - random readies, each ready dropped for one and two cycles at every
        offset from -3 to 10 cycles around a segment start, and long
-       segments with the stash port ready in 40 to 90% of cycles
+       segments with the stash port ready in 40 to 90% of cycles. Then 30
+       core resets of 16 to 20 ns, each falling between two clk_core edges
+       while a stash or payload valid is high (every third while both
+       are), on three connections with each ready high or stalling at
+       random; fewer than 24 resets with a valid high, or 8 with both,
+       fail it
    * - sameconn
      - segments of one connection with 0 to 4 others between them, at line
        rate and then with 80% readies. Fails if any latency case is never
@@ -72,6 +82,12 @@ run takes less than 3 s of wall time, against the 8 s allowed.
        discarded. The reset_both run then runs the crossings test below.
    * - random
      - all of the above mixed
+
+At every clk_core edge while ``rst_core_n`` is low, the first included,
+the bench fails on ``stash_tvalid`` or ``pay_tvalid`` high (a transfer
+there is an error of its own), and at every hclk edge while ``hresetn`` is
+low on ``ahb_hreadyout`` low or ``ahb_hresp`` high. Both resets fall at
+time zero in every run.
 
 Latency bound
 ~~~~~~~~~~~~~
@@ -489,7 +505,9 @@ The two protocol models and what they found are described in the
 Aplite-HSE protocol models document.
 
 The project's own checks (``tools/checks.mk``) add a four-state run in
-which no control output is unknown after reset, the threshold-voltage mix
+which no control output is unknown after reset, and in which both valids
+are 0 and ``ahb_hreadyout`` and ``ahb_hresp`` 1 and 0 at every edge of
+either reset with both readies high (``xcheck_reset_output_samples``), the threshold-voltage mix
 and hold-buffer share, clock insertion and port-register spread, and a
 shift through every scan chain. Their failing inputs are in
 ``tests/cases``.
@@ -521,6 +539,15 @@ Known weaknesses
   resolving late would give, never occurs in a simulation without delays,
   so the bench allows it without exercising it.
 - No run offers 16-byte records alone at line rate.
+- From some random start states (simulator seeds 5, 8, 11, 13, 17 and 27
+  of 1 to 30 at one lane, 11, 13 and 17 at two) the stash build's
+  line-count assertion fires at time zero in the coverage build: the
+  randomly started clock-mux nets give a rising clock edge while the
+  synchronized reset still holds its start value. The power_up line's
+  seed 15 avoids it at all three levels, but an RTL or bench change can
+  move it. The four-state run is the check of the power-up reset that
+  does not rest on a seed. The mutant runs put their own all-ones start
+  first, so on that line they start from seed 15 too.
 - The four-state run in ``make signoff`` takes the final netlist, and the
   one in CI the RTL.
 - Release 1.4's bench never drives a register reset that lands during an
