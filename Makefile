@@ -197,7 +197,9 @@ power-sources: $(LAYOUT_DIR)/2_pdn.odb
 signoff: 2l-1100-signoff
 
 # RELEASE 2.0 (outside CI)
-# Rebuilt and signed off, and compared with run 23's checksums.
+# Rebuilt and signed off, and compared with run 23's checksums. Since the
+# reset terms of the handshake outputs came into rtl/ and tb/, this holds
+# only at commit 6ba3108, the last before them.
 release-2.0: 2l-signoff
 
 signoff-run:
@@ -214,7 +216,7 @@ own-checks:
 # RELEASE 1.2 (outside CI)
 # Release 1.1 is built again from its own sources without spare cells and
 # signed off, then release 1.2's ECO is made on it and signed off, as the
-# release's own commit did it.
+# release's own commit did it. Run at commit 6ba3108, as release 2.0.
 release-1.2:
 	$(MAKE) r11-layout
 	$(MAKE) r11-signoff
@@ -224,7 +226,8 @@ release-1.2:
 # Release 1.3 is built again from its own sources with spare cells and signed
 # off, then release 1.4's metal-only ECO is made on it and signed off. Both
 # layouts must equal the released ones, by the checksums of run 19's DEF and
-# GDS files.
+# GDS files. Run at commit 6ba3108, as release 2.0: the patches that take
+# the sources back to release 1.3 do not take out the later reset terms.
 RELEASE_1_4_SUMS := runs/19_release_1_4.md5
 release-1.4:
 	$(MAKE) r13-layout
