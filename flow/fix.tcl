@@ -35,9 +35,11 @@ flush $summary
 # the limit at SS goes to the nearest leaf of the same clock gate, or of one
 # of the gate's copies, or of the same ungated tree, that arrives well
 # earlier. A full leaf gives back its nearest register that takes or drives
-# no port, so no leaf grows.
+# no port, so no leaf grows. The new leaf must also lie within the target
+# before the mean: a macro clock net, one tree level early, once took a
+# chain's last flop 40 ps ahead of the mean.
 set port_move_late 11.0                  ;# ps after the mean at SS: half the 25 ps aim, less a guard
-set port_move_target 9.0                 ;# ps after the mean, at most, for the new leaf
+set port_move_target 9.0                 ;# ps from the mean, either way, for the new leaf
 set port_move_reach 30.0                 ;# um from the register to the new leaf's driver
 proc driver_inst {net} {
   foreach iterm [$net getITerms] {
@@ -88,7 +90,7 @@ dict for {pin time} $arrivals {
   set best_distance Inf
   dict for {leaf values} $leaf_times {
     set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
-    if {$leaf eq [$old_net getName] || $offset > $port_move_target} continue
+    if {$leaf eq [$old_net getName] || abs($offset) > $port_move_target} continue
     set net [$block findNet $leaf]
     lassign [[driver_inst $net] getLocation] leaf_x leaf_y
     set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
