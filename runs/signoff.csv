@@ -37,19 +37,19 @@ aplite_hse_2l_1100,bench_cycles,5623
 aplite_hse_2l_1100,bench_ingress_gbps,563.3
 aplite_hse_2l_1100,bench_short_ingress_gbps,563.3
 aplite_hse_2l_1100,bench_short_latency_cycles,9
-aplite_hse_2l_1100,cell_area_um2,14143.6
+aplite_hse_2l_1100,cell_area_um2,14027.2
 aplite_hse_2l_1100,core_area_um2,28542.3
 aplite_hse_2l_1100,die_area_um2,30051.4
-aplite_hse_2l_1100,excepted_endpoints,1818
-aplite_hse_2l_1100,exceptions,14
-aplite_hse_2l_1100,hold_slack_ns,0.004545
-aplite_hse_2l_1100,max_delays_ns,12.909
+aplite_hse_2l_1100,excepted_endpoints,1797
+aplite_hse_2l_1100,exceptions,16
+aplite_hse_2l_1100,hold_slack_ns,0.003082
+aplite_hse_2l_1100,max_delays_ns,15.236
 aplite_hse_2l_1100,period_ns,0.909
-aplite_hse_2l_1100,power_mw,112.433
-aplite_hse_2l_1100,setup_slack_ns,0.033688
-aplite_hse_2l_1100,synth_cells,71084
-aplite_hse_2l_1100,timed_endpoints,84329
-aplite_hse_2l_1100,wire_length_um,931527
+aplite_hse_2l_1100,power_mw,112.19
+aplite_hse_2l_1100,setup_slack_ns,0.03727
+aplite_hse_2l_1100,synth_cells,69752
+aplite_hse_2l_1100,timed_endpoints,84414
+aplite_hse_2l_1100,wire_length_um,916515
 aplite_hse_eco,bench_cycles,5511
 aplite_hse_eco,bench_ingress_gbps,512
 aplite_hse_eco,bench_short_ingress_gbps,260.2
