@@ -614,11 +614,10 @@ model.
        requirements' 550 ps ``stash_tready`` is at -4.8 ps on the trial
        layout.
      - medium
-     - The plan and the integration notes state the assumption; the parent
-       level confirms the stash budget before release 3.0, with the
-       registered ready (G2) as the reserve.
-     - a timing session at the requirements' budgets on each grade layout
-       until the parent level confirms
+     - The grade keeps the requirements' 550 ps on ``stash_*`` in its
+       limits and SDC, and its layout is built and signed off at that
+       budget; the registered ready (G2) stays in reserve.
+     - sign-off slack of run 27 (``stash_tready`` +41.7 ps at SS)
    * - G9
      - The plan put the flow's 6 to 8 ps optimism on the input paths down
        to the choice of reference register. The registers near the mean

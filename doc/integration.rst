@@ -93,8 +93,8 @@ at 10 ns.
      - 40% of 909 ps
    * - stash
      - ``stash_*``
-     - 500 ps
-     - 55% of 909 ps
+     - 550 ps
+     - 60.5% of 909 ps, wire flight as at 1.0 GHz
    * - payload
      - ``pay_*``
      - 410 ps
@@ -110,25 +110,17 @@ at 10 ns.
 
 Budgets count from the mean clock arrival at the block's registers, as
 for the other releases, and the minimum input delay is 0. The hand-off
-constraints give the mean arrivals of the released layout (run 26): 244.7
-ps for ``clk_core`` and 184.9 ps for ``hclk`` at SS, 165.0 and 121.6 ps
-at FF.
+constraints give the mean arrivals of the released layout (run 27):
+256.5 ps for ``clk_core`` and 176.0 ps for ``hclk`` at SS,
+169.3 and 117.8 ps at FF.
 
-The parent must meet two requirements that the block cannot check:
-
-- The stash budget of 500 ps assumes that the stash neighbour's delay
-  shrinks with the clock. The stash side's budget is mostly wire flight
-  across half the die, which does not. The parent level must confirm
-  500 ps for ``stash_*`` at 1.1 GHz. At release 2.0's 550 ps the grade's
-  trial layout missed ``stash_tready`` by 4.8 ps, so a parent that cannot
-  meet 500 ps needs the registered ready held in reserve in the design
-  plan (design review G2 and G8).
-- The top-level tree must deliver ``clk_core`` to this block at the
-  latency that matches its insertion: a mean arrival of 244.7 ps at SS
-  and 165.0 ps at FF from the ``clk_core`` pin, with the latest sink at
-  288.5 ps at SS under the 350 ps cap (run 26, own clock check with the
-  5% derate). The port budgets count from the mean, so a top tree
-  balanced to another latency moves every budget by the difference.
+The top-level tree must deliver ``clk_core`` to this block at the
+latency that matches its insertion: a mean arrival of 256.5 ps at SS
+and 169.3 ps at FF from the ``clk_core`` pin, with the latest sink at
+300.8 ps at SS under the 350 ps cap (run 27, own clock check with the
+5% derate). The port budgets count from the mean, so a top tree balanced
+to another latency moves every budget by the difference. The block cannot
+check this.
 
 Ingress
 -------

@@ -659,7 +659,8 @@ covers the synchronizers and both ends of every handshake between the
 clocks.
 
 A core reset alone clears the data path, the output streams (``stash_tvalid``
-and ``pay_tvalid`` low), every connection's valid bit and the counters. The
+and ``pay_tvalid`` low from the moment ``rst_core_n`` falls, as
+``ing_tready``), every connection's valid bit and the counters. The
 table contents are kept but unreachable until INIT. A line or payload beat
 not yet transferred is lost. The hclk side sees STATUS bit 0 set, refuses
 command and snapshot writes with ERROR, and ends a busy command with
@@ -667,7 +668,8 @@ ABORTED. ``ing_tready`` rises within 4 cycles of the release, and a beat
 offered at the first edge after it rises is taken.
 
 A register reset alone clears the register file and the hclk ends of the
-handshakes. The data path goes on. A command whose write had not been
+handshakes. While ``hresetn`` is low, ``ahb_hreadyout`` is high and
+``ahb_hresp`` OKAY. The data path goes on. A command whose write had not been
 applied in the core domain is dropped; whether a command in flight was
 applied is free, and READ shows it. The register port leaves reset at the
 third rising edge of hclk after ``hresetn`` rises. A transfer whose address

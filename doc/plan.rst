@@ -1768,9 +1768,10 @@ grid and every other limit stay as release 2.0 has them.
      - ``clk_core`` 0.909 ns (func), ``hclk`` 2.0 ns (func), ``scan_clk``
        10 ns (shift); uncertainty 30 ps setup and 8 ps hold
    * - port budgets
-     - ``ing_`` 364 ps, ``pay_`` 410 ps, ``stash_`` 500 ps on clk_core,
+     - ``ing_`` 364 ps, ``pay_`` 410 ps, ``stash_`` 550 ps on clk_core,
        ``ahb_`` 900 ps on hclk; one clk_core period (909 ps) on the core
-       reset and on the crossings
+       reset and on the crossings, less the reset's 20% on its paths to
+       the outputs (727 ps)
    * - files
      - ``design_2l_1100.json``, ``signoff/aplite_hse_2l_1100.toml``, the
        functional SDC ``constraints/aplite_hse_2l_1100_func.sdc`` (release
@@ -2133,15 +2134,13 @@ register is the only change that costs a cycle and is kept last.
 Port budgets of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade's budgets keep the neighbours' share of the cycle (364, 410
-and 500 ps), which assumes that the neighbours' delays shrink with the
-clock. The stash budget of the requirements is set by wire flight across
-the die half, which does not shrink. At the requirements' 550 ps the
-grade's layout gives ``stash_tready`` -4.8 ps (payload ready +45.7 ps,
-ingress inputs +136.6 ps, stash outputs +71.2 ps). The integration notes
-give the grade's budgets with that assumption, and the top level must
-confirm the stash side before release 3.0; until then the registered
-stash ready above is the reserve that would meet 550 ps.
+The ingress and payload budgets keep the neighbours' share of the cycle
+(364 and 410 ps, 40% and 45% of 909 ps), which assumes that those
+neighbours' delays shrink with the clock. The stash budget is the
+requirements' 550 ps, because it is set by wire flight across the die
+half, which does not. Release 3.0's layout meets it: ``stash_tready`` to the stash head registers
++41.7 ps and the stash outputs +67.4 ps at SS (run 27), so
+the registered stash ready above stays in reserve.
 
 Fix stage and hold
 ~~~~~~~~~~~~~~~~~~
@@ -2166,7 +2165,8 @@ within 60 um, which gave +41.2 ps on that layout. In the first clean
 build the enable was launched by ``s2_first``, one of the gate's own
 registers, 16.5 ps after the mean (+21.0 ps in the flow, +24.1 ps at
 sign-off), so ``s2_first`` goes to a leaf of its gate no more than 5 ps
-after the mean, within 80 um: +33.7 ps at sign-off in run 26. These moves
+after the mean, within 80 um: +33.7 ps at sign-off in run 26 and +40.0 ps
+in run 27, launched by ``repeat_pass``. These moves
 are useful skew on internal registers, which the requirements allow;
 port registers keep their own rule, and the early-leaf report gives the
 two registers' offsets and slacks.
@@ -2244,10 +2244,10 @@ Global routing overflowed 189 to 291 tracks on the trial layouts against
 run 24's 108, with no router violation at the end. The grid review (N2)
 found the straps' own share small and the keep-off zones' shift of the
 whole placement the larger part. Run 25 gives the trials. Release 3.0's
-layout (run 26) drops 1.80% on VDD and 1.87% on VSS at 112.4 mW, 99th
-percentile 1.40% and 1.38%, with no pin over 2%. The VSS worst is the
-clock root buffer, which has a second VDD strap beside it and no second
-VSS strap, so the 1.8% aim is missed there.
+layout (run 27) drops 1.73% on VDD and 1.81% on VSS at 112.2 mW, 99th
+percentile 1.44% and 1.43%, with no pin over 2%. The VSS worst is a leaf
+buffer of the clk_core tree at (86.78, 90.72) um, one pin over the 1.8%
+aim, so the aim is missed there by 0.01 points.
 
 What has been run
 -----------------
