@@ -4,28 +4,32 @@ Aplite-HSE releases
 Release 3.0
 -----------
 
-Release 3.0 is the 1.1 GHz grade, level ``aplite_hse_2l_1100``: release
-2.0's two-lane block with ``clk_core`` at 0.909 ns, ``hclk`` at 2.0 ns and
+Release 3.0 is the 1.1 GHz grade, level ``aplite_hse_2l_1100``: the
+two-lane block with ``clk_core`` at 0.909 ns, ``hclk`` at 2.0 ns and
 ``scan_clk`` at 10 ns, on release 2.0's outline and pins, signed off with
 ``signoff/aplite_hse_2l_1100.toml`` against the grade's locked limits.
-The RTL is release 2.0's, unchanged: the pass loop stays one cycle and
-the latency 9 cycles. It is commit ``a2b86b4``: run 26 built and signed
-it off from a clean checkout of ``3914af3``, to which ``a2b86b4`` adds the
-grade's sign-off record, and passed the release run there. Later commits
-add the run records, the generated reports, an early-leaf report target
-and these notes, and none changes a file that synthesis, layout or
-sign-off reads. Run 25 holds the trial layouts that led to it.
+The pass loop stays one cycle and the latency 9 cycles. It is commit
+``582a42d``: run 27 built and signed it off from a clean checkout of
+``ea3123a``, to which ``582a42d`` adds the grade's sign-off
+record, and passed the release run there. Later commits add the run
+record, the generated reports and these notes, and none changes a file
+that synthesis, layout or sign-off reads.
 
 What changed from 2.0
 ~~~~~~~~~~~~~~~~~~~~~
 
+- RTL: ``stash_tvalid`` and ``pay_tvalid`` are their registers ANDed with
+  the raw ``rst_core_n``, as ``ing_tready`` is, and ``ahb_hreadyout`` is
+  forced high and ``ahb_hresp`` low while the raw ``hresetn`` is low, so
+  the handshake outputs are at their reset levels from the first edge of
+  a reset, a power-up reset included. The ID revision stays 3.
 - Constraints: the grade's functional SDC is release 2.0's with the
-  period, the clk_core port budgets (364, 500 and 410 ps), the one-period
-  bounds (909 ps) and a cut of the clock mux gates' held select arcs.
-  Sign-off's timer took the slow slew of those held inputs into every
-  clk_core arrival (6.7 ps late at SS), which the port budgets saw and the
-  flow did not (design review G9). ``make check-sdc-1100`` holds the file
-  to exactly these changes.
+  period, the ingress and payload budgets (364 and 410 ps), the one-period
+  bounds (909 ps), the reset paths to the outputs bounded to the period
+  less the reset's 20% (727 ps, 800 ps in release 2.0's file), and a cut of
+  the clock mux gates' held select arcs (design review G9). The stash
+  budget is the requirements' 550 ps, in the limits and the SDC.
+  ``make check-sdc-1100`` holds the file to exactly these changes.
 - Power grid: M5 straps of both nets within about 1 um of the east and
   west row ends, VSS and VDD straps just east of each macro bank over the
   banks' rows, and VDD straps beside the centre VSS straps between the
@@ -34,55 +38,48 @@ What changed from 2.0
   release 2.0's (checked by ``make signoff``).
 - Flow: a hold round after the fix stage (``9_hold``, design review G6);
   the fix stage hangs ``repeat_pass`` and ``s2_first`` on earlier leaves
-  (useful skew on internal registers, listed in the skew schedule); the
-  scan_in buffers are locked after stitching; the fix stage's setup margin
-  is 40 ps, since the SDC cut removes the timers' gap on the port paths;
-  the per-corner port reference and the hold delay on branches of run 24.
-- Bench: the bench of run 24 with a period for each clock, locked again
-  as it stands at ``188e8fd``. No bench fault was found since.
+  and moves a late port register only to a leaf within 9 ps of the mean;
+  the scan_in buffers are locked after stitching; ``rst_core_n`` and
+  ``stash_tvalid`` get the strong port buffer of the ready inputs, since
+  the reset path crosses 235 um of the die in 177 ps; the fix stage's
+  setup margin is 40 ps; the per-corner port reference and the hold delay
+  on branches of run 24.
+- Bench: every edge inside a reset is checked, the first included; the
+  power_up and reset_mid_transfer tests and the four-state run's reset
+  output check are new.
 - Checks: the one-sided rail check with two failing cases, the drop map,
-  the clock-path comparison of the two timers (it fails on run 24's
-  layout), and release 2.0's own checks, views and reports with the
-  grade's SDC, periods and budgets. CI places the grade.
+  the clock-path comparison of the two timers, and release 2.0's own
+  checks, views and reports with the grade's SDC, periods and budgets. CI
+  places the grade.
 
 Sign-off of the release
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 26 started from a fresh clone of ``3914af3`` with an empty
+Run 27 started from a fresh clone of ``ea3123a`` with an empty
 ``build/``, beside a copy of the locked files, at 8 threads:
 
 - ``make signoff`` (with ``SIGNOFF_RECORD=--record``, which wrote the
   grade's rows of ``runs/signoff.csv``): SIGNOFF PASS for
   ``aplite_hse_2l_1100``, 28 passed (lock among them); frozen, antenna,
   rebuilt, levels, faults and record N/A.
-- The checks after sign-off: 8 of 8 steps passed. The own checks passed
-  every CHECK line: the four-state run on the final netlist, cells, clocks
-  in both modes at SS and FF, the scan trace and the shift simulation
-  through all 16 chains, the spare-cell check and report, the floorplan
-  targets; the small spare, scan and clock cases gave their expected
-  results. The one-sided rail check passed and both of its cases failed as
-  expected. Loop paths, drop map and clock-path comparison ran.
+- The checks after sign-off: 8 of 8 steps passed, with 107 CHECK lines
+  passed. The own checks cover the four-state run on the final netlist
+  (its reset output check among them), cells, clocks in both modes at SS
+  and FF, the scan trace and the shift simulation through all 16 chains,
+  the spare-cell check and report and the floorplan targets, and the 15
+  small spare, scan, clock, rail and read-back cases failed as expected.
+  The one-sided rail check, loop paths, drop map and clock-path
+  comparison passed.
 - Hand-off views (GDS, LEF, Liberty at SS and FF from a session a corner,
   netlist, SPEF, SDC of both modes at both corners): READBACK PASS at SS
-  and FF, worst difference 0.7 ps (stash output setup at SS) and 0.4 ps
-  at FF; the missing-arc case failed as expected.
-- ``signoff run --release`` at ``a2b86b4`` (the same tree with the grade's
-  sign-off record): SIGNOFF PASS, 29 passed (record among them), release
-  true, nothing unrun. ``signoff lock``: LOCK PASS, 19 locked files equal.
-- CI rehearsal (fresh clone, empty HOME, ``.ci/run``): 18 passed, 0
-  failed, 1,024 s beside two sign-off runs; it places the grade.
-- ``make release-2.0``: SIGNOFF PASS for ``aplite_hse_2l`` (29 passed),
-  83 CHECK lines passed with the 19 small cases as expected, and DEF and
-  GDS equal run 23's by checksum.
-- ``make release-1.4`` (clone of ``3914af3``): release 1.3 SIGNOFF PASS
-  (29 passed), release 1.4 SIGNOFF PASS (30 passed), 169 own CHECK lines
-  passed with the M2 mask case failing as expected, and both DEFs and
-  both GDS equal run 19's by checksum. Later commits change only the
-  grade's make targets and reports, which it does not run.
-- ``make release-1.2`` (clone of ``f1fc8f7``): release 1.1 SIGNOFF PASS
-  (29 passed) and release 1.2's ECO SIGNOFF PASS (30 passed), 131
-  own-check lines passed and the tap-move case failed as expected; the
-  ECO's last step ran a second time after the disk filled (run 26).
+  and FF, worst difference 0.7 ps (payload output setup at SS).
+- ``signoff run --release`` at ``582a42d`` (the same tree with the
+  grade's sign-off record): SIGNOFF PASS, 29 passed (record among them), release true, nothing unrun. ``signoff lock``: LOCK PASS, 17 locked files equal.
+- CI rehearsal (fresh clone of ``ea3123a``, empty HOME, ``.ci/run``): 18
+  passed, 0 failed, 1,782 s beside the sign-off run.
+
+Releases 2.0, 1.4 and 1.2 were not rebuilt at this commit (see
+Rebuilding the release).
 
 Targets and measured results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -92,35 +89,40 @@ Targets and measured results
 
    * - target
      - limit or aim
-     - release 3.0 (run 26)
+     - release 3.0 (run 27)
      - release 2.0 (run 23)
    * - clk_core setup, SS
      - no violation; aim +30 ps
-     - +33.7 ps (909 ps)
+     - +37.3 ps (``rst_core_n`` to ``stash_tvalid``), +40.0 ps between
+       registers (909 ps)
      - +36.1 ps (1000 ps)
+   * - stash port at the requirements' 550 ps, SS
+     - no violation
+     - ``stash_tready`` +41.7 ps, stash outputs +67.4 ps
+     - met (550 ps)
    * - hold, SS and FF, both modes
      - no violation; aim +5 ps at FF
-     - +6.0 ps func FF, +4.5 ps shift FF
+     - +6.1 ps func FF, +3.1 ps shift FF
      - +6.1 ps (FF)
    * - clk_core insertion, SS
      - 350 ps; aim 320 ps
-     - 288.5 ps worst, 264.2 ps mean
+     - 300.8 ps worst, 276.9 ps mean
      - 301.0 ps worst
    * - clk_core port-register spread, SS and FF
      - 80 ps; aim 25 ps
-     - 25.5 and 24.3 ps
+     - 29.7 and 26.0 ps
      - 26.5 and 16.6 ps
    * - hold buffers
      - under 8%; aim 2.5%
-     - 1.05%, 1,803
+     - 1.30%, 2,382
      - 1.20%, 2,062
    * - SLVT cells
      - at most 25%
-     - 10.6%
+     - 10.8%
      - 5.2%
    * - static drop, power (32-byte run)
      - 2%; aim 1.8%
-     - VDD 1.80%, VSS 1.87% at 112.4 mW
+     - VDD 1.73%, VSS 1.81% at 112.2 mW
      - 1.71% at 104.1 mW
    * - ingress rate, 64-byte and 32-byte records
      - at least 563 Gb/s (grade), 512 Gb/s (2.0)
@@ -132,7 +134,7 @@ Targets and measured results
      - 9 cycles
    * - synthesized cells, placed cells
      - ceiling 140,000
-     - 71,084 and 86,891
+     - 69,752 and 86,020
      - 70,672 and 85,914
    * - die
      - at most 30,052 um2
@@ -140,11 +142,11 @@ Targets and measured results
      - 30,051.4 um2
    * - spare cells
      - 1 to 3%, neighbours within 30 um
-     - 1.49%, 58 clusters, reach 27.11 um
+     - 1.50%, 58 clusters, reach 27.22 um
      - 1.58%, 58 clusters, reach 27.11 um
    * - global routing overflow, router violations
      - no router violation
-     - 271 tracks, none
+     - 165 tracks, none
      - 130 tracks, none
    * - hand-off read-back
      - within 5 ps
@@ -156,16 +158,16 @@ are ``doc/hold_buffers_3.0.txt``, ``doc/skew_schedule_3.0.txt`` and
 ``doc/spare_cells_3.0.txt``. The skew schedule lists the macro clock pins
 and the sinks behind cells that the tree builder did not make; the two
 registers that the fix stage hangs on earlier leaves are tree sinks, and
-``doc/early_leaves_3.0.txt`` gives their offsets and slacks
-(``repeat_pass`` -8.6 ps and ``s2_first`` +4.5 ps from the mean at SS).
-Together the two reports list every sink given an offset. Of the 1,803 hold buffers, 1,109 (64%)
+``doc/early_leaves_3.0.txt`` gives their offsets and slacks. Together the
+two reports list every sink given an offset. Of the 2,382 hold buffers, 1,392 (58%)
 protect the ingress inputs, whose minimum input delay is 0, on the paths
-from the pins into the skid entries; 185 sit at the macro pins of the
-connection table, 129 in the command crossing and the rest on scan links
-and short paths of the window and the back half. The report gives them by
-unit, path class and cell.
+from the pins into the skid entries; 512 sit in the tracker, 120 at the
+macro pins of the connection table, 157 in the command crossing and the
+rest on scan links and short paths of the window and the back half. 726
+of them are needed in none of the four sessions. The report gives them
+by unit, path class and cell.
 
-Loop paths at SS on run 26's sign-off parasitics (``make
+Loop paths at SS on run 27's sign-off parasitics (``make
 2l-1100-loop-paths``):
 
 .. list-table::
@@ -174,15 +176,15 @@ Loop paths at SS on run 26's sign-off parasitics (``make
    * - path
      - slack
    * - tracker update register to update register
-     - +77.3 ps
-   * - into the update registers (from ``s2_first``)
-     - +38.9 ps
-   * - S1-to-S2 gate enable (from ``s2_first``)
-     - +33.7 ps
+     - +56.2 ps
+   * - into the update registers (from ``repeat_pass``)
+     - +42.6 ps
+   * - S1-to-S2 gate enable (from ``repeat_pass``)
+     - +39.9 ps
    * - lane sequence registers
-     - +128.0 ps
+     - +66.2 ps
    * - from the registered bypass select (``s2_bypass``)
-     - +43.5 ps
+     - +40.6 ps
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
@@ -193,24 +195,27 @@ What was not checked
 - The four-state run simulates the final netlist without delays, with the
   locked bench's 1.0 ns clock.
 - The own clock check reports the worst slew at every clock-tree pin at
-  each corner and mode (161.3 ps at the scan clock mux in shift at SS) but
-  holds it to no limit, since the SDC sets none on clock paths; sign-off's
-  electrical and clocks items hold the Liberty limits and the sink slew.
-- No parent level has used the views, and the parent has not confirmed
-  the 500 ps stash budget (design review G8).
+  each corner and mode but holds it to no limit, since the SDC sets none
+  on clock paths; sign-off's electrical and clocks items hold the Liberty
+  limits and the sink slew.
+- No parent level has used the views.
+- The power-up test's random start state comes from one simulator seed
+  (15); the four-state run is the seed-free check of the power-up reset.
 
 What is open
 ~~~~~~~~~~~~
 
 - Three aims are missed inside their limits: hold at FF in shift mode
-  (+4.5 ps against 5), the clk_core port spread at SS (25.5 ps against
-  25) and the VSS drop (1.87% against 1.8%, at the clock root buffer,
-  where no second VSS strap was added).
-- Global routing overflows 271 tracks against run 24's 108, most of it
-  from the keep-off zones' shift of the placement; routing ends clean.
-- 234 outputs on the grade's layouts are driven by a lone buffer more than
-  20 um from the pin, which the flow's rule does not cover (design review
-  N7).
+  (+3.1 ps against 5, an ingress input; the flow read +6.1 ps, since it
+  times both shift corners in one mode and its FF reference register need
+  not be sign-off's), the clk_core port spread (29.7 ps at SS and 26.0 ps
+  at FF against 25; ``u_counters.segment[201]``, a chain's last flop, sits
+  14 ps after the mean with no leaf in reach) and the VSS drop (1.81%
+  against 1.8%, one pin at a leaf buffer of the clk_core tree).
+- Global routing overflows 165 tracks (run 24: 108); routing ends clean.
+- 234 outputs on the grade's trial layouts were driven by a lone buffer
+  more than 20 um from the pin, which the flow's rule does not cover
+  (design review N7); not counted again on this layout.
 - The RTL changes held in reserve (design review G1 to G5) are not built;
   none was needed.
 
@@ -221,14 +226,17 @@ Check out the release commit beside the locked files, with ``build/``
 empty, and run::
 
   make signoff THREADS=8
-  make 2l-1100-reports RUN=26
+  make 2l-1100-reports RUN=27
   signoff run signoff/aplite_hse_2l_1100.toml --release -j 8 --out build/signoff/release30
 
 ``make signoff`` synthesizes the two-lane netlist, lays it out into
 ``build/2l_1100/``, checks the feed points, signs it off and runs every
 own check, the hand-off views and their read-back. ``make release-2.0``,
 ``make release-1.4`` and ``make release-1.2`` rebuild the earlier
-releases from the same commit.
+releases at commit ``6ba3108``, the last before the reset terms of the
+handshake outputs; at later commits ``rtl/`` and ``tb/`` hold those terms,
+which the earlier releases do not, so their checksums no longer match.
+Run 26 rebuilt all three there, equal to their releases.
 
 Release 2.0
 -----------

@@ -312,3 +312,16 @@ Area is standard-cell area in um2, macros excluded.
      - 0
      - 14,144
      - 86,891
+   * - 27
+     - ea3123a (record 582a42d)
+     - release 3.0 with the handshake outputs' reset terms and the stash
+       budget at 550 ps, from a clean checkout: make signoff with the
+       record, every own check, read-back, reports, release run; three
+       layouts of the same change before it in the working build (A, B, C)
+     - +37.3
+     - 0
+     - +3.1 (shift, FF)
+     - 165 tracks after global routing, none after detailed routing
+     - 0
+     - 14,027
+     - 86,020
