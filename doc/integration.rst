@@ -162,7 +162,8 @@ cost extra passes: a beat of 32-byte records takes two passes and one of
 than 32 bytes do, and a beat of 16-byte records takes two passes. A sender
 whose records are mostly that short sees the rate fall to a half or, at
 one lane, a quarter of line rate over those beats, and the 11-cycle
-latency bound does not apply to them.
+latency bound does not apply to them or to a line that waits behind such
+a pass in its window.
 
 A stalled output holds the other once the line buffer or the payload
 slice behind it is full. Lines and payload beats are never lost or

@@ -381,7 +381,8 @@ window. Lines already inside the block when a ready falls are not
 covered, and leave late by up to the length of the stall.
 
 Records shorter than 64 bytes at one lane, and shorter than 32 bytes at
-two, make extra passes, and the bound does not apply to them. On the RTL
+two, make extra passes, and the bound does not apply to them or to a line
+that waits behind such a pass in its window. On the RTL
 at one lane and 1.0 GHz, 32-byte records in 1448-byte segments offered
 at line rate are taken at 260 Gb/s and leave their lines at most 12
 cycles after their beats, and a mix of records of 16 to 300 bytes at

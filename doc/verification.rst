@@ -107,13 +107,18 @@ the line buffer. With records of 64 bytes and longer a beat adds about one
 line and a stash beat carries two, so the buffer empties within a few
 cycles.
 
-Records shorter than 64 bytes make extra passes at one lane, so
-``ing_tready`` falls and the bound does not apply to them. The bench
-therefore holds to the bound only the lines whose conditions are met, and
-waits for the segment's last beat before it judges whether the beats came
-back to back. A line whose window saw one of the three readies low, or
-whose segment had a gap, is exempt. The worst latency over all lines is
-recorded as well, which gives the figures for short records below.
+Records shorter than 64 bytes at one lane, and shorter than 32 bytes at
+two, make extra passes, each of which holds the pipeline for one cycle
+while ``ing_tready`` falls only once the two-beat ingress register is
+full; the bound does not apply to them or to a line that waits behind
+such a pass in its window. The bench holds to the bound every line whose
+conditions are met, and waits for the segment's last beat before it
+judges whether the beats came back to back. A line whose window saw one
+of the three readies low, or whose segment had a gap, is exempt. The
+bench does not exempt short records or the lines behind their passes, so
+it holds more lines to the bound than the interface does. The worst
+latency over all lines is recorded as well, which gives the figures for
+short records below.
 
 Four cases of a record of 64 bytes or longer are counted when checked:
 
@@ -567,3 +572,8 @@ Known weaknesses
 - The held-header case of key_split clears its hold in a process woken
   by the driver's own falling edge, in the same time step; the result is
   the same at every ratio.
+- The latency check holds short records and the lines behind their
+  extra passes to the 11-cycle bound whenever ``ing_tready`` stayed high,
+  which the interface exempts, since each extra pass holds the pipeline
+  for a cycle. The listed runs never give such a line late, but another
+  seed or stimulus can fail there on behaviour the interface allows.
